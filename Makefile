@@ -7,10 +7,11 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+STA ?= sta
 THREADS ?= 8
 ABC_DELAY_PS ?= 700
 PART_OUTLINE ?=
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 TOP_SCAN_CHAINS ?= rx_clk:48-53 cfg_clk:54 tx_clk:55
 SIGNOFF_JOBS ?= 4
 CI_JOBS ?= 5
@@ -28,23 +29,30 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOW_COMMON := flow/common.tcl flow/checks.tcl
+FLOW_BACKEND := $(FLOW_COMMON) flow/backend.tcl
 
 export KIT THREADS
 export TMPDIR := /tmp
 
 .PHONY: all help FORCE kit part top synth-part floorplan-part scan-part pdn-part global-place-part stitch-part \
-        place-part abstract-part synth-top floorplan-top scan-top pdn-top global-place-top stitch-top place-top \
+        place-part cts-part global-route-part route-part final-part abstract-part synth-top floorplan-top \
+        scan-top pdn-top global-place-top stitch-top place-top cts-top global-route-top route-top final-top \
         check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-part check-floorplan-top \
         check-floorplan-selftest scan-sim-part scan-sim-top image-part image-top clean-part clean-top \
         ci ci-function-part ci-function-top ci-tests ci-flow ci-early-top
+.PHONY: signoff signoff-part signoff-top check-slvt check-slvt-selftest clock-report-part clock-report-top \
+        clock-report-selftest flat-timing flat-timing-selftest ir-top ir-top-selftest bumps buffer-latency \
+        check-floorplan-final reset-xcheck scan-sim-selftest
 
-all: place-part place-top
+all: part top
 
 help:
-	@echo "make                  both levels through placement (place-part, place-top)"
+	@echo "make                  both levels to GDS, with the partition's views (part, top)"
 	@echo "make STAGE-LEVEL      one stage and those before it: STAGE is synth, floorplan, scan, pdn,"
-	@echo "                      global-place, stitch or place, LEVEL is part or top; abstract-part"
+	@echo "                      global-place, stitch, place, cts, global-route, route or final,"
+	@echo "                      LEVEL is part or top; abstract-part (ABSTRACT_STAGE=final or place)"
 	@echo "make ci               the CI run"
+	@echo "make signoff          both levels to GDS, signoff at both levels and the project's own checks"
 	@echo "make check-floorplan  floorplan and scan check on both placed levels (check-floorplan-selftest)"
 	@echo "make check-withdrawn  withdrawn-shape check on every netlist (check-withdrawn-selftest)"
 	@echo "make scan-sim-part    shift simulation through every chain (scan-sim-top: the whole block)"
@@ -159,13 +167,43 @@ $(2)/stamps/place.sha: $(2)/stitch.odb flow/detail_place.tcl $(FLOW_COMMON) cons
 $(2)/place.odb $(2)/place.def $(2)/place.v &: $(2)/stamps/place.sha
 	$$(call openroad,$(1),detail_place,detail_place)
 
+# Clock tree, repair with propagated clocks, and legalization.
+$(2)/stamps/cts.sha: $(2)/place.odb flow/cts.tcl $(if $(3),flow/cts_top.tcl) $(FLOW_BACKEND) \
+		constraints/$(1).func.sdc $(3) FORCE
+	$$(call write_stamp)
+
+$(2)/cts.odb: $(2)/stamps/cts.sha
+	$$(call openroad,$(1),cts,cts)
+
+# Global route with repair rounds; it stops when setup misses by more than detailed routing recovers.
+$(2)/stamps/grt.sha: $(2)/cts.odb flow/global_route.tcl $(FLOW_BACKEND) constraints/$(1).func.sdc $(3) FORCE
+	$$(call write_stamp)
+
+$(2)/grt.odb: $(2)/stamps/grt.sha
+	$$(call openroad,$(1),global_route,global_route)
+
+$(2)/stamps/route.sha: $(2)/grt.odb flow/detail_route.tcl $(FLOW_BACKEND) constraints/$(1).func.sdc $(3) FORCE
+	$$(call write_stamp)
+
+$(2)/route.odb: $(2)/stamps/route.sha
+	$$(call openroad,$(1),detail_route,detail_route)
+
+# Fill, the hand-off netlist, DEF and SPEF, the GDS and its picture. The top's GDS takes in the partition's.
+$(2)/stamps/final.sha: $(2)/route.odb flow/finish.tcl flow/layout_image.py $(FLOW_BACKEND) \
+		constraints/$(1).func.sdc $(3) $(if $(3),$(PART)/final.gds) FORCE
+	$$(call write_stamp)
+
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.gds $(2)/final.png &: $(2)/stamps/final.sha
+	$$(call openroad,$(1),finish,finish)
+
 endef
 
 $(eval $(call level_stages,scfr_part,$(PART),,))
 $(eval $(call level_stages,scfr_top,$(TOP),$(PART_VIEWS),$(TOP_SCAN_CHAINS)))
 
 # PARTITION VIEWS
-# One session a corner, so that each view keeps its own clock-to-output.
+# One session a corner, so that each view keeps its own clock-to-output. The routed database (final) gives the
+# views that the top signs off with; ABSTRACT_STAGE=place gives an early abstract from placement.
 $(PART)/stamps/abstract.sha: $(PART)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) \
 		constraints/scfr_part.func.sdc FORCE
 	$(call write_stamp,ABSTRACT_STAGE=$(ABSTRACT_STAGE))
@@ -175,10 +213,6 @@ $(PART_VIEWS) &: $(PART)/stamps/abstract.sha
 	$(call openroad,scfr_part,abstract,abstract_typical,CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 	$(call openroad,scfr_part,abstract,abstract_fast,CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-# BACK END
-# Later stages follow the same pattern: a stamp over the previous checkpoint, the stage's script and the
-# constraints, and a rule that runs the script with $(call openroad,LEVEL,SCRIPT,LOG).
-
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/floorplan.odb
 scan-part: $(PART)/scan.odb
@@ -186,8 +220,12 @@ pdn-part: $(PART)/pdn.odb
 global-place-part: $(PART)/gpl.odb
 stitch-part: $(PART)/stitch.odb
 place-part: $(PART)/place.odb
+cts-part: $(PART)/cts.odb
+global-route-part: $(PART)/grt.odb
+route-part: $(PART)/route.odb
+final-part: $(PART)/final.gds
 abstract-part: $(PART_VIEWS)
-part: place-part
+part: final-part abstract-part
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -196,7 +234,11 @@ pdn-top: $(TOP)/pdn.odb
 global-place-top: $(TOP)/gpl.odb
 stitch-top: $(TOP)/stitch.odb
 place-top: $(TOP)/place.odb
-top: place-top
+cts-top: $(TOP)/cts.odb
+global-route-top: $(TOP)/grt.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds
+top: final-top
 
 # LAYOUT PICTURES
 KIT_LEFS = $(addprefix $(abspath $(KIT))/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -216,7 +258,7 @@ image-part: $(BUILD)/flow/scfr_part_place.png
 image-top: $(BUILD)/flow/scfr_top_place.png
 
 # CHECKS
-NETLISTS := $(PART)/synth.v $(TOP)/synth.v $(PART)/place.v $(TOP)/place.v
+NETLISTS := $(PART)/synth.v $(TOP)/synth.v $(PART)/final.v $(TOP)/final.v
 
 check-withdrawn: $(NETLISTS)
 	$(PYTHON) scripts/check_withdrawn.py $(NETLISTS)
@@ -270,16 +312,172 @@ check-floorplan-selftest: $(PART)/place.odb $(PART)/scan_chains.txt
 	$(call floorplan_selftest,$(PART)/place.odb)
 
 # SCAN SHIFT SIMULATION
-# A pattern through every chain of the placed netlists. The top's run takes the partition's netlist and chains
+# A pattern through every chain of the final netlists. The top's run takes the partition's netlist and chains
 # too, and lasts long, so it stays out of CI.
-scan-sim-part: $(PART)/place.v $(PART)/scan_chains.txt $(KIT_READY)
-	$(PYTHON) scripts/scan_shift_sim.py --top scfr_part --netlist $(PART)/place.v --chains $(PART)/scan_chains.txt \
+scan-sim-part: $(PART)/final.v $(PART)/scan_chains.txt $(KIT_READY)
+	$(PYTHON) scripts/scan_shift_sim.py --top scfr_part --netlist $(PART)/final.v --chains $(PART)/scan_chains.txt \
 		--kit $(KIT) --work $(BUILD)/scan_sim/scfr_part
 
-scan-sim-top: $(TOP)/place.v $(TOP)/scan_chains.txt $(PART)/place.v $(PART)/scan_chains.txt $(KIT_READY)
-	$(PYTHON) scripts/scan_shift_sim.py --top scfr_top --netlist $(TOP)/place.v --netlist $(PART)/place.v \
+scan-sim-top: $(TOP)/final.v $(TOP)/scan_chains.txt $(PART)/final.v $(PART)/scan_chains.txt $(KIT_READY)
+	$(PYTHON) scripts/scan_shift_sim.py --top scfr_top --netlist $(TOP)/final.v --netlist $(PART)/final.v \
 		--chains $(TOP)/scan_chains.txt --block-chains scfr_part=$(PART)/scan_chains.txt \
 		--kit $(KIT) --work $(BUILD)/scan_sim/scfr_top
+
+# SLVT SHARE
+# Status 1 is a netlist above 28% SLVT cells, status 2 a netlist that can't be read or holds a cell of no known Vt.
+SLVT_NETLISTS := $(PART)/final.v $(TOP)/final.v
+
+check-slvt: $(SLVT_NETLISTS)
+	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLISTS)
+
+# The netlist at 30% SLVT must fail with status 1, and the one with a cell of no known Vt with status 2.
+check-slvt-selftest:
+	@mkdir -p $(BUILD)/flow/selftest
+	@log=$(BUILD)/flow/selftest/slvt.log; over=0; unknown=0; \
+	$(PYTHON) scripts/slvt_share.py tests/cases/slvt/over_limit.v > $$log 2>&1 || over=$$?; \
+	$(PYTHON) scripts/slvt_share.py tests/cases/slvt/unknown_cell.v >> $$log 2>&1 || unknown=$$?; \
+	cat $$log; \
+	if [ $$over -eq 1 ] && [ $$unknown -eq 2 ] && grep -q "SLVT 30.0% against at most 28%, over the limit" $$log \
+		&& grep -q "cell DFFHQNx1 is no ASAP7 standard cell" $$log; then \
+		echo "selftest passed: the over-limit netlist and the unknown cell were rejected"; \
+	else \
+		echo "selftest FAILED: status $$over and $$unknown"; exit 1; \
+	fi
+
+# CLOCK REPORT
+# Status 1, with a line starting CLOCK REPORT FAILED, for a missing file, a clock without register sinks or one
+# that reaches a sink through no buffer. Without a SPEF the wires are estimated from placement.
+# $(1) level, $(2) database, $(3) SPEF, $(4) report
+define clock_report
+@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) PART_DIR=$(PART) ODB=$(2) SPEF=$(3) OUT=$(4) \
+	$(OPENROAD) -no_init -no_splash -exit -log $(BUILD)/$(1)/logs/clock_report.log scripts/clock_report.tcl
+endef
+
+clock-report-part: $(PART)/final.odb $(PART)/final.spef
+	$(call clock_report,scfr_part,$(PART)/final.odb,$(PART)/final.spef,$(PART)/reports/clock_report.txt)
+
+clock-report-top: $(TOP)/final.odb $(TOP)/final.spef $(PART_VIEWS)
+	$(call clock_report,scfr_top,$(TOP)/final.odb,$(TOP)/final.spef,$(TOP)/reports/clock_report.txt)
+
+# The placed partition has no clock tree yet, so the report must stop with status 1 and say why.
+clock-report-selftest: $(PART)/place.odb
+	@mkdir -p $(BUILD)/flow/selftest
+	@log=$(BUILD)/flow/selftest/clock_report.log; status=0; \
+	DESIGN=scfr_part OUT_DIR=$(BUILD)/flow/selftest ODB=$(PART)/place.odb OUT=$(BUILD)/flow/selftest/clock_report.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^CLOCK REPORT FAILED: rx_clk reaches .* through no buffer" $$log; then \
+		grep "^CLOCK REPORT FAILED" $$log; echo "selftest passed: the placed database was rejected for its missing tree"; \
+	else \
+		tail -n 5 $$log; echo "selftest FAILED: status $$status"; exit 1; \
+	fi
+
+# FLAT TIMING
+# One STA session for each mode and corner, because a session with both corners mixes their clock latencies.
+# Status 1 is negative setup or hold slack, status 2 a missing file, an unlinked design, parasitics on under 95% of
+# the drivers, or an STA error.
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+$(BUILD)/flat/%.txt: $(TOP)/final.v $(TOP)/final.spef $(PART)/final.v $(PART)/final.spef scripts/flat_timing.tcl \
+		constraints/scfr_top.func.sdc constraints/scfr_top.shift.sdc $(KIT_READY)
+	@mkdir -p $(@D)
+	TOP=scfr_top TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef PART_NETLIST=$(PART)/final.v \
+		PART_SPEF=$(PART)/final.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl | tee $(@D)/$*.log
+	cp $(@D)/$*.log $@
+
+flat-timing: $(addprefix $(BUILD)/flat/,$(addsuffix .txt,$(FLAT_RUNS)))
+
+# On the routed partition alone: its own run must end in status 0 or 1, a 500 ps clock read after its SDC must fail
+# on setup with status 1, and a missing or a nearly empty SPEF must stop the run with status 2.
+flat-timing-selftest: $(PART)/final.v $(PART)/final.spef
+	@mkdir -p $(BUILD)/flow/selftest
+	@dir=$(BUILD)/flow/selftest; \
+	run() { env TOP=scfr_part PART_INSTANCES= TOP_NETLIST=$(PART)/final.v MODE=func CORNER=slow "$$@" \
+		$(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl; }; \
+	own=0; run TOP_SPEF=$(PART)/final.spef > $$dir/flat_own.log 2>&1 || own=$$?; \
+	short=0; run TOP_SPEF=$(PART)/final.spef EXTRA_SDC=tests/cases/flat_timing/short_period.sdc \
+		> $$dir/flat_short.log 2>&1 || short=$$?; \
+	missing=0; run TOP_SPEF=tests/cases/flat_timing/missing.spef > $$dir/flat_missing.log 2>&1 || missing=$$?; \
+	sparse=0; run TOP_SPEF=tests/cases/flat_timing/sparse.spef > $$dir/flat_sparse.log 2>&1 || sparse=$$?; \
+	for run in own short missing sparse; do echo "$$run:"; grep -E "^(setup|hold) |^FLAT TIMING" $$dir/flat_$$run.log; done; \
+	if [ $$own -le 1 ] && [ $$short -eq 1 ] && grep -q "^FLAT TIMING FAILED: negative setup" $$dir/flat_short.log \
+		&& [ $$missing -eq 2 ] && grep -q "missing.spef can't be read" $$dir/flat_missing.log \
+		&& [ $$sparse -eq 2 ] && grep -q "of the drivers are annotated" $$dir/flat_sparse.log; then \
+		echo "selftest passed: the short clock failed on setup, the missing and the sparse SPEF stopped the run"; \
+	else \
+		echo "selftest FAILED: status $$own, $$short, $$missing and $$sparse"; exit 1; \
+	fi
+
+# TOP IR
+# The top's static drop with the planned bump feed model (flow/ir_top.tcl): each rail's bumps 40 um apart, the
+# other rail's offset by half a pitch, each feeding points over its 16 um pad on M9, SRAMs at 3 mW and the
+# partitions as loads. It fails when a rail drops more than the top's 2.25%.
+$(BUILD)/ir/ir_summary.txt $(BUILD)/ir/pad40.VDD.vsrc $(BUILD)/ir/pad40.VSS.vsrc &: $(TOP)/final.odb flow/ir_top.tcl \
+		$(PART_VIEWS)
+	@mkdir -p $(BUILD)/ir
+	IR_DB=$(TOP)/final.odb OUT_DIR=$(BUILD)/ir PART_DIR=$(PART) \
+		$(OPENROAD) -no_init -no_splash -exit -log $(BUILD)/ir/ir_top.log flow/ir_top.tcl
+
+ir-top: $(BUILD)/ir/ir_summary.txt
+
+# Bumps twice as far apart (80 um) must break the limit.
+ir-top-selftest: $(TOP)/final.odb $(PART_VIEWS)
+	@mkdir -p $(BUILD)/flow/selftest/ir
+	@status=0; log=$(BUILD)/flow/selftest/ir/ir_top.log; \
+	IR_DB=$(TOP)/final.odb OUT_DIR=$(BUILD)/flow/selftest/ir PART_DIR=$(PART) IR_CASES="pad80 80 pad" \
+		$(OPENROAD) -no_init -no_splash -exit flow/ir_top.tcl > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^IR CHECK FAILED: pad80" $$log; then \
+		grep -E "^pad80 +(VDD|VSS) worst|^IR CHECK" $$log; echo "selftest passed: the sparse bumps broke the limit"; \
+	else \
+		grep -E "^IR CHECK|Error" $$log; echo "selftest FAILED: status $$status"; exit 1; \
+	fi
+
+# The sign-off's power sources for the top are the same bump points, written by a generator into an included file.
+bumps: $(BUILD)/ir/pad40.VDD.vsrc $(BUILD)/ir/pad40.VSS.vsrc scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --vdd $(BUILD)/ir/pad40.VDD.vsrc --vss $(BUILD)/ir/pad40.VSS.vsrc \
+		--output signoff/scfr_top.bumps.toml
+
+# BUFFER READ LATENCY
+# The input buffer's unit bench measures the read latency at its ports, address sampled to data registered,
+# and fails on any read that is not READ_LATENCY cycles.
+buffer-latency:
+	SCFR_BENCH_BUILD=$(BUILD)/tb_unit tests/run_bench.sh unit
+
+# SIGN-OFF
+# Both levels from the committed files to GDS with the partition's views, the command at each level (the
+# partition first: the top's levels check reads its run), and the project's own checks of what the command
+# doesn't measure, each with the self-test that shows it failing on a bad input.
+signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v
+	$(SIGNOFF) run signoff/scfr_part.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS)
+	$(SIGNOFF) run signoff/scfr_top.toml -j $(SIGNOFF_JOBS)
+
+SIGNOFF_CHECKS := flat-timing check-slvt check-floorplan-final check-withdrawn scan-sim-part scan-sim-top \
+	buffer-latency ir-top clock-report-part clock-report-top reset-xcheck
+SIGNOFF_SELFTESTS := flat-timing-selftest check-slvt-selftest check-floorplan-selftest check-withdrawn-selftest \
+	ir-top-selftest clock-report-selftest scan-sim-selftest
+
+check-floorplan-final: $(PART)/final.odb $(TOP)/final.odb
+	$(call check_floorplan,scfr_part,$(PART)/final.odb)
+	$(call check_floorplan,scfr_top,$(TOP)/final.odb)
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --build $(BUILD)/xcheck
+
+# Chain 3 of the partition broken at its 100th flop must fail the shift simulation.
+scan-sim-selftest: $(PART)/final.v $(PART)/scan_chains.txt $(KIT_READY)
+	@status=0; log=$(BUILD)/scan_sim/selftest.log; mkdir -p $(BUILD)/scan_sim; \
+	$(PYTHON) scripts/scan_shift_sim.py --top scfr_part --netlist $(PART)/final.v --chains $(PART)/scan_chains.txt \
+		--kit $(KIT) --work $(BUILD)/scan_sim/selftest --break-chain 3 --break-position 100 > $$log 2>&1 || status=$$?; \
+	tail -n 3 $$log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL" $$log; then echo "selftest passed: the broken chain failed"; \
+	else echo "selftest FAILED: status $$status"; exit 1; fi
+
+# Each check runs to its end even when another fails, and the target fails if any did.
+signoff: signoff-top
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS)
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels, the model and unit tests, the partition through placement with the flow's
@@ -287,7 +485,7 @@ scan-sim-top: $(TOP)/place.v $(TOP)/scan_chains.txt $(PART)/place.v $(PART)/scan
 # global placement through repair and legalization, because keep-outs and taps are only judged on legal cells.
 ci:
 	@mkdir -p $(BUILD)/ci
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ABSTRACT_STAGE=place \
 		ci-function-part ci-function-top ci-tests ci-flow ci-early-top
 
 ci-function-part:

@@ -1,18 +1,27 @@
 source flow/common.tcl
 
-# Placement gives the top an early abstract; the routed database replaces it for sign-off.
-read_db $out_dir/$::env(ABSTRACT_STAGE).odb
+# The routed database gives the views that the top signs off with; placement gives it an early abstract.
+set stage $::env(ABSTRACT_STAGE)
+set routed [expr {$stage eq "final"}]
+read_db $out_dir/$stage.odb
 
 # The views carry no input driver: write_timing_model would count the clock port's driving cell into every arc.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_constraints constraints/$design.func.sdc
-source $kit/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $out_dir/final.spef
+} else {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Before the tree is built, the block's clocks stay ideal, as the top's own do. The clock gates' arcs get no
 # delay, or each unbuffered gated net would enter the view as up to 2 ns of insertion.
-if {$::env(ABSTRACT_STAGE) in {floorplan scan pdn gpl stitch place}} {
+if {$stage in {floorplan scan pdn gpl stitch place}} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             set name [$inst getName]
@@ -22,6 +31,8 @@ if {$::env(ABSTRACT_STAGE) in {floorplan scan pdn gpl stitch place}} {
 }
 
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+# A view is written in a session of its own corner: with several loaded, the fast view takes the slow corner's
+# clock-to-output and hides hold misses at the top.
 if {[llength $corners] != 1} {
     error "write the timing views one corner a session (CORNERS=slow, then fast)"
 }

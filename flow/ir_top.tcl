@@ -147,7 +147,7 @@ proc write_sources {file_name net_name voltage origin pitch model} {
 # Worst, 99th percentile and median drop over every supply terminal in the voltage file, and the drop at each
 # partition's terminal, which psm ties to all of that partition's M6 pins.
 proc summarize {case net_name source_voltage file_name summary} {
-    global supply_voltage
+    global supply_voltage worst_pct
     set stream [open $file_name r]
     gets $stream
     set drops {}
@@ -169,6 +169,7 @@ proc summarize {case net_name source_voltage file_name summary} {
         [lindex $drops [expr {$count / 2}]] $count [join $partitions ", "]]
     puts $line
     puts $summary $line
+    dict set worst_pct $case $net_name [expr {$worst / $supply_voltage / 10}]
 }
 
 proc layer_worst {file_name} {
@@ -234,3 +235,23 @@ foreach {case pitch model} $cases {
     }
 }
 close $summary
+
+# VERDICT
+# The first case is the planned feed model, and each rail must stay within the top's share of the drop. A case
+# that gave no figure fails too.
+set limit_pct [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 2.25}]
+set planned [lindex $cases 0]
+set faults {}
+foreach net_name {VDD VSS} {
+    if {![info exists worst_pct] || ![dict exists $worst_pct $planned $net_name]} {
+        lappend faults "$planned $net_name: no figure"
+    } elseif {[dict get $worst_pct $planned $net_name] > $limit_pct} {
+        lappend faults [format "%s %s: %.2f%% over %.2f%%" $planned $net_name \
+            [dict get $worst_pct $planned $net_name] $limit_pct]
+    }
+}
+if {[llength $faults]} {
+    puts "IR CHECK FAILED: [join $faults {; }]"
+    exit 1
+}
+puts [format "IR CHECK PASSED: %s within %.2f%% on VDD and VSS" $planned $limit_pct]

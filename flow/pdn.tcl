@@ -43,7 +43,9 @@ if {$design eq "scfr_part"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    # M5 straps every 2.7 um: at 5.4 um the channels' thin M1 and M2 rails read 2.31% of drop on VDD against the
+    # top's 2.25% (bump model of flow/ir_top.tcl on the placed top); at 2.7 um they read about 1%.
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
@@ -59,9 +61,10 @@ if {$design eq "scfr_part"} {
 
     # PARTITIONS
     # The halo keeps the channels' M5 and M6 straps, whose ends pdngen runs 0.2 um past the obstruction, off the
-    # partitions: the top may only use M7 over them.
+    # partitions: the top may only use M7 over them. With 0.6 um all round, VSS read 6.19% of drop on the M1
+    # and M2 rails of the placed top (flow/ir_top.tcl, bump model); with 0.5 um below and above, 1.20%.
     define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -grid_over_boundary \
-        -halo {0.6 0.6 0.6 0.6}
+        -halo {0.6 0.5 0.6 0.5}
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
     # COLLECTOR SRAMS

@@ -19,6 +19,11 @@ sdc = ["constraints/scfr_part.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes registered from the top's synchronizer and has no bypass of its own; test_mode stays a port so that the four partitions keep the scan interface of doc/interface.rst"
+
 # PORT BUDGETS
 # Partition ports face registers in the top on the other side, so each side gets half
 # of the receive period in the functional mode.

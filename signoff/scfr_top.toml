@@ -1,4 +1,4 @@
-include = "signoff/scfr_top.limits.toml"
+include = ["signoff/scfr_top.limits.toml", "signoff/scfr_top.bumps.toml"]
 design = "designs/scfr_top.json"
 patience = 6
 

@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+read_db $out_dir/grt.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+
+# SETTINGS
+routing_settings
+
+# DETAILED ROUTE
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+# ANTENNAS
+# The kit has no antenna diode, so a violation stops the flow here.
+set antenna_nets [check_antennas -report_file $out_dir/reports/route_antennas.txt]
+if {$antenna_nets > 0} {
+    error "FLOW CHECK FAILED: $antenna_nets nets break the antenna rules"
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_db $out_dir/route.odb
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
+report_corners "detailed route"
+
+report_paths $out_dir/reports/route_timing.txt
+
+if {$violations > 0} {
+    error "FLOW CHECK FAILED: detailed route left $violations violations"
+}

@@ -1,0 +1,61 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+
+# SETTINGS
+routing_settings
+
+# GLOBAL ROUTE
+# At the platform's 0.25 on every layer the router put 36% and 42% of M2 and M3 to use and left M4 to M6 under
+# 10%. M2 and M3 keep more tracks free for pin access, the upper layers give theirs up, and resistance-aware
+# routing lifts the long nets onto M5 and M6, which took 12 ps off the worst setup path.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M6 0.15
+pin_access
+global_route -congestion_iterations 50 -resistance_aware -verbose \
+    -congestion_report_file $out_dir/reports/route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# TIMING REPAIR
+# The tree's estimate gave way to routed wires, so setup and hold are repaired again where they now miss, and the
+# changed nets are routed incrementally. Legalizing and rerouting move the figures again (a repair that reached
+# 0 ps of setup read -24 ps after it), so up to three rounds run. Hold keeps the tree stage's margin (see cts.tcl).
+set hold_margin 5.0
+for {set round 1} {$round <= 3} {incr round} {
+    set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup_worst >= 0.0 && $hold_worst >= $hold_margin} break
+    repair_design
+    if {$setup_worst < 0.0} {
+        repair_timing -setup -repair_tns 100 -verbose
+    }
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+        puts "hold repair stopped: $message"
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -resistance_aware \
+        -congestion_report_file $out_dir/reports/route_congestion_repair$round.rpt
+    estimate_parasitics -global_routing
+    report_corners "global route after repair round $round"
+}
+global_connect
+
+report_paths $out_dir/reports/grt_timing.txt
+
+# Detailed routing takes about half an hour, so a global route that misses setup by more than detailed routing
+# has been seen to recover (25 ps) stops here, before the database is written. ROUTE_STOP_PS sets another bound,
+# for a first pass that is to reach the layout however far it misses.
+set stop_ps [expr {[info exists ::env(ROUTE_STOP_PS)] ? $::env(ROUTE_STOP_PS) : -25.0}]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_worst < $stop_ps} {
+    error "ROUTE STOPPED: setup misses by [format %.1f $setup_worst] ps at global route"
+}
+write_db $out_dir/grt.odb
+
