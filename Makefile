@@ -10,7 +10,9 @@ SIGNOFF ?= signoff
 STA ?= sta
 THREADS ?= 8
 ABC_DELAY_PS ?= 700
-PART_OUTLINE ?=
+# The partition's outline, frozen with the RTL: the synthesized partition at 54% utilization (doc/plan.rst, Area and
+# outline). PART_OUTLINE= lets the outline follow synthesis again.
+PART_OUTLINE ?= 103.032 212.22
 ABSTRACT_STAGE ?= final
 TOP_SCAN_CHAINS ?= rx_clk:48-53 cfg_clk:54 tx_clk:55
 SIGNOFF_JOBS ?= 4
@@ -449,10 +451,10 @@ buffer-latency:
 # partition first: the top's levels check reads its run), and the project's own checks of what the command
 # doesn't measure, each with the self-test that shows it failing on a bad input.
 signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v
-	$(SIGNOFF) run signoff/scfr_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS)
-	$(SIGNOFF) run signoff/scfr_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 SIGNOFF_CHECKS := flat-timing check-slvt check-floorplan-final check-withdrawn scan-sim-part scan-sim-top \
 	buffer-latency ir-top clock-report-part clock-report-top reset-xcheck
@@ -499,6 +501,8 @@ ci-function-top:
 ci-tests: check-withdrawn-selftest
 	$(PYTHON) tests/model/test_model.py
 	SCFR_BENCH_BUILD=$(BUILD)/tb tests/run_bench.sh
+	SCFR_BENCH_BUILD=$(BUILD)/tb_ones SCFR_BENCH_START=ones tests/run_bench.sh
+	SCFR_BENCH_BUILD=$(BUILD)/tb_seed2 SCFR_BENCH_START=2 tests/run_bench.sh
 	BUILD_DIR=$(abspath $(BUILD))/config_unit sh tests/unit/config/run.sh
 	$(PYTHON) scripts/reset_xcheck.py --build $(BUILD)/xcheck
 
@@ -506,10 +510,10 @@ ci-flow: $(PART)/place.odb $(PART)/place.v $(PART)/scan_chains.txt $(TOP)/synth.
 	$(PYTHON) scripts/check_withdrawn.py $(PART)/synth.v $(PART)/place.v $(TOP)/synth.v
 	$(call check_floorplan,scfr_part,$(PART)/place.odb)
 	$(call floorplan_selftest,$(PART)/place.odb)
-	$(SIGNOFF) run signoff/scfr_part.toml --early $(PART)/place.odb --out $(BUILD)/ci/part_early
+	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) --early $(PART)/place.odb --out $(BUILD)/ci/part_early
 
 ci-early-top: $(TOP)/synth.v $(PART_VIEWS)
-	$(SIGNOFF) run signoff/scfr_top.toml --early $(TOP)/synth.v --out $(BUILD)/ci/top_early
+	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/ci/top_early
 
 clean-part:
 	rm -rf $(PART)

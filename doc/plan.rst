@@ -431,6 +431,21 @@ delay. ``tx_clk`` is asynchronous to both. Uncertainty is 30 ps for setup and 10
 hold, with 5% OCV. Every partition port is registered on both sides, and each side gets
 half the period. The partitions' clock latency is matched to the top's ``rx_clk`` tree.
 
+Clock trees are built by ``flow/cts.tcl`` at each level, BUFx12 buffers on M4 and up.
+The SRAMs' clock pins leave the clock net before the tree is built and each SRAM then
+gets a BUFx16f on the leaf net nearest its pins, so that it is clocked with the registers
+that drive it rather than on an early tree of its own. Each clock pin drives a BUFx16f
+just inside the edge. At the top the partitions' ``rx_clk`` pins also leave the net and
+are fed by a trunk of their own (``flow/cts_top.tcl``): a BUFx16f below each partition's
+pin, chained west to east. A partition's registers count as clocked at its pin's
+arrival plus the insertion delay that its Liberty view states (midway between
+``min_clock_tree_path`` and ``max_clock_tree_path``); the later of those and the top's own
+registers sets the target, and BUFx4 stages at the earlier partitions' pins (or BUFx12
+stages at the root of the top's tree) bring the rest to within 8 ps of it at the slow
+corner. ``cfg_clk`` then gets BUFx4 stages after its root until its registers' mean arrival
+is within 8 ps of ``rx_clk``'s. The SDC is read again after the tree, so that the port
+budgets count from the registers' mean arrival, and repair runs with propagated clocks.
+
 Each domain has an active-low reset pin (``rx_rst_n``, ``cfg_rst_n``, ``tx_rst_n``),
 asserted asynchronously and released through a two-flop synchronizer
 (``scfr_reset_sync``). In test mode the synchronizer passes the pin through and scan
@@ -581,17 +596,18 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 We fix the 2:1 outline at RTL freeze from the synthesized partition at 54% utilization
-(cells and macros over the core). RTL freeze has not been declared, so the outline still
-follows each synthesis (``flow/floorplan.tcl``). The figures below come from the flow run
-of commit 860bd4e.
+(cells and macros over the core). RTL freeze is declared with the commit that adds
+``PART_OUTLINE ?= 103.032 212.22`` to the Makefile, and from it the floorplan takes that
+outline instead of following each synthesis (``flow/floorplan.tcl``). The synthesized
+figures below are from that commit's RTL; the first estimate is the plan's.
 
 ==========================  ==============================  ===========================  ===================================
 item                        cells                           macros                       outline
 ==========================  ==============================  ===========================  ===================================
 partition, first estimate   about 3,650 um2 (28,000 cells)  2,250 um2 (8 x 8.36 x 33.6)  about 72 x 151 um
-partition, synthesized      9,347 um2 (71,603 cells)        2,247 um2                    102.978 x 212.22 um
+partition, at freeze        9,362 um2 (about 71,600 cells)  2,247 um2                    103.032 x 212.22 um
 top, first estimate         11,000 cells of its own         8 SRAMs in the channels      about 349 x 175 um
-top, synthesized            about 17,000 cells of its own   8 SRAMs in the channels      471.858 x 236.22 um, 111,462 um2
+top, at freeze              about 17,000 cells of its own   8 SRAMs in the channels      472.128 x 236.22 um, 111,526 um2
 ==========================  ==============================  ===========================  ===================================
 
 Four partitions of width W and height H in one row, with 12 um channels around and
@@ -600,14 +616,18 @@ between them, give a block 4W + 60 wide and H + 24 high. The block is 2:1 when
 margin m = 0.54 um lies round it, so the core is u wide and 2u + 2m + 6 high with
 u = (sqrt((2m + 6)^2 + 8A) - 2m - 6)/4.
 
-- The synthesized partition gives A = (9,347 + 2,247)/0.54, about 21,470 um2, and
-  u = 101.86 um.
-- W = u + 2m = 102.94 um, rounded up to the 0.054 um site, is 102.978 um.
-- H = 2W + 6 = 211.956 um, rounded up to the 0.27 um row, is 212.22 um.
-- The partition origins are rounded down to the 48 nm track grid of M4 and M5. The edge
-  channels are 12.000 um and the three inner channels 11.982 um.
-- The block is 4 partitions and the channels, 471.858 x 236.22 um (1.998:1) or
-  111,462 um2, against about 349 x 175 um in the first estimate.
+- The synthesized partition gives A = (9,362 + 2,247)/0.54, about 21,498 um2, and
+  u = 101.92 um.
+- W = u + 2m = 103.00 um, rounded up to the 0.054 um site, is 103.032 um.
+- H = 2W + 6 = 212.064 um, rounded up to the 0.27 um row, is 212.22 um.
+- The partition origins are rounded down to the 48 nm track grid of M4 and M5, so the
+  channels come out at 12 um or a few nm under.
+- The block is 4 partitions and the channels, 472.128 x 236.22 um (1.9987:1) or
+  111,526 um2, against about 349 x 175 um in the first estimate.
+
+The first full pass (``runs/backend_first.rst``) was built before the freeze, on the
+outline that the synthesis of commit 860bd4e gave: partition 102.978 x 212.22 um, block
+471.858 x 236.22 um.
 
 The die area is a goal, not a limit. After placement the partition's cells and SRAMs fill
 55.5% of its core, and the top's own cells fill 14.9% of the channel area.

@@ -2,10 +2,14 @@ include = "signoff/scfr_part.limits.toml"
 design = "designs/scfr_part.json"
 patience = 4
 
+[vars]
+# The build tree; make passes BUILD as -D build=... so that a second tree can be signed off beside the first.
+build = "build"
+
 [files]
-synth = "build/scfr_part/synth.v"
-odb = "build/scfr_part/final.odb"
-gds = "build/scfr_part/final.gds"
+synth = "$build/scfr_part/synth.v"
+odb = "$build/scfr_part/final.odb"
+gds = "$build/scfr_part/final.gds"
 
 [[mode]]
 name = "func"

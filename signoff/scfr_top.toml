@@ -2,10 +2,14 @@ include = ["signoff/scfr_top.limits.toml", "signoff/scfr_top.bumps.toml"]
 design = "designs/scfr_top.json"
 patience = 6
 
+[vars]
+# The build tree; make passes BUILD as -D build=... so that a second tree can be signed off beside the first.
+build = "build"
+
 [files]
-synth = "build/scfr_top/synth.v"
-odb = "build/scfr_top/final.odb"
-gds = "build/scfr_top/final.gds"
+synth = "$build/scfr_top/synth.v"
+odb = "$build/scfr_top/final.odb"
+gds = "$build/scfr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "scfr_part"
-lef = "build/scfr_part/scfr_part.lef"
-gds = "build/scfr_part/final.gds"
-lib = { slow = "build/scfr_part/scfr_part_slow.lib", typical = "build/scfr_part/scfr_part_typical.lib", fast = "build/scfr_part/scfr_part_fast.lib" }
+lef = "$build/scfr_part/scfr_part.lef"
+gds = "$build/scfr_part/final.gds"
+lib = { slow = "$build/scfr_part/scfr_part_slow.lib", typical = "$build/scfr_part/scfr_part_typical.lib", fast = "$build/scfr_part/scfr_part_fast.lib" }
 
 # PORT BUDGETS
 # The locked entries bind the interfaces. These cover the rest: clocks, resets and the

@@ -6,6 +6,17 @@ build=${SCFR_BENCH_BUILD:-build/tb}
 rtl=${SCFR_BENCH_RTL:-rtl}
 period_ns=0.909
 jobs=4
+# SCFR_BENCH_START=ones, or a seed number, starts every register, memory and variable of the bench
+# from all ones or from random values, as the gate-level runs of sign-off do; the default starts from zeros.
+start=${SCFR_BENCH_START:-zeros}
+start_build=()
+start_args=()
+case $start in
+  zeros) ;;
+  ones) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+1) ;;
+  *[!0-9]*|'') echo "SCFR_BENCH_START must be zeros, ones or a seed number, not '$start'"; exit 1 ;;
+  *) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
+esac
 all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow commit errors anchors extremes dispersion halfrate)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -35,7 +46,7 @@ done
 if [ ${#top_runs[@]} -gt 0 ]; then
   mapfile -t sources < <(find "$rtl" -name '*.sv' | sort; ls sim/*.sv)
   echo "building scfr_tb from ${#sources[@]} design files under $rtl"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" --top-module scfr_tb \
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" --top-module scfr_tb "${start_build[@]}" \
        -Mdir "$build/top" -o scfr_tb "${sources[@]}" tests/tb/*.sv > "$build/logs/build_top.log" 2>&1; then
     grep -m 20 '%Error' "$build/logs/build_top.log"
     echo "build of scfr_tb failed, see $build/logs/build_top.log"
@@ -51,7 +62,7 @@ if [ ${#top_runs[@]} -gt 0 ]; then
       continue
     fi
     start=$(date +%s.%N)
-    "$build/top/scfr_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+    "$build/top/scfr_tb" "+test=$run" "+period_ns=$period_ns" "${start_args[@]}" > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     result=$(judge "$log" "$code")

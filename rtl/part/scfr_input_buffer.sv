@@ -127,9 +127,22 @@ module scfr_input_buffer (
     read_data <= selected_data;
   end
 
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // READ LATENCY
   // Data reaches the read register exactly two edges after the address register loads.
-  read_two_cycles: assert property (@(posedge clk) disable iff (!rst_n) read_valid == $past(|read_enable_q, 2));
-  select_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_select_q));
+  read_two_cycles: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) read_valid == $past(|read_enable_q, 2));
+  select_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(bank_select_q));
 
 endmodule

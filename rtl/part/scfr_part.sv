@@ -181,7 +181,20 @@ module scfr_part #(
     symbol1 <= lane_valid[0] ? lane_data[1][29:0] : lane_data[1][59:30];
   end
 
-  lanes_aligned: assert property (@(posedge rx_clk) disable iff (!part_rst_n) lane_valid[0] == lane_valid[1]);
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge rx_clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= part_rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
+  lanes_aligned: assert property (@(posedge rx_clk) disable iff (!part_rst_n || !checks_armed) lane_valid[0] == lane_valid[1]);
 
   // DATAPATH
   logic        out_valid;

@@ -293,8 +293,21 @@ module scfr_part_datapath #(
     end
   end
 
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   always @(posedge clk) begin
-    if (rst_n && delay_first[DELAY-2]) begin
+    if (rst_n && checks_armed && delay_first[DELAY-2]) begin
       gain_ready_at_first_output : assert (gain_pending || gain_loaded);
     end
   end

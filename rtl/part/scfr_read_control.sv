@@ -139,8 +139,21 @@ module scfr_read_control (
     end
   end
 
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // INTERFACE CHECKS
-  arrival_while_free: assert property (@(posedge clk) disable iff (!rst_n) !(block_arrival && (block_registered || (reads_pending > BUSY_LIMIT))));
-  block_length: assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && !word_first && write_count[7]));
+  arrival_while_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(block_arrival && (block_registered || (reads_pending > BUSY_LIMIT))));
+  block_length: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(word_valid && !word_first && write_count[7]));
 
 endmodule

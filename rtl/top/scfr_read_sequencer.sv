@@ -70,7 +70,20 @@ module scfr_read_sequencer (
     end
   end
 
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n) !(block_valid && queue_count[3]));
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(block_valid && queue_count[3]));
 
   // SEQUENCER STATE
   // While running, words 4 to 127 of the current block are issued in order. Between
@@ -183,7 +196,7 @@ module scfr_read_sequencer (
   end
 
   // A word of the current block must not be rewritten by the block after it
-  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) !(running && current_block_closed && (current_written > {1'b0, word})));
+  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(running && current_block_closed && (current_written > {1'b0, word})));
 
   // REQUEST AND ROTATION EVENT
   always_ff @(posedge clk) begin

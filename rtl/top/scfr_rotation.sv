@@ -260,7 +260,20 @@ module scfr_rotation (
 
   assign rho_head = rho_queue[rho_read_pointer];
 
-  rho_room: assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid[3] && rho_count[2]));
-  rho_ready: assert property (@(posedge clk) disable iff (!rst_n) !(rho_pop && (rho_count == 3'd0)));
+  // Registers power up with any value, and so does the reset's own pipeline for its first few edges, so the
+  // checks start once the reset has been low for eight edges in a row.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_edges[3]) begin
+      reset_edges <= rst_n ? 4'd0 : reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
+  rho_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(stage_valid[3] && rho_count[2]));
+  rho_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(rho_pop && (rho_count == 3'd0)));
 
 endmodule
