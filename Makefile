@@ -42,14 +42,14 @@ export TMPDIR := /tmp
         check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-part check-floorplan-top \
         check-floorplan-selftest scan-sim-part scan-sim-top image-part image-top clean-part clean-top \
         ci ci-function-part ci-function-top ci-tests ci-flow ci-early-top
-.PHONY: signoff signoff-part signoff-top check-slvt check-slvt-selftest clock-report-part clock-report-top \
+.PHONY: handoff signoff signoff-part signoff-top check-slvt check-slvt-selftest clock-report-part clock-report-top \
         clock-report-selftest flat-timing flat-timing-selftest ir-top ir-top-selftest bumps buffer-latency \
         check-floorplan-final reset-xcheck scan-sim-selftest
 
-all: part top
+all: part top handoff
 
 help:
-	@echo "make                  both levels to GDS, with the partition's views (part, top)"
+	@echo "make                  both levels to GDS and the hand-off views (part, top, handoff)"
 	@echo "make STAGE-LEVEL      one stage and those before it: STAGE is synth, floorplan, scan, pdn,"
 	@echo "                      global-place, stitch, place, cts, global-route, route or final,"
 	@echo "                      LEVEL is part or top; abstract-part (ABSTRACT_STAGE=final or place)"
@@ -410,6 +410,32 @@ flat-timing-selftest: $(PART)/final.v $(PART)/final.spef
 	else \
 		echo "selftest FAILED: status $$own, $$short, $$missing and $$sparse"; exit 1; \
 	fi
+
+# HAND-OFF VIEWS
+# The top's abstract and timing views, one corner a session as the partition's, and the hand-off folder that
+# doc/integration.rst lists: both levels' GDS, LEF, Liberty at the slow and the fast corner, netlist and SPEF,
+# and the SDC of each mode.
+TOP_VIEWS := $(TOP)/scfr_top.lef $(TOP)/scfr_top_slow.lib $(TOP)/scfr_top_fast.lib
+
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP)/final.spef flow/abstract.tcl $(FLOW_COMMON) constraints/scfr_top.func.sdc \
+		$(PART_VIEWS)
+	$(call openroad,scfr_top,abstract,abstract_slow,CORNERS=slow ABSTRACT_STAGE=final)
+	$(call openroad,scfr_top,abstract,abstract_fast,CORNERS=fast ABSTRACT_STAGE=final)
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_VIEWS) $(PART_VIEWS) $(TOP)/final.gds $(PART)/final.gds
+	@mkdir -p $(HANDOFF)
+	for level in scfr_top scfr_part; do \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
+		cp $(BUILD)/$$level/$${level}_slow.lib $(HANDOFF)/$${level}_ss.lib; \
+		cp $(BUILD)/$$level/$${level}_fast.lib $(HANDOFF)/$${level}_ff.lib; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
 
 # TOP IR
 # The top's static drop with the planned bump feed model (flow/ir_top.tcl): each rail's bumps 40 um apart, the

@@ -17,8 +17,10 @@ section Area and outline.
 Hand-off views
 --------------
 
-The hand-off views are listed below. The flow reaches placement so far, and the
-Makefile has no target for these views yet.
+The hand-off views are listed below. ``make handoff`` writes them to ``build/handoff``
+from the routed databases, the partition's own views (``scfr_part.gds``, ``.lef``,
+``_ss.lib``, ``_ff.lib``) and SDC files beside the top's. Each Liberty view is written in a
+session of its own corner, from the functional SDC without a driving cell on the clock.
 
 =========================  ===================================================
 file                       view

@@ -48,3 +48,14 @@ proc routing_settings {} {
     # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 and up (19 ohm/um on M5).
     set_wire_rc -clock -layer M5
 }
+
+# Hold repair with the kit's delay cells allowed for its span alone; a buffer budget that runs out (RSZ-0060)
+# ends the repair, not the stage.
+proc repair_hold {margin} {
+    set delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+    unset_dont_use $delay_cells
+    if {[catch {repair_timing -hold -hold_margin $margin -verbose} message]} {
+        puts "hold repair stopped: $message"
+    }
+    set_dont_use $delay_cells
+}

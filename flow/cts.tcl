@@ -91,11 +91,53 @@ proc trunk_net {clock} {
 }
 set clock_port [$block findBTerm rx_clk]
 
+# CLOCK ARRIVALS
+# A register's clock arrival, and the register that drives a pin through buffers and inverters only.
+proc clock_arrival_ps {pin_name corner {clock rx_clk}} {
+    # The arrivals are read from the timing graph, which an edit to the netlist leaves out of date.
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc driving_register {iterm} {
+    for {set hops 0} {$hops < 20} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master_name]} {
+            return ""
+        }
+        set iterm [lindex [lmap candidate [$inst getITerms] {
+            if {![$candidate isInputSignal]} continue
+            set candidate
+        }] 0]
+    }
+    return ""
+}
+
 # SRAMS ON THE REGISTER TREE
 # An SRAM's two clock pins load 50 fF, a leaf's worth of flops, so each SRAM gets a BUFx16f of its own near
-# its pins. The buffer is fed from the net that feeds the nearest ungated leaf buffer, which puts the SRAM one
-# buffer stage from the tree's leaves, as its registers are. Ungated nets are found from the port through
-# buffers only, so no SRAM lands behind a clock gate.
+# its pins. The buffer is fed from the net that feeds an ungated leaf buffer, which puts the SRAM one buffer
+# stage from the tree's leaves, as its registers are. Of the leaf buffers within 80 um of the SRAM's clock pin,
+# the one whose output is clocked nearest the mean arrival of the registers that drive the SRAM's inputs is
+# taken; the nearest one alone left the top's SRAMs up to 94 ps after those registers. Ungated nets are found
+# from the port through buffers only, so no SRAM lands behind a clock gate.
 set leaf_buffers {}
 set pending [list [$clock_port getNet]]
 while {[llength $pending]} {
@@ -137,13 +179,35 @@ foreach inst [instances_of $sram_master] {
     set name [$inst getName]
     set clock_pin [$inst findITerm rclk]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {wclk rclk}} continue
+        set source [driving_register $iterm]
+        if {$source ne ""} {
+            dict set sources [$source getName] 1
+        }
+    }
+    set target ""
+    if {[dict size $sources]} {
+        set total 0.0
+        foreach source [dict keys $sources] {
+            set total [expr {$total + [clock_arrival_ps $source/CLK slow]}]
+        }
+        set target [expr {$total / [dict size $sources]}]
+    }
     set best ""
     foreach leaf $leaf_buffers {
         lassign $leaf buffer feed
         lassign [$buffer getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {$distance > [ord::microns_to_dbu 80] || $target eq ""} {
+            set score [expr {1e6 + $distance}]
+        } else {
+            set score [expr {abs([clock_arrival_ps [$buffer getName]/Y slow] - $target)}]
+        }
+        if {$best eq "" || $score < $best_score} {
             set best $feed
+            set best_score $score
             set best_distance $distance
         }
     }
@@ -176,8 +240,9 @@ foreach inst [instances_of $sram_master] {
     set buffer_x [expr {$strap_x - [$sram_buffer_master getWidth] / 2}]
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock: %s fed from %s, its leaf buffer %.1f um away, buffer at x = %.2f um" $name \
-        [$best getName] [ord::dbu_to_microns $best_distance] [ord::dbu_to_microns $buffer_x]]
+    puts [format "SRAM clock: %s fed from %s, its leaf buffer %.1f um away, its registers at %s ps, buffer at x = %.2f um" \
+        $name [$best getName] [ord::dbu_to_microns $best_distance] \
+        [expr {$target eq "" ? "-" : [format %.1f $target]}] [ord::dbu_to_microns $buffer_x]]
 }
 global_connect
 
@@ -187,12 +252,6 @@ set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 estimate_parasitics -placement
 
-proc clock_arrival_ps {pin_name corner {clock rx_clk}} {
-    # The arrivals are read from the timing graph, which an edit to the netlist leaves out of date.
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-    return [expr {[dict get $times $clock $corner] * 1e12}]
-}
 
 # TOP CLOCKS
 # The top's own steps, the partitions' trunk and the match of cfg_clk to rx_clk, are in a file of their own.
@@ -202,36 +261,6 @@ if {$design eq "scfr_top"} {
 report_corners "cts before repair"
 
 # CLOCK REPORT
-proc driving_register {iterm} {
-    for {set hops 0} {$hops < 20} {incr hops} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[string match SDF* $master_name]} {
-            return $inst
-        }
-        if {![regexp {^(BUF|INV|HB)} $master_name]} {
-            return ""
-        }
-        set iterm [lindex [lmap candidate [$inst getITerms] {
-            if {![$candidate isInputSignal]} continue
-            set candidate
-        }] 0]
-    }
-    return ""
-}
 
 set stream [open $out_dir/reports/cts_clock.txt w]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -295,11 +324,10 @@ report_corners "cts after setup repair"
 # alone. Extracted wires read up to 11 ps worse at the fast corner than the routing estimate on a few endpoints,
 # but margins of 10 and 16 ps, which would cover that, took 4,094 and 7,720 hold buffers, and global routing
 # then overflowed along the south edge.
-# Where the buffer budget runs out (RSZ-0060), the stage goes on with what is left, and the misses show in the
-# reports and at sign-off.
-if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
-    puts "hold repair stopped: $message"
-}
+# Hold repair may use the kit's delay cells (HB1 to HB4), which the platform's *xp* pattern bars: at the top one
+# of them stands for several buffers on the scan paths between gated branches. Where the buffer budget runs out
+# (RSZ-0060), the stage goes on with what is left, and the misses show in the reports and at sign-off.
+repair_hold 5.0
 report_corners "cts after hold repair"
 
 # DETAILED PLACEMENT

@@ -35,9 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$setup_worst < 0.0} {
         repair_timing -setup -repair_tns 100 -verbose
     }
-    if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
-        puts "hold repair stopped: $message"
-    }
+    repair_hold $hold_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -resistance_aware \
