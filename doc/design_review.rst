@@ -1,12 +1,11 @@
 SCFR design review
 ==================
 
-Before design work the plan was reviewed by engineers who had no part in it and had only
-the requirements and the plan. Each finding below comes with a case that fails, and the
-block specification now carries each fix. Rows R1 to R10 are from that review and rows S1
-to S3 from a second review of the plan. Rows C1 and C2 are later changes of our own to the
-architecture, which got the same review. Rows C3 and C4 record later decisions on the tap
-count and on the start of a block's reads. No requirement was eased.
+Rows R1 to R10 and S1 to S3 are the findings of the plan's design review, each with a case
+that fails; the block specification carries each fix. Rows C1 and C2 are later changes of
+our own to the architecture, checked the same way. Rows C3 to C5 record later decisions on
+the tap count, on the start of a block's reads and on the RTL's assertions. No requirement
+was eased.
 
 Bench runs are named as in ``tests/run_bench.sh``. Their figures are recorded with the
 runs, not here.
@@ -62,7 +61,10 @@ runs, not here.
        feed points over its 16 um pad. M8 and M9 sized for about 4 W/mm2, and the top's
        drop analysed on the floorplan before the outline freeze. A finer bump pitch is
        requested if the top's share is still missed.
-     - IR run on the top floorplan with the SRAM load map, then sign-off IR at both levels
+     - IR run on the top floorplan with the SRAM load map (``runs/ir_top_floorplan.rst``);
+       ``make ir-top`` on the routed top with the same bump model, failing above 2.25%
+       (``make ir-top-selftest``: bumps 80 um apart break it); sign-off ``ir`` at both
+       levels, the top fed at the same bump points (``signoff/scfr_top.bumps.toml``)
    * - R5
      - Error counters on ``cfg_clk`` lose events. A one-cycle event launched on an
        ``rx_clk`` edge that ``cfg_clk`` shares is gone before the next ``cfg_clk`` edge,
@@ -99,7 +101,8 @@ runs, not here.
      - medium
      - The clock-gate wrapper opens while its domain's reset is asserted.
      - four-state reset simulation (``scripts/reset_xcheck.py``), bench runs ``rx_reset``,
-       ``cfg_reset`` and ``tx_reset``
+       ``cfg_reset`` and ``tx_reset``, every bench run from all ones and from random values
+       (``SCFR_BENCH_START``), sign-off ``gatesim``
    * - R9
      - With ``in_valid`` high every cycle the backlog grows by 16 cycles a rotation. A
        block was dropped only after about 31 rotations, latency passed 600 cycles from
@@ -183,3 +186,14 @@ runs, not here.
      - bench run ``pauses``: block 8 has its only anchor at lead-in symbol 26 and a
        200-cycle pause after its word 2. Without the rule the datapath's assertion
        ``gain_ready_at_first_output`` fires and all 124 words of the block mismatch.
+   * - C5
+     - The gate-level runs start every register from random values or all ones. The top's
+       read-sequencer assertion ``queue_room`` then fired at the first edge, before the
+       reset had reached its registers, in every run from seed 2 and from all ones, and the
+       partition's input-buffer assertions did the same on RTL from random starts.
+     - medium
+     - Each assertion of the top and the partition is checked only once its reset has been
+       low for eight edges in a row. The counter that arms it feeds the assertions alone,
+       which synthesis removes.
+     - every bench run from all ones and from seed 2 in CI (``SCFR_BENCH_START``); on the
+       RTL before the change both fail at the first edge; sign-off ``gatesim``

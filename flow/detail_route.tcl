@@ -9,7 +9,13 @@ read_constraints constraints/$design.func.sdc
 routing_settings
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# ROUTE_END_ITER bounds the router's passes, and ROUTE_ALLOW_VIOLATIONS=1 writes the routed database with the
+# violations that are left, for a first pass that is to reach the layout however congested.
+set end_options {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    set end_options [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_options
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 
@@ -33,5 +39,9 @@ report_corners "detailed route"
 report_paths $out_dir/reports/route_timing.txt
 
 if {$violations > 0} {
-    error "FLOW CHECK FAILED: detailed route left $violations violations"
+    if {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] && $::env(ROUTE_ALLOW_VIOLATIONS)} {
+        puts "FIRST PASS: detailed route left $violations violations, kept by ROUTE_ALLOW_VIOLATIONS"
+    } else {
+        error "FLOW CHECK FAILED: detailed route left $violations violations"
+    }
 }

@@ -15,8 +15,16 @@ routing_settings
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M6 0.15
+# A first pass that is to reach the layout however congested sets ROUTE_ALLOW_CONGESTION=1, which keeps the
+# overflow instead of stopping, and may set fewer ROUTE_CONGESTION_ITERATIONS.
+set congestion_options {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion_options -allow_congestion
+}
+set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? \
+    $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
 pin_access
-global_route -congestion_iterations 50 -resistance_aware -verbose \
+global_route -congestion_iterations $congestion_iterations -resistance_aware -verbose {*}$congestion_options \
     -congestion_report_file $out_dir/reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -27,7 +35,9 @@ report_corners "global route"
 # changed nets are routed incrementally. Legalizing and rerouting move the figures again (a repair that reached
 # 0 ps of setup read -24 ps after it), so up to three rounds run. Hold keeps the tree stage's margin (see cts.tcl).
 set hold_margin 5.0
-for {set round 1} {$round <= 3} {incr round} {
+# ROUTE_REPAIR_ROUNDS=0 keeps the tree stage's repair, for a level whose cells can't take more buffers.
+set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
     set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$setup_worst >= 0.0 && $hold_worst >= $hold_margin} break
@@ -38,7 +48,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_hold $hold_margin
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -resistance_aware \
+    global_route -end_incremental -resistance_aware {*}$congestion_options \
         -congestion_report_file $out_dir/reports/route_congestion_repair$round.rpt
     estimate_parasitics -global_routing
     report_corners "global route after repair round $round"
