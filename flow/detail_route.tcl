@@ -15,6 +15,11 @@ set end_options {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set end_options [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
+# At the top the router's own pin access had not finished after 50 minutes (row patterns of the packed channels),
+# so it takes the access points that pin_access stored in the global route stage.
+if {$design eq "scfr_top"} {
+    lappend end_options -no_pin_access
+}
 detailed_route -output_drc $out_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_options
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"

@@ -5,6 +5,8 @@ patience = 6
 [vars]
 # The build tree; make passes BUILD as -D build=... so that a second tree can be signed off beside the first.
 build = "build"
+# Where the partition's own sign-off run lies, which the levels check reads.
+reports = "build/signoff"
 
 [files]
 synth = "$build/scfr_top/synth.v"
@@ -27,6 +29,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "scfr_part"
 lef = "$build/scfr_part/scfr_part.lef"
 gds = "$build/scfr_part/final.gds"
+report = "$reports/scfr_part/report.json"
 lib = { slow = "$build/scfr_part/scfr_part_slow.lib", typical = "$build/scfr_part/scfr_part_typical.lib", fast = "$build/scfr_part/scfr_part_fast.lib" }
 
 # PORT BUDGETS
