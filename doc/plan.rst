@@ -607,7 +607,7 @@ item                        cells                           macros              
 partition, first estimate   about 3,650 um2 (28,000 cells)  2,250 um2 (8 x 8.36 x 33.6)  about 72 x 151 um
 partition, at freeze        9,362 um2 (about 71,600 cells)  2,247 um2                    103.032 x 212.22 um
 top, first estimate         11,000 cells of its own         8 SRAMs in the channels      about 349 x 175 um
-top, at freeze              about 17,000 cells of its own   8 SRAMs in the channels      472.128 x 236.22 um, 111,526 um2
+top, at freeze              about 17,000 cells of its own   8 SRAMs in the channels      472.056 x 236.22 um, 111,509 um2
 ==========================  ==============================  ===========================  ===================================
 
 Four partitions of width W and height H in one row, with 12 um channels around and
@@ -620,10 +620,11 @@ u = (sqrt((2m + 6)^2 + 8A) - 2m - 6)/4.
   u = 101.92 um.
 - W = u + 2m = 103.00 um, rounded up to the 0.054 um site, is 103.032 um.
 - H = 2W + 6 = 212.064 um, rounded up to the 0.27 um row, is 212.22 um.
-- The partition origins are rounded down to the 48 nm track grid of M4 and M5, so the
-  channels come out at 12 um or a few nm under.
-- The block is 4 partitions and the channels, 472.128 x 236.22 um (1.9987:1) or
-  111,526 um2, against about 349 x 175 um in the first estimate.
+- Four partitions and 12 um channels give 4W + 60 = 472.128 um by H + 24 = 236.22 um.
+  The floorplan rounds each partition's origin down to the 48 nm track grid of M4 and M5,
+  so the three inner channels come out 24 nm under 12 um and the block is
+  472.056 x 236.22 um (1.9984:1), or 111,509 um2, against about 349 x 175 um in the first
+  estimate (``make floorplan-top``, ``outline:`` line of its log).
 
 The first full pass (``runs/backend_first.rst``) was built before the freeze, on the
 outline that the synthesis of commit 860bd4e gave: partition 102.978 x 212.22 um, block

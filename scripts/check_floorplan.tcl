@@ -316,19 +316,9 @@ foreach net [$block getNets] {
             set supply_top [expr {max($supply_top, $level)}]
         }
     }
-    if {[$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[$shape isVia]} continue
-                if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-                    lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
-                    break
-                }
-            }
-        }
-    }
 }
+# The layers of routed signal wires are judged by sign-off's routing check (routing.top_layer), which reads them
+# afresh; this check reads the flow's setting above.
 # Over a partition the top may use M7 alone, for signals and supply alike.
 if {$design eq "scfr_top"} {
     set partition_boxes [lmap inst [instances_of $partition_master] {box_um [$inst getBBox]}]
