@@ -449,14 +449,15 @@ $(BUILD)/ir/ir_summary.txt $(BUILD)/ir/pad40.VDD.vsrc $(BUILD)/ir/pad40.VSS.vsrc
 
 ir-top: $(BUILD)/ir/ir_summary.txt
 
-# Bumps twice as far apart (80 um) must break the limit.
+# One feed point a bump with the bumps 160 um apart must break the limit. Pads 80 um apart still passed (2.01% on
+# VDD on the first routed top), so they make no bad input.
 ir-top-selftest: $(TOP)/final.odb $(PART_VIEWS)
 	@mkdir -p $(BUILD)/flow/selftest/ir
 	@status=0; log=$(BUILD)/flow/selftest/ir/ir_top.log; \
-	IR_DB=$(TOP)/final.odb OUT_DIR=$(BUILD)/flow/selftest/ir PART_DIR=$(PART) IR_CASES="pad80 80 pad" \
+	IR_DB=$(TOP)/final.odb OUT_DIR=$(BUILD)/flow/selftest/ir PART_DIR=$(PART) IR_CASES="point160 160 point" \
 		$(OPENROAD) -no_init -no_splash -exit flow/ir_top.tcl > $$log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "^IR CHECK FAILED: pad80" $$log; then \
-		grep -E "^pad80 +(VDD|VSS) worst|^IR CHECK" $$log; echo "selftest passed: the sparse bumps broke the limit"; \
+	if [ $$status -eq 1 ] && grep -q "^IR CHECK FAILED: point160" $$log; then \
+		grep -E "^point160 +(VDD|VSS) worst|^IR CHECK" $$log; echo "selftest passed: the sparse bumps broke the limit"; \
 	else \
 		grep -E "^IR CHECK|Error" $$log; echo "selftest FAILED: status $$status"; exit 1; \
 	fi

@@ -63,7 +63,7 @@ runs, not here.
        requested if the top's share is still missed.
      - IR run on the top floorplan with the SRAM load map (``runs/ir_top_floorplan.rst``);
        ``make ir-top`` on the routed top with the same bump model, failing above 2.25%
-       (``make ir-top-selftest``: bumps 80 um apart break it); sign-off ``ir`` at both
+       (``make ir-top-selftest``: one feed point a bump, 160 um apart, breaks it); sign-off ``ir`` at both
        levels, the top fed at the same bump points (``signoff/scfr_top.bumps.toml``)
    * - R5
      - Error counters on ``cfg_clk`` lose events. A one-cycle event launched on an
