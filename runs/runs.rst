@@ -1,9 +1,10 @@
 Runs
 ====
 
-Timing is the slow corner in function mode with ideal clocks, and the top's timing rests
-on the partition's abstract, so it is an estimate. No run recorded here reached clock tree
-synthesis or routing, so there is no routing overflow or DRC count yet. A commit given as
+Timing before the ``backend_first`` rows is the slow corner in function mode with ideal
+clocks, and the top's timing rests on the partition's abstract, so it is an estimate. The
+``backend_first`` rows give sign-off's slack (extracted, propagated clocks, worst mode)
+where a whole ``signoff`` run was made, else the flow's own extracted timing. A commit given as
 "before d215cb5" or "after d215cb5" is a working tree between commits, with changes that
 were committed later. The reference model's runs are recorded in ``model.rst``.
 
@@ -154,6 +155,40 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - no route
      - not run
      - 471.858 x 236.22 um, 19,984 cells of its own
+   * - backend_first
+     - 2026-12-21
+     - 72a75fe (RTL), 43f2b3d (flow)
+     - partition
+     - GDS, views, whole sign-off (OPEN)
+     - +7.5 ps
+     - 0.0 ps
+     - -6.3 ps (FF), +8.2 ps (SS)
+     - 0
+     - 0 (router and deck)
+     - 102.978 x 212.22 um, 81,228 cells
+   * - backend_first
+     - 2026-12-21
+     - c058721 (RTL), 53cb1f2 (flow)
+     - partition, frozen RTL
+     - GDS, views, whole sign-off
+     - +13.8 ps
+     - 0.0 ps
+     - -0.8 ps (SS), +2.2 ps (FF)
+     - 0
+     - 0 (router and deck)
+     - 103.032 x 212.22 um, 79,174 cells
+   * - backend_first
+     - 2026-12-21
+     - c058721 (RTL), 53cb1f2 to dfe7a08 (flow)
+     - top, frozen RTL
+     - GDS with one-pass routing, whole sign-off
+     - -288.6 ps
+     - -26,978.6 ps (flow)
+     - -134.0 ps (SS), -207.8 ps (FF)
+     - 84,494
+     - 188,347 router violations
+     - 472.056 x 236.22 um, 26,186 cells of its own
 
-Records: ``place_scan.rst`` (scan in the flow), ``synth_first.rst`` (the first synthesis and the choice of FIR_TAPS = 2) and
+Records: ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),
+``place_scan.rst`` (scan in the flow), ``synth_first.rst`` (the first synthesis and the choice of FIR_TAPS = 2) and
 ``place_first.rst`` (placement of both levels, with the failed runs).
