@@ -228,7 +228,9 @@ flat timing             fails: func setup -288.6 ps and hold -134.0 ps (SS), set
 SLVT share              passes: partition 19.9% of 79,174 cells, top 2.0% of 26,186
 clock report            written for both levels; partition registers 276.7 to 319.9 ps at SS
                         (skew 43.1 ps), SRAM clock pins 310.5 to 325.1 ps, port registers
-                        within -15.6 and +26.7 ps of the mean
+                        within -15.6 and +26.7 ps of the mean; top rx_clk registers 601.5 to
+                        1,061.3 ps at SS on the routed wires (skew 459.8 ps), partition pins
+                        460.8 to 480.1 ps, cfg_clk 762.6 to 772.0 ps, tx_clk 152.2 to 176.0 ps
 floorplan and scan      passes every item at both levels: partition utilization 60.7%; top
                         472.056 x 236.22 um (1.998:1), widest channel 12.000 um, 56 chains
                         (48 through partitions), longest 838 flops

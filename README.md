@@ -70,9 +70,10 @@ figures are those of a layout with 188,347 router violations.
   extraction are not meaningful yet (`runs/backend_first.rst`). The fix is a floorplan
   change: the chain's stages in the north band, where horizontal routing is free.
 - The top's clock tree spreads its registers over 244 ps at the slow corner (640 to
-  884 ps), from the tree builder's balance of 59 clock gates against the free
-  registers; the SRAMs are clocked up to 131 ps after the registers that drive them, and
-  legalization in the full channels undid most of the hold repair.
+  884 ps) after the tree, from the tree builder's balance of 59 clock gates against the
+  free registers, and over 460 ps (601.5 to 1,061.3 ps) on the congested routing
+  (`make clock-report-top`); the SRAMs are clocked up to 131 ps after the registers that
+  drive them, and legalization in the full channels undid most of the hold repair.
 - The partition misses hold by 0.8 ps on one scan input (`signoff/pending`); an ECO on
   the routed database is to come.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
