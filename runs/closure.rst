@@ -226,6 +226,27 @@ Pictures: ``scfr_top_bands.png`` (the placed top, power grid and fill hidden, ea
 cells in a colour of its own) and ``scfr_top_congestion.png`` (the first pattern route of
 the same database).
 
+Later reading of the committed floorplan
+----------------------------------------
+
+Two readings on the committed floorplan's databases, with no change to the design or flow:
+
+* Global route with the full 50 congestion iterations (``flow/global_route.tcl`` on the
+  tree stage's database, repair rounds off, 6 threads) ran for about three hours in its maze
+  iterations (148 iterations logged over its passes) without ending, and was stopped. The
+  remaining overflow cannot be settled by the router's iterations alone; the floorplan causes
+  listed above stay the work to do.
+* The input register's hold (``in_data[121]`` after the tree, placement parasitics, before
+  hold repair): -148.1 ps at FF. Its clock arrives at 580.1 ps against 436.4 ps at the
+  reference register of the mean arrival, whereas at SS it arrives 35 ps before that
+  reference. The branch to the input register has one long wire (96.4 ps into ``clkpad339``
+  at FF, 106.3 ps at SS, nearly the same at both corners), and the reference's branch four
+  BUFx4 padding stages (13 ps each at FF, 26 ps at SS). Padding made of cells and branches
+  made of wire scale differently between corners, so a tree balanced at SS is 144 ps apart at
+  FF; that gap is what the five hold buffers a bit on the inputs pay for. The fix to make is
+  in ``flow/cts_top.tcl``: drive the long branch wires with strong buffers at short spacing,
+  so that every branch is balanced with the same kind of stage.
+
 Not done
 --------
 
