@@ -47,7 +47,7 @@ export TMPDIR := /tmp
         clock-report-selftest flat-timing flat-timing-selftest ir-top ir-top-selftest bumps buffer-latency \
         check-floorplan-final reset-xcheck scan-sim-selftest reset-structure reset-structure-selftest
 
-all: part top handoff
+all: part views top handoff
 
 help:
 	@echo "make                  both levels to GDS and the hand-off views (part, top, handoff)"
@@ -468,6 +468,28 @@ define handoff_entries
 --entry $(1).shift.sdc constraints/$(1).shift.sdc - constraints/$(1).shift.sdc
 endef
 
+# COMMITTED VIEWS
+# The partition's abstract and its SS and FF timing views, as committed under views/ and compared with these by
+# sign-off's rebuilt check. Each takes a first line that names its generator.
+VIEWS := $(BUILD)/views/scfr_part.lef $(BUILD)/views/scfr_part_ss.lib $(BUILD)/views/scfr_part_ff.lib
+.PHONY: views
+views: $(VIEWS)
+
+$(BUILD)/views/scfr_part.lef: $(PART)/scfr_part.lef
+	@mkdir -p $(@D)
+	{ echo "# Abstract of scfr_part from its routed database, written by flow/abstract.tcl (make views)"; \
+		cat $<; } > $@
+
+$(BUILD)/views/scfr_part_ss.lib: $(PART)/scfr_part_slow.lib
+	@mkdir -p $(@D)
+	{ echo "/* Timing view of scfr_part at SS, 0.63 V, 100 C, written by flow/abstract.tcl (make views) */"; \
+		cat $<; } > $@
+
+$(BUILD)/views/scfr_part_ff.lib: $(PART)/scfr_part_fast.lib
+	@mkdir -p $(@D)
+	{ echo "/* Timing view of scfr_part at FF, written by flow/abstract.tcl (make views) */"; \
+		cat $<; } > $@
+
 handoff: $(TOP_VIEWS) $(PART_VIEWS) $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def \
 		$(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART)/final.def
 	$(MAKE) --no-print-directory handoff-pack
@@ -588,7 +610,7 @@ buffer-latency:
 # Both levels from the committed files to GDS with the partition's views, the command at each level (the
 # partition first: the top's levels check reads its run), and the project's own checks of what the command
 # doesn't measure, each with the self-test that shows it failing on a bad input.
-signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v
+signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v $(VIEWS)
 	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS)

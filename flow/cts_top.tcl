@@ -6,6 +6,11 @@ set trunk_master BUFx16f_ASAP7_75t_L
 set group_master BUFx12_ASAP7_75t_L
 set pad_master BUFx4_ASAP7_75t_L
 set repeater_um 120.0
+# A group farther than branch_um from its tap is fed by repeaters at that pitch, along the band and then up its
+# channel. Cell delay scales between the corners as the padding stages do and wire delay hardly at all, so a
+# branch made mostly of wire that is balanced at SS misses its target at FF (144 ps at the input register, fed by
+# 100 um of bare wire, against four padding stages at its reference).
+set branch_um 45.0
 set segment_um 60.0
 set tap_pitch_um 30.0
 
@@ -160,14 +165,17 @@ proc centroid {iterms} {
 # TRUNK
 # Repeaters at even steps of at most repeater_um along a path of waypoints, the last one at its end; returns
 # the net of the last one.
-proc repeat_along {source waypoints name master_name} {
+proc repeat_along {source waypoints name master_name {step_um ""}} {
+    if {$step_um eq ""} {
+        set step_um $::repeater_um
+    }
     set length 0.0
     for {set i 1} {$i < [llength $waypoints]} {incr i} {
         lassign [lindex $waypoints [expr {$i - 1}]] x0 y0
         lassign [lindex $waypoints $i] x1 y1
         set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
     }
-    set steps [expr {max(1, int(ceil($length / $::repeater_um - 1e-6)))}]
+    set steps [expr {max(1, int(ceil($length / $step_um - 1e-6)))}]
     set net $source
     for {set step 1} {$step <= $steps} {incr step} {
         # The point at this share of the path
@@ -408,8 +416,15 @@ proc feed_groups {names taps} {
             set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
+                set best_xy [list $tap_x $tap_y]
                 set best_distance $distance
             }
+        }
+        if {$best_distance > $::branch_um} {
+            lassign $best_xy tap_x tap_y
+            regsub -all {[^A-Za-z0-9]+} $name _ suffix
+            set best [repeat_along $best [list $best_xy [list $x $tap_y] [list $x $y]] \
+                clkbranch_[string trim $suffix _] $::trunk_master $::branch_um]
         }
         [dict get $::groups $name root] connect $best
     }
@@ -569,8 +584,26 @@ set stages [dict create]
 foreach name [dict keys $groups] {
     dict set stages $name 0
 }
+# The sample input register is clocked input_lead_ps before the rest. Its inputs' hold budget (0 ps) counts from
+# the mean arrival, so an earlier clock there is hold margin that no buffer has to pay for, and setup has over
+# 500 ps to spare between the pin and the register beside it. The lead stays within the sign-off limit on port
+# registers (5% of the period, 45.5 ps, from the mean) with room for the local trees' own skew.
+set input_lead_ps 25.0
+proc input_group {name} {
+    set inputs 0
+    set sinks [dict get $::groups $name sinks]
+    foreach pin $sinks {
+        if {[string match {u_distributor.in_*} $pin]} {
+            incr inputs
+        }
+    }
+    return [expr {2 * $inputs > [llength $sinks]}]
+}
 proc group_target {name} {
     if {[dict get $::groups $name kind] ne "sram"} {
+        if {[input_group $name]} {
+            return [expr {$::target - $::input_lead_ps}]
+        }
         return $::target
     }
     set sram [[get_pins [lindex [dict get $::groups $name sinks] 0]] instance]

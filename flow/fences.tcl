@@ -2,15 +2,19 @@
 # out, they are legalized outside the fence, into a band that may have no room for them.
 proc join_fences {} {
     set block [ord::get_db_block]
+    set core [$block getCoreArea]
     set fenced 0
     foreach region [$block getRegions] {
         set groups [$region getGroups]
         if {[$region getRegionType] ne "EXCLUSIVE" || ![llength $groups]} continue
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            # Port buffers and their hold buffers stand at the pin, outside the core, until legalized. Judged
+            # there, the input register's were left out of the west channel's fence and legalized into the
+            # bands, 110 um from the pins (600 ps of input setup).
             set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
             foreach boundary [$region getBoundaries] {
                 if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
                     [lindex $groups 0] addInst $inst
@@ -23,9 +27,83 @@ proc join_fences {} {
     puts "fences: $fenced cells joined the group of the region they stand in"
 }
 
-# Repair buffers a long top-level wire where the wire runs, which can be over a partition, 50 um from the nearest
-# row. The legalizer may move a cell that far at the top.
+# Repair buffers a long top-level wire along its straight route, which can run over a partition. Legalized from
+# there, the buffer lands in the nearest vertical channel, often at mid-height, and its nets then have to cross a
+# partition sideways, where the top has no horizontal layer (most of the first floorplan's overflow lay on such
+# nets). A cell over a partition goes instead to the band on its side of the partitions' middle, just outside the
+# partition's edge, at its own x: its nets then run up or down a channel and along a band.
+proc to_bands {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition_master} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach box $boxes {
+            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+            set step [ord::microns_to_dbu 1.0]
+            if {$y < ([$box yMin] + [$box yMax]) / 2} {
+                set target [expr {[$box yMin] - $step - [$cell getDY]}]
+            } else {
+                set target [expr {[$box yMax] + $step}]
+            }
+            $inst setLocation [$cell xMin] $target
+            incr moved
+            break
+        }
+    }
+    puts "fences: $moved cells moved from over a partition to its band"
+
+    # A net that spans a partition's centre line with no pin in either band has to cross it sideways. Its
+    # buffers go to the band nearer its pins, again until no such net has a buffer left at mid-height.
+    set south [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set middle [expr {($south + $north) / 2}]
+    set centres [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set moved 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+            set cells {}
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                set cell [[$iterm getInst] getBBox]
+                lappend xs [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                lappend ys [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                lappend cells [$iterm getInst]
+            }
+            if {[llength $xs] < 2} continue
+            set west [tcl::mathfunc::min {*}$xs]
+            set east [tcl::mathfunc::max {*}$xs]
+            if {![llength [lmap centre $centres {expr {$centre > $west && $centre < $east ? 1 : [continue]}}]]} continue
+            if {[tcl::mathfunc::min {*}$ys] < $south || [tcl::mathfunc::max {*}$ys] > $north} continue
+            set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            foreach inst $cells {
+                if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                set cell [$inst getBBox]
+                set step [ord::microns_to_dbu 1.0]
+                set target [expr {$mean < $middle ? $south - $step - [$cell getDY] : $north + $step}]
+                $inst setLocation [$cell xMin] $target
+                incr moved
+            }
+        }
+        puts "fences: pass $pass moved $moved buffers of nets across a partition at mid-height to a band"
+        if {!$moved} break
+    }
+}
+
+# The legalizer may move a cell 60 um across and 120 um up or down at the top.
 proc legalize_top {} {
+    to_bands
     join_fences
     detailed_placement -max_displacement {60 120}
 }

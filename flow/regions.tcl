@@ -61,13 +61,30 @@ foreach channel $channels {
     lappend stage_boxes $box
 }
 
-# The rotation unit reads each partition's codes over narrow buses that come down the vertical channels, and
-# gives the output stage two bits. Its stores meet in wide 4:1 selects, so it takes the outer rows of the south
-# band under partitions 2 and 3, where only the distributor's bus runs; in the north band it crowded the chain's
-# stages. The rows along the partitions stay free for the distributor's stages under their dist_* pins.
-set rotation_rows 24
-set rotation_group [fence rotation [list [list [lindex $partition_boxes 2 0] $core_y0 [lindex $partition_boxes 3 2] \
-    [expr {$core_y0 + $rotation_rows * $row_height}]]]]
+# The lowest edge of the SRAM pair in each vertical channel
+set pair_bottoms [lrepeat [llength $channels] $core_y1]
+foreach inst [instances_of $sram_master] {
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    for {set k 0} {$k < [llength $channels]} {incr k} {
+        lassign [lindex $channels $k] west east
+        if {$x > $west && $x < $east} {
+            lset pair_bottoms $k [expr {min([lindex $pair_bottoms $k], [ord::dbu_to_microns [$box yMin]])}]
+        }
+    }
+}
+
+# The rotation unit reads 14 bits of codes from each partition's lane writers and gives the output stage three
+# bits, but its 960 store flops meet in wide 4:1 selects, so its own nets are many and short. It stands in the
+# lower part of the vertical channel between partitions 2 and 3, whose upright layers (M3, M5, M7) carry those
+# nets. In the outer rows of the south band its selects ran along the band, under partitions 2 and 3 beside the
+# distributor's 240-bit bus, and doubled the band's horizontal load there (429 nets across partition 2's centre
+# line against 252 across partition 0's). The channel's mouth at the band and the 16 um below the SRAM pair, where
+# the lane writers' hold buffers go, stay free.
+set rotation_channel 2
+lassign [lindex $channels $rotation_channel] west east
+set rotation_group [fence rotation [list [list [expr {$west + $sram_halo}] [row_above [expr {$south_band_top + 2.0}]] \
+    [expr {$east - $sram_halo}] [row_below [expr {[lindex $pair_bottoms $rotation_channel] - 16.0}]]]]]
 
 # The distributor's input register, cutter and first channel stage stand in the west channel beside the in_data
 # pins. Its control flops, unfenced, were pulled into the vertical channels between the block-set gates of the
@@ -98,13 +115,7 @@ set passthrough_north [fence passthrough_north [list [list [expr {$bus_west - 1.
 # which flow/pins.tcl puts from 30 to 70 um below the pair. The 30 um under the pair stay free for its lane
 # writers and the hold buffers on its inputs: with the fence right below the pair, they crowded the 3.6 um
 # beside it and 90 cells found no legal site after hold repair.
-set pair_bottom $core_y1
-foreach inst [instances_of $sram_master] {
-    set box [$inst getBBox]
-    if {[ord::dbu_to_microns [$box xMin]] > [lindex $channels 3 0]} {
-        set pair_bottom [expr {min($pair_bottom, [ord::dbu_to_microns [$box yMin]])}]
-    }
-}
+set pair_bottom [lindex $pair_bottoms 3]
 set output_group [fence collector_output [list [list [expr {[lindex $channels 3 0] + $sram_halo}] \
     [row_below [expr {$pair_bottom - 74.0}]] $core_x1 [row_below [expr {$pair_bottom - 26.0}]]]]]
 

@@ -256,10 +256,22 @@ if {$design eq "scfr_top"} {
     set south_band [lindex $partition_boxes 0 1]
     set east_channel [lindex $partition_boxes end 2]
     set west_channel [lindex $partition_boxes 0 0]
-    # unit: name pattern, group pattern, where its region must lie
+    # A box inside a vertical channel between two neighbouring partitions, within the partitions' row
+    proc in_upright {partition_boxes bx0 by0 bx1 by1} {
+        foreach box $partition_boxes next [lrange $partition_boxes 1 end] {
+            if {$next eq ""} break
+            if {$bx0 >= [lindex $box 2] - 0.001 && $bx1 <= [lindex $next 0] + 0.001 &&
+                $by0 >= [lindex $box 1] - 0.001 && $by1 <= [lindex $box 3] + 0.001} {
+                return 1
+            }
+        }
+        return 0
+    }
+    # unit: name pattern, group pattern, where its region must lie (north or south band, east or west edge
+    # channel, or upright: a vertical channel between two partitions)
     set fenced_units {
         select-chain u_collector.u_select_chain.* select_chain_stage* north
-        rotation     u_collector.u_rotation.*     rotation           south
+        rotation     u_collector.u_rotation.*     rotation           upright
         distributor  u_distributor.cut_data*      distributor_front  west
         output       u_collector.u_output.*       collector_output   east
         pt-south     u_passthrough.south_stage*   passthrough_south  south
@@ -291,6 +303,7 @@ if {$design eq "scfr_top"} {
                     south { expr {$by1 <= $south_band + 0.001} }
                     east  { expr {$bx0 >= $east_channel - 0.001} }
                     west  { expr {$bx1 <= $west_channel + 0.001} }
+                    upright { in_upright $partition_boxes $bx0 $by0 $bx1 $by1 }
                 }]
                 if {!$inside} {
                     lappend faults [format "%s region (%.1f %.1f %.1f %.1f) leaves the %s band" [$group getName] \

@@ -52,3 +52,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in on the floorplan and the chains stitched after global placement, so the synthesized netlist has neither; scan_out is rewired from the RTL's constant to each chain's last flop"
+
+# COMMITTED VIEWS
+# make views writes them from the routed partition, each with a first line that names its generator
+[[rebuilt]]
+committed = "views/scfr_part.lef"
+built = "$build/views/scfr_part.lef"
+
+[[rebuilt]]
+committed = "views/scfr_part_ss.lib"
+built = "$build/views/scfr_part_ss.lib"
+
+[[rebuilt]]
+committed = "views/scfr_part_ff.lib"
+built = "$build/views/scfr_part_ff.lib"
