@@ -259,3 +259,117 @@ Not done
   buffers beside the ``in_data`` pins (an earlier clock at the input register would cut
   them, within the port-skew limit of 45.5 ps), and ``cfg_clk``'s spread against
   ``rx_clk`` between corners.
+
+Third round: the router's view of the partitions
+------------------------------------------------
+
+Both levels were built again from an empty tree on a new machine (``BUILD=build``, commit
+d1f8af4 and the top-only edits that became 8f23adc). The partition's netlist, placement,
+routing and ECO came out as before (ECO: hold -1.5 to +12.5 ps at SS with one swap), and its
+whole run ended ``SIGNOFF PASS scfr_part: 28 passed`` again; ``--record`` rewrote
+``runs/signoff.csv`` with the same figures. Its abstract and its SS and FF timing views are
+now committed under ``views/`` (``make views``) and sign-off's ``rebuilt`` check compares
+them with each new build (3 of 3 passed, run ``build/so_rebuilt``).
+
+M7 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first pattern route of the new floorplan (rotation unit in a vertical channel, below)
+left 156,362 overflows, 108,670 of them on M3, the overflow of the vertical layers lying over
+partition 1 at zero capacity across its whole height and over the span of the pass-through
+bus. The bus has nowhere else to go, so the router had no M7 there. Its resource table said
+as much: M7 offered 515,534 track-gcells, where the die holds about 3.0 million, the same
+share as M4 and M5, which the partitions do block. A small case with the four partitions
+alone on the top's outline gave:
+
+==========================================  ==================  ==========
+partition abstract                          M7 resource         M6
+==========================================  ==================  ==========
+M1 to M6 obstructed whole (as written)      650,427             664,271
+no M6 obstruction                           3,046,288           1,529,677
+no obstruction                              3,046,288           2,755,017
+M1 to M5 whole, M6 drawn as its shapes      1,502,664           1,080,083
+==========================================  ==================  ==========
+
+FastRoute takes a macro's obstruction on one layer as blocking the layer above it too,
+gcell by gcell; the power pins on M6, which are pins and not obstructions, do not count.
+Removing shapes from the database's master had no effect (its boxes can't be destroyed once
+read), which cost four runs before the small case settled it. ``flow/abstract.tcl`` now
+writes M1 to M5 whole and M6 as drawn, and the top's router keeps off M6 over the partitions
+by a region adjustment (``flow/backend.tcl``). That gave the top 1,210,195 of M7, but the
+partitions' own M6 wires touch most gcells over their middle, and over partition 1 the
+pass-through bus still found no M7: the first pattern route left 113,830 overflows, 90,174 on
+M7 (``build/t3p``).
+
+CUGR, OpenROAD's second global router, keeps M7 open over an M6 obstruction (the small case
+routed a net straight across a partition with no overflow). On the same database it left
+11,194 units of wire overflow on 13,447 nets after its maze stage, in 16 s (``build/t3c``),
+against FastRoute's 113,830. ``flow/global_route.tcl`` now uses it at the top. Its timing is
+not understood yet: estimated from its routes, setup read -1,310.0 ps at SS and -768.4 ps at
+FF, where the same database read -322.1 and +156.6 ps from FastRoute's routes, and the worst
+paths were not read before this record was written. The repair rounds' incremental reroute
+(``-start_incremental``, ``-end_incremental``) has not been run with CUGR.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rotation unit (4,796 cells, 777 um2) moved from the south band into the lower part of
+  the channel between partitions 2 and 3 (``flow/regions.tcl``; 56% of its fence). Its ports
+  are narrow, but its stores meet in wide selects that ran along the band. Nets crossing each
+  partition's centre line through the south band fell from 252, 276, 429 and 292 to 267, 275,
+  256 and 129 (``build/t1``, placed).
+* Repair buffers that stand over a partition, or on nets that cross one at mid-height with no
+  pin in a band, are moved to the band on their side before each legalization
+  (``flow/fences.tcl``). Nets crossing a partition at mid-height fell from 258 to 6; the north
+  band took the rest (crossings 44, 317, 357 and 258).
+* Port buffers and their hold buffers stand at the pins, outside the core, until legalized.
+  The fence test read their position there, so they joined no group, and the legalizer moved
+  the input register's buffers out of the west channel into the bands: ``in_data[121]`` went
+  from the pin to a hold buffer at y = 11.3 um, a port buffer at y = 227.6 um and back to its
+  register at mid-height (625 ps of setup). The test now clamps the position into the core.
+  After the tree's legalization the worst setup went from -597.3 to -175.7 ps at SS.
+
+Pictures: ``scfr_top_bands.png`` now shows this placement (``build/t3``). The congestion
+picture ``scfr_top_congestion.png`` is still the previous floorplan's.
+
+Clock tree
+~~~~~~~~~~
+
+Groups farther than 45 um from their tap are fed through BUFx16f repeaters at that pitch,
+and the sample input register is clocked 25 ps before the rest. With the routed partition's
+views the partitions' registers stand at 568.3 ps at SS (pins at 280.1 to 280.9 ps), 181
+padding stages brought 102 groups to them, and before hold repair the worst hold was -93.5 ps
+at SS and -72.9 ps at FF, against -148.1 ps at FF on ``in_data[121]`` before. Hold repair
+still inserted 2,942 buffers (``build/scfr_top``, tree stage).
+
+Timing after the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS after the tree's legalization, placement parasitics (``build/t3``):
+
+=============================================================  =========  ==========
+class                                                          worst      endpoints
+=============================================================  =========  ==========
+select chain to ``scan_out`` (a chain ends in the north band)  -174.1 ps  1
+column write control to the lane writers' slot gate enables    -113.6 ps  6
+read sequencer to the rotation unit                            -81.4 ps   4
+rotation unit to the output register (``rho_queue``)           -78.4 ps   68
+rotation unit's own count                                      -75.5 ps   2
+=============================================================  =========  ==========
+
+The last three come from the rotation unit's move away from the read sequencer and the
+output register. Each is for the global-route stage's repair rounds, which were not reached
+with CUGR in this round.
+
+Not done in this round
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was not routed in detail, signed off, timed flat or given a clock report. Its
+``signoff/pending`` rows keep the frozen top's figures beside this round's. The top's control
+mutants stay at 13 of 20: every survivor was simulated against the unmutated top over every
+bench case from zeros and from ones and 72 random runs of 30,000 cycles, and none changed an
+output under inputs that the specification allows (``signoff/pending``). The random runs also
+found that a receive-reset pulse that falls and rises between two clock edges fires the
+partition's assertion ``read_two_cycles`` (``rtl/part/scfr_input_buffer.sv``) a few edges after
+the partition leaves reset, because its ``$past`` looks back across the reset. Whether the
+outputs then match the model was not checked.

@@ -222,6 +222,50 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 71,021
      - not routed
      - 472.056 x 236.22 um
+   * - closure, third round
+     - 2026-12-22
+     - d1f8af4 with top-only edits (8f23adc)
+     - partition, ``build`` (empty tree)
+     - GDS, views, ECO, whole sign-off (PASS)
+     - +13.8 ps
+     - 0.0 ps
+     - +12.5 ps (SS), +2.2 ps (FF)
+     - 0
+     - 0 (router and deck)
+     - 103.032 x 212.22 um, 79,174 cells
+   * - closure, third round
+     - 2026-12-22
+     - before 8f23adc, partition views from its tree stage
+     - top, ``build/t1``
+     - tree, first pattern route (FastRoute)
+     - -521.6 ps
+     - -67,332.5 ps (flow)
+     - +2.2 ps (SS), -20.1 ps (FF)
+     - 156,362
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, third round
+     - 2026-12-22
+     - before 8f23adc (partition M6 drawn, port buffers fenced)
+     - top, ``build/t3p``
+     - tree, first pattern route (FastRoute)
+     - -322.1 ps
+     - -10,274.0 ps (flow)
+     - +5.6 ps (SS), -19.4 ps (FF)
+     - 113,830
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, third round
+     - 2026-12-22
+     - as above, CUGR
+     - top, ``build/t3c``
+     - tree, global route (CUGR, no repair)
+     - -1,310.0 ps (not read)
+     - -50,128.7 ps (flow)
+     - -76.4 ps (SS), -86.3 ps (FF)
+     - 11,194 (wire overflow)
+     - not routed
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

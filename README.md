@@ -29,25 +29,30 @@ the first block after a drop or a receive reset, and every reset synchronizer ha
 plain flops after its asynchronous stages. The partition's RTL and netlist are unchanged
 by them.
 
-The partition is signed off. It was built again from an empty tree (`BUILD=build/s4`)
-with the committed scripts on 2026-12-22, an ECO stage on the routed database closed the
-first pass's 0.8 ps hold miss with one RVT swap, and its whole `signoff` run ended
-`SIGNOFF PASS scfr_part: 28 passed` (run with `--record` at commit ae467b1, row in
-`runs/signoff.csv`, figures in `runs/closure.rst`).
+The partition is signed off. It was built again from an empty tree (`BUILD=build`) with the
+committed scripts on 2026-12-22, on a new machine, and came out as the earlier tree
+`build/s4` did: an ECO stage on the routed database closed its one hold miss with one RVT
+swap, and its whole `signoff` run ended `SIGNOFF PASS scfr_part: 28 passed` (run with
+`--record` on commit d1f8af4 with edits to the top's scripts alone, the figures in
+`runs/signoff.csv` unchanged; `runs/closure.rst`). Its abstract and its SS and FF timing views
+are committed under `views/` (`make views`), and sign-off's `rebuilt` check compares them with
+each build.
 
-The top is not signed off. Its floorplan, clock tree and grid were designed again in
-this round (`runs/closure.rst`): fences for the collector's units, the distributor's front
-end and the pass-through stages, a clock tree built from the placement, and M7 straps on
-the partitions' centre lines. The top does not route yet: the first pattern route of the
-best floorplan measured leaves 52,429 overflows (84,494 on the frozen top), and it was
-neither routed in detail nor signed off in this round. Its `signoff/pending` rows carry the
-frozen top's figures.
+The top is not signed off and does not route yet. In this round (`runs/closure.rst`, third
+round) its global router was found to give the top no M7 over the partitions: FastRoute
+takes the partitions' M6 obstruction as blocking M7 too, so every net that crosses a
+partition, the pass-through bus first, overflowed whatever the floorplan. The partition's
+abstract now draws M6 as its own shapes and the top routes globally with CUGR, which left
+11,194 units of wire overflow on the current floorplan against 113,830 with FastRoute. The
+rotation unit moved into a vertical channel, repair buffers over the partitions go to the
+bands, and the input register's port buffers stay in their fence. The top was not routed in
+detail, and its `signoff/pending` rows carry the frozen top's figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build/s4`): setup +13.8 ps (SS), hold +13.2 ps (SS), +8.7 ps (TT), +2.2 ps (FF); top not timed on a routed layout in this round (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); the new floorplan's tree stage reached +1.4 ps of setup and +19.3 and +5.0 ps of hold before legalization | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); after this round's tree and legalization the top read -175.7 ps of setup at SS, placement parasitics (`build/t3`) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -60,19 +65,21 @@ frozen top's figures.
 
 ## Open items
 
-- The top does not route. On the committed floorplan the first pattern route leaves 52,429
-  overflows, over partition 1 and in the south band most, many on nets of repair buffers
-  and of the collector's read data that cross partitions. Legalization in the west channel
-  moves input-register cells far from the `in_data` pins (up to 635 ps of input setup), where
-  the input register's hold buffers crowd the channel (`runs/closure.rst`).
+- The top does not route. With CUGR the current floorplan's global route leaves 11,194 units
+  of wire overflow on 13,447 nets, and the setup it then reads (-1,310.0 ps at SS) was not yet
+  traced; the repair rounds' incremental reroute has not been run with CUGR. After the tree the
+  worst setup classes are a scan chain that ends in the north band (-174.1 ps to `scan_out`),
+  the column write control to the slot gates (-113.6 ps) and the paths into and out of the
+  rotation unit in its new channel (-81.4 and -78.4 ps) (`runs/closure.rst`, third round).
 - The top's sign-off, flat timing of the whole block and the clock report on a routed top
   wait for a top that routes.
-- The top's control-mutant bar is open (`signoff/pending`): the seven survivors change
-  no output or need 65,536 events.
-- The partition's stages of `build/s4` up to routing were kept when later commits changed
-  the scripts they read in branches for the top only. A second empty tree routed with the
-  scripts of commit 67b9423 gave the same netlist, placed DEF, routed SPEF (but for its
-  date) and timing; its `route.odb` differs in its bytes, not traced (`runs/closure.rst`).
+- The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
+  output under inputs that the specification allows, which simulation over every bench case
+  and 72 random runs of 30,000 cycles confirmed, and one needs 65,536 anchor events.
+- A receive-reset pulse that falls and rises between two clock edges fires the partition's
+  assertion `read_two_cycles` a few edges after reset, because its `$past` looks back across
+  the reset. No bench run makes such a pulse, and whether the outputs then match the model
+  was not checked.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
@@ -99,8 +106,7 @@ random values, the unit benches, the four-state reset check, the reset structure
 synthesized top, the partition's flow through placement with the flow's own checks, the
 floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
 with the partition's views taken from placement, and then the pin-order self-test.
-From a clean checkout of commit b03ae7c, with an empty HOME, `.ci/run` passed in 11 minutes
-on this machine.
+From a clean checkout of commit d1f8af4, with an empty HOME, `.ci/run` passed in 12 minutes.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
@@ -118,7 +124,9 @@ global route stage, since it misses setup by more than 25 ps there and does not 
     ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=0 ROUTE_REPAIR_ROUNDS=0 \
     ROUTE_STOP_PS=-500 ROUTE_END_ITER=1 ROUTE_ALLOW_VIOLATIONS=1 make final-top
 
-(see `flow/global_route.tcl` and `flow/detail_route.tcl`).
+(see `flow/global_route.tcl` and `flow/detail_route.tcl`). The top's global route uses
+CUGR; `ROUTE_FASTROUTE=1` gives FastRoute back, for comparison. `make views` writes the
+partition's abstract and timing views that are committed under `views/`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA,
 Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, GNU make,
