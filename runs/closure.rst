@@ -304,11 +304,21 @@ M7 (``build/t3p``).
 CUGR, OpenROAD's second global router, keeps M7 open over an M6 obstruction (the small case
 routed a net straight across a partition with no overflow). On the same database it left
 11,194 units of wire overflow on 13,447 nets after its maze stage, in 16 s (``build/t3c``),
-against FastRoute's 113,830. ``flow/global_route.tcl`` now uses it at the top. Its timing is
-not understood yet: estimated from its routes, setup read -1,310.0 ps at SS and -768.4 ps at
-FF, where the same database read -322.1 and +156.6 ps from FastRoute's routes, and the worst
-paths were not read before this record was written. The repair rounds' incremental reroute
-(``-start_incremental``, ``-end_incremental``) has not been run with CUGR.
+against FastRoute's 113,830. ``flow/global_route.tcl`` now uses it at the top. Its result is not
+legal yet. Estimated from its routes, setup read -1,310.0 ps at SS and -768.4 ps at FF, where
+the same database read -322.1 and +156.6 ps from FastRoute's routes. The worst paths are local
+nets of the collector columns (``write_control.write_address`` to the SRAMs' ``waddr_in`` and to
+``written``, -1,310.0 to -852.1 ps, columns 0 and 1), and the congestion picture
+(``scfr_top_congestion.png``, the same route drawn by ``flow/top_images.tcl``) shows what the
+overflow is: horizontal wires drawn straight over the partitions, where the top has no
+horizontal layer, on nets that CUGR left unresolved. Over the die its heat map reads a mean
+use of 55 to 75% in the bands under partitions 0 to 2 (31% under partition 3), 50% in the
+channel that holds the rotation unit and 17 to 20% in the other channels; the gcells above
+100% lie under partition 1 in the south band (106, 3%), above it in the north band (60) and
+in the rotation unit's channel (32). One repair round on CUGR's routes stopped at once:
+``RSZ-0074 Failed to build tree from global routes ... found route to 1 pins, expected 2``, on a
+net that the router had not connected (``build/t3r``). So the flow's repair rounds can't run
+on CUGR's routes until every net is routed.
 
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +339,9 @@ Floorplan and placement
   register at mid-height (625 ps of setup). The test now clamps the position into the core.
   After the tree's legalization the worst setup went from -597.3 to -175.7 ps at SS.
 
-Pictures: ``scfr_top_bands.png`` now shows this placement (``build/t3``). The congestion
-picture ``scfr_top_congestion.png`` is still the previous floorplan's.
+Pictures: ``scfr_top_bands.png`` shows this placement (``build/t3``), power grid and fill
+hidden, each fence in its own colour, and ``scfr_top_congestion.png`` CUGR's global route of
+the same placement after the tree (``build/t3c``).
 
 Clock tree
 ~~~~~~~~~~

@@ -66,8 +66,10 @@ detail, and its `signoff/pending` rows carry the frozen top's figures.
 ## Open items
 
 - The top does not route. With CUGR the current floorplan's global route leaves 11,194 units
-  of wire overflow on 13,447 nets, and the setup it then reads (-1,310.0 ps at SS) was not yet
-  traced; the repair rounds' incremental reroute has not been run with CUGR. After the tree the
+  of wire overflow on 13,447 nets, drawn straight over the partitions where the top has no
+  horizontal layer, with the bands under and above partition 1 and the rotation unit's
+  channel the fullest. The setup it reads (-1,310.0 ps at SS) lies on such nets of the
+  collector columns, and the flow's repair rounds stop on CUGR's unconnected nets (RSZ-0074). After the tree the
   worst setup classes are a scan chain that ends in the north band (-174.1 ps to `scan_out`),
   the column write control to the slot gates (-113.6 ps) and the paths into and out of the
   rotation unit in its new channel (-81.4 and -78.4 ps) (`runs/closure.rst`, third round).
