@@ -90,13 +90,14 @@ had a stamp.
 View names in the sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once the final views exist, the abstracts and the Liberty views of both corners are
-committed under ``views/`` with the hand-off names (``views/scfr_part.lef``,
-``views/scfr_part_ss.lib``, ``views/scfr_part_ff.lib`` and the same for ``scfr_top``). Each
-level's sign-off configuration then gets one ``[[rebuilt]]`` entry for each of its own
-three views, with ``committed`` the file under ``views/`` and ``built`` the file that the
-flow writes (``$build/scfr_part/scfr_part_slow.lib`` for ``views/scfr_part_ss.lib``), so
-that every sign-off run shows that the committed views are those of the layout it judges.
+The partition's abstract and its Liberty views at SS and FF are committed under ``views/``
+(``views/scfr_part.lef``, ``views/scfr_part_ss.lib``, ``views/scfr_part_ff.lib``), written
+by ``make views`` from the routed partition with a first line that names the generator. The
+partition's sign-off configuration has one ``[[rebuilt]]`` entry for each, so that every
+sign-off run shows that the committed views are those of the layout it judges. The top's
+views follow once the top is routed and signed off. The partition's abstract obstructs M1
+to M5 over its whole area and draws M6 as its own wires, so that a router above it sees the
+M7 tracks that those wires leave open (``runs/closure.rst``, third round).
 GDS, netlists and SPEF are not committed.
 
 
