@@ -96,8 +96,10 @@ by ``make views`` from the routed partition with a first line that names the gen
 partition's sign-off configuration has one ``[[rebuilt]]`` entry for each, so that every
 sign-off run shows that the committed views are those of the layout it judges. The top's
 views follow once the top is routed and signed off. The partition's abstract obstructs M1
-to M5 over its whole area and draws M6 as its own wires, so that a router above it sees the
-M7 tracks that those wires leave open (``runs/closure.rst``, third round).
+to M5 over its whole area and leaves M6 open: the top covers each partition with an M6
+routing obstruction of its own, because the global router takes a block's M6 obstruction as
+blocking M7 too (``runs/closure.rst``, third round). A level that places the partition must
+do the same.
 GDS, netlists and SPEF are not committed.
 
 

@@ -30,29 +30,22 @@ if {$stage in {floorplan scan pdn gpl stitch place}} {
     }
 }
 
-# M1 to M5 are obstructed whole, M6 by its own shapes. The global router takes an obstruction on a layer as
-# blocking the layer above it too, gcell by gcell, so a whole-area M6 obstruction left the top no M7 over the
-# partitions, the only layer it may cross them on. M6 drawn as its shapes leaves M7 free wherever a gcell holds
-# none, and the detailed router still sees every M6 wire of the partition.
+# M1 to M5 are obstructed whole and M6 not at all: the top covers the partitions with M6 routing obstructions of
+# its own (flow/regions.tcl). The global router takes a block's obstruction on a layer as blocking the layer above
+# it too, so an M6 obstruction in the abstract, whole or drawn as the partition's wires, left the top no M7 over
+# the partitions, the only layer it may cross them on.
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.bloated.lef
-write_abstract_lef -bloat_factor 0 $out_dir/$design.drawn.lef
-proc obstruction_block {file layer} {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set start [string first "  OBS" $text]
-    if {$start < 0 || ![regexp -start $start -indices "\n    LAYER $layer ;\n.*?(?=\n    LAYER |\n  END)" $text range]} {
-        error "FLOW CHECK FAILED: $file has no $layer obstruction"
-    }
-    return [list $text {*}$range]
-}
-lassign [obstruction_block $out_dir/$design.bloated.lef M6] bloated bloated_first bloated_last
-lassign [obstruction_block $out_dir/$design.drawn.lef M6] drawn drawn_first drawn_last
-set stream [open $out_dir/$design.lef w]
-puts -nonewline $stream [string replace $bloated $bloated_first $bloated_last \
-    [string range $drawn $drawn_first $drawn_last]]
+set stream [open $out_dir/$design.bloated.lef]
+set text [read $stream]
 close $stream
-file delete $out_dir/$design.bloated.lef $out_dir/$design.drawn.lef
+set start [string first "  OBS" $text]
+if {$start < 0 || ![regexp -start $start -indices {\n    LAYER M6 ;\n[^\n]*(?=\n)} $text range]} {
+    error "FLOW CHECK FAILED: the abstract has no single M6 obstruction to take out"
+}
+set stream [open $out_dir/$design.lef w]
+puts -nonewline $stream [string replace $text {*}$range]
+close $stream
+file delete $out_dir/$design.bloated.lef
 # A view is written in a session of its own corner: with several loaded, the fast view takes the slow corner's
 # clock-to-output and hides hold misses at the top.
 if {[llength $corners] != 1} {

@@ -47,14 +47,6 @@ proc routing_settings {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
     # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 and up (19 ohm/um on M5).
     set_wire_rc -clock -layer M5
-    # The partition's abstract draws M6 as its own shapes (flow/abstract.tcl), so the router sees free M6 tracks
-    # between them. The top crosses a partition on M7 alone.
-    foreach inst [instances_of $::partition_master] {
-        set box [$inst getBBox]
-        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-            ord::dbu_to_microns $value
-        }] -layer M6 -adjustment 1.0
-    }
 }
 
 # Hold repair with the kit's delay cells allowed for its span alone; a buffer budget that runs out (RSZ-0060)

@@ -23,12 +23,6 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 }
 set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? \
     $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
-# The top routes with CUGR. FastRoute takes a macro's obstruction on a layer as blocking the layer above it too,
-# so the partitions' M6 obstruction left the top no M7 over them (M7 overflow 90,174 at the first pattern route
-# with M6 drawn as shapes); CUGR keeps M7 open there.
-if {$design eq "scfr_top" && !([info exists ::env(ROUTE_FASTROUTE)] && $::env(ROUTE_FASTROUTE))} {
-    lappend congestion_options -use_cugr
-}
 pin_access
 global_route -congestion_iterations $congestion_iterations -resistance_aware -verbose {*}$congestion_options \
     -congestion_report_file $out_dir/reports/route_congestion.rpt

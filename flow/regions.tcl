@@ -218,3 +218,11 @@ foreach group [$block getGroups] {
         [llength [$group getInsts]] $area $room [expr {100.0 * $area / $room}]]
 }
 puts "fences: $named flops and clock gates by name, [expr {[dict size $members] - $named}] gates by their loads"
+
+# ROUTING OBSTRUCTIONS
+# The partitions' abstract leaves M6 open (flow/abstract.tcl), and the top may cross a partition on M7 alone.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach inst [instances_of $partition_master] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

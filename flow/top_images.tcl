@@ -56,13 +56,8 @@ if {$image eq "bands"} {
     # ROUTE_CONGESTION_ITERATIONS as in flow/global_route.tcl; 0 shows the first pattern route.
     set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? \
         $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
-    # The router of flow/global_route.tcl: CUGR unless ROUTE_FASTROUTE=1.
-    set router {}
-    if {!([info exists ::env(ROUTE_FASTROUTE)] && $::env(ROUTE_FASTROUTE))} {
-        set router -use_cugr
-    }
     pin_access
-    global_route -congestion_iterations $congestion_iterations -resistance_aware -allow_congestion {*}$router
+    global_route -congestion_iterations $congestion_iterations -resistance_aware -allow_congestion
     # The heat map is filled when it is first read, which save_image alone doesn't do. The dump holds its
     # values, in per cent of each gcell's capacity.
     gui::dump_heatmap Routing $out_dir/reports/congestion_heatmap.csv

@@ -294,31 +294,44 @@ M1 to M5 whole, M6 drawn as its shapes      1,502,664           1,080,083
 FastRoute takes a macro's obstruction on one layer as blocking the layer above it too,
 gcell by gcell; the power pins on M6, which are pins and not obstructions, do not count.
 Removing shapes from the database's master had no effect (its boxes can't be destroyed once
-read), which cost four runs before the small case settled it. ``flow/abstract.tcl`` now
-writes M1 to M5 whole and M6 as drawn, and the top's router keeps off M6 over the partitions
-by a region adjustment (``flow/backend.tcl``). That gave the top 1,210,195 of M7, but the
-partitions' own M6 wires touch most gcells over their middle, and over partition 1 the
-pass-through bus still found no M7: the first pattern route left 113,830 overflows, 90,174 on
-M7 (``build/t3p``).
+read), which cost four runs before the small case settled it. Two fixes were tried first:
 
-CUGR, OpenROAD's second global router, keeps M7 open over an M6 obstruction (the small case
-routed a net straight across a partition with no overflow). On the same database it left
-11,194 units of wire overflow on 13,447 nets after its maze stage, in 16 s (``build/t3c``),
-against FastRoute's 113,830. ``flow/global_route.tcl`` now uses it at the top. Its result is not
-legal yet. Estimated from its routes, setup read -1,310.0 ps at SS and -768.4 ps at FF, where
-the same database read -322.1 and +156.6 ps from FastRoute's routes. The worst paths are local
-nets of the collector columns (``write_control.write_address`` to the SRAMs' ``waddr_in`` and to
-``written``, -1,310.0 to -852.1 ps, columns 0 and 1), and the congestion picture
-(``scfr_top_congestion.png``, the same route drawn by ``flow/top_images.tcl``) shows what the
-overflow is: horizontal wires drawn straight over the partitions, where the top has no
-horizontal layer, on nets that CUGR left unresolved. Over the die its heat map reads a mean
-use of 55 to 75% in the bands under partitions 0 to 2 (31% under partition 3), 50% in the
-channel that holds the rotation unit and 17 to 20% in the other channels; the gcells above
-100% lie under partition 1 in the south band (106, 3%), above it in the north band (60) and
-in the rotation unit's channel (32). One repair round on CUGR's routes stopped at once:
-``RSZ-0074 Failed to build tree from global routes ... found route to 1 pins, expected 2``, on a
-net that the router had not connected (``build/t3r``). So the flow's repair rounds can't run
-on CUGR's routes until every net is routed.
+* M6 drawn as the partition's own wires in the abstract, with the top kept off M6 over the
+  partitions by a region adjustment. The top then had 1,210,195 of M7, but the partition's M6
+  wires touch most gcells over its middle, and over partition 1 the bus still found no M7:
+  the first pattern route left 113,830 overflows, 90,174 on M7 (``build/t3p``).
+* CUGR, OpenROAD's second global router, which keeps M7 open over an M6 obstruction. It left
+  11,194 units of wire overflow on 13,447 nets (``build/t3c``), but drawn straight over the
+  partitions on nets it had not resolved, with -1,310.0 ps of setup on such nets of the
+  collector columns, and the flow's first repair round stopped on a net it had not connected
+  (``RSZ-0074``, ``build/t3r``).
+
+The fix that stands takes the M6 obstruction out of the partition's abstract (M1 to M5 stay
+obstructed whole) and gives the top a routing obstruction on M6 over each partition
+(``flow/regions.tcl``), which FastRoute does not extend upwards; in the small case that left
+M6 blocked (654,266) and M7 whole (3,046,288), and a net crossed a partition in a straight
+235 um. The detailed router sees the same obstruction, so the partition's M6 wires stay
+clear of the top's. On the rebuilt top (``build/scfr_top``, tree stage, ``build/g0``) M7 offers
+2,451,509, and the first pattern route left:
+
+=====  ==========  ====================================================
+layer  overflow    where
+=====  ==========  ====================================================
+M2     3,751       south band under partition 1, and over partitions 2, 3
+M3     1,913       the rotation unit's channel
+M4     6,122       over partitions 2 and 3 (zero capacity)
+M5     1,310       the rotation unit's channel
+M6     14,171      over partitions 0 to 3 (zero capacity)
+M7     1,085
+total  28,352      against 52,429 on the second round's floorplan
+=====  ==========  ====================================================
+
+In the router's congestion report (19,374 units over its gcells), 12,838 is horizontal over
+the partitions at zero capacity (5,348 over partition 2, 4,782 over partition 3), nets that the pattern route draws straight across
+and that the congestion iterations must move into a band. The rest lies in the rotation
+unit's channel (3,783, vertical), the south band under partition 1 (1,489) and the north band
+above it (643). Setup at SS read -373.2 ps on these routes, hold -3.1 ps at SS and -20.5 ps at
+FF, before any repair round.
 
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +354,10 @@ Floorplan and placement
 
 Pictures: ``scfr_top_bands.png`` shows this placement (``build/t3``), power grid and fill
 hidden, each fence in its own colour, and ``scfr_top_congestion.png`` CUGR's global route of
-the same placement after the tree (``build/t3c``).
+that placement after the tree (``build/t3c``, drawn by ``flow/top_images.tcl`` as of 13122d1,
+when it routed with CUGR). The same picture of FastRoute's route after the
+obstruction fix reads every partition as full, since their horizontal capacity is zero, and
+was not kept.
 
 Clock tree
 ~~~~~~~~~~
@@ -369,8 +385,8 @@ rotation unit's own count                                      -75.5 ps   2
 =============================================================  =========  ==========
 
 The last three come from the rotation unit's move away from the read sequencer and the
-output register. Each is for the global-route stage's repair rounds, which were not reached
-with CUGR in this round.
+output register. Each is for the global-route stage's repair rounds. On the rebuilt top the
+tree stage read -174.2 ps of setup at SS after legalization, with 3,091 hold buffers.
 
 Not done in this round
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -266,6 +266,17 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 11,194 (wire overflow)
      - not routed
      - 472.056 x 236.22 um
+   * - closure, third round
+     - 2026-12-22
+     - after 13122d1 (M6 obstruction at the top)
+     - top, ``build/scfr_top`` (``build/g0``)
+     - tree, first pattern route (FastRoute)
+     - -373.2 ps
+     - -10,192.0 ps (flow)
+     - -3.1 ps (SS), -20.5 ps (FF)
+     - 28,352
+     - not routed
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

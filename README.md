@@ -40,13 +40,15 @@ each build.
 
 The top is not signed off and does not route yet. In this round (`runs/closure.rst`, third
 round) its global router was found to give the top no M7 over the partitions: FastRoute
-takes the partitions' M6 obstruction as blocking M7 too, so every net that crosses a
-partition, the pass-through bus first, overflowed whatever the floorplan. The partition's
-abstract now draws M6 as its own shapes and the top routes globally with CUGR, which left
-11,194 units of wire overflow on the current floorplan against 113,830 with FastRoute. The
-rotation unit moved into a vertical channel, repair buffers over the partitions go to the
-bands, and the input register's port buffers stay in their fence. The top was not routed in
-detail, and its `signoff/pending` rows carry the frozen top's figures.
+takes a block's obstruction on M6 as blocking M7 too, so every net that crosses a partition,
+the pass-through bus first, overflowed whatever the floorplan. The partition's abstract now
+leaves M6 open and the top puts its own M6 routing obstruction over each partition, which
+gave the top its M7 back: the first pattern route of the rebuilt top leaves 28,352
+overflows (52,429 on the second round's floorplan, 113,830 with M7 still blocked), most of
+them nets drawn straight across partitions 2 and 3 that the congestion iterations must move
+into the bands. The rotation unit moved into a vertical channel, repair buffers over the
+partitions go to the bands, and the input register's port buffers stay in their fence. The
+top was not routed in detail, and its `signoff/pending` rows carry the frozen top's figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -65,14 +67,12 @@ detail, and its `signoff/pending` rows carry the frozen top's figures.
 
 ## Open items
 
-- The top does not route. With CUGR the current floorplan's global route leaves 11,194 units
-  of wire overflow on 13,447 nets, drawn straight over the partitions where the top has no
-  horizontal layer, with the bands under and above partition 1 and the rotation unit's
-  channel the fullest. The setup it reads (-1,310.0 ps at SS) lies on such nets of the
-  collector columns, and the flow's repair rounds stop on CUGR's unconnected nets (RSZ-0074). After the tree the
-  worst setup classes are a scan chain that ends in the north band (-174.1 ps to `scan_out`),
-  the column write control to the slot gates (-113.6 ps) and the paths into and out of the
-  rotation unit in its new channel (-81.4 and -78.4 ps) (`runs/closure.rst`, third round).
+- The top does not route. The first pattern route leaves 28,352 overflows, horizontal over
+  partitions 2 and 3 and vertical in the rotation unit's channel most; a global route with the
+  congestion iterations and repair rounds was started on it (`runs/closure.rst`). After the
+  tree the worst setup classes are a scan chain that ends in the north band (-174.1 ps to
+  `scan_out`), the column write control to the slot gates (-113.6 ps) and the paths into and
+  out of the rotation unit in its new channel (-81.4 and -78.4 ps).
 - The top's sign-off, flat timing of the whole block and the clock report on a routed top
   wait for a top that routes.
 - The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
@@ -126,8 +126,7 @@ global route stage, since it misses setup by more than 25 ps there and does not 
     ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=0 ROUTE_REPAIR_ROUNDS=0 \
     ROUTE_STOP_PS=-500 ROUTE_END_ITER=1 ROUTE_ALLOW_VIOLATIONS=1 make final-top
 
-(see `flow/global_route.tcl` and `flow/detail_route.tcl`). The top's global route uses
-CUGR; `ROUTE_FASTROUTE=1` gives FastRoute back, for comparison. `make views` writes the
+(see `flow/global_route.tcl` and `flow/detail_route.tcl`). `make views` writes the
 partition's abstract and timing views that are committed under `views/`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA,
