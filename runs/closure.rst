@@ -391,7 +391,10 @@ tree stage read -174.2 ps of setup at SS after legalization, with 3,091 hold buf
 Not done in this round
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top was not routed in detail, signed off, timed flat or given a clock report. Its
+A global route of the rebuilt top with the 50 congestion iterations and three repair rounds
+(``flow/global_route.tcl``, 8 threads) was started at 22:13 and was in its 24th iteration at
+23:00, when this record was written; it reports no overflow until it ends, and its result is
+not known. The top was not routed in detail, signed off, timed flat or given a clock report. Its
 ``signoff/pending`` rows keep the frozen top's figures beside this round's. The top's control
 mutants stay at 13 of 20: every survivor was simulated against the unmutated top over every
 bench case from zeros and from ones and 72 random runs of 30,000 cycles, and none changed an
