@@ -120,7 +120,8 @@ DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) PART_DIR=$(PART) $(4) \
 endef
 
 # One set of stages for each level: $(1) level, $(2) its folder, $(3) inputs that every stage of the level
-# reads besides its own (the partition's views, at the top), $(4) the stitch settings.
+# reads besides its own (the partition's views, at the top), $(4) the chains of each clock, $(5) the chains'
+# order (flow/scan_stitch.tcl, SCAN_ORDER; empty for its default).
 define level_stages
 
 $(2)/stamps/floorplan.sha: $(2)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) \
@@ -155,11 +156,12 @@ $(2)/gpl.odb: $(2)/stamps/gpl.sha
 
 # Chains are stitched by placement, before repair and legalization.
 $(2)/stamps/stitch.sha: $(2)/gpl.odb flow/scan_stitch.tcl flow/scan_liberty.tcl FORCE
-	$$(call write_stamp,SCAN_CHAINS=$(4))
+	$$(call write_stamp,SCAN_CHAINS=$(4)$(if $(5), SCAN_ORDER=$(5)))
 
 $(2)/stitch.odb $(2)/scan_chains.txt &: $(2)/stamps/stitch.sha
 	@mkdir -p $(2)/logs
 	INPUT_DB=$(2)/gpl.odb OUTPUT_DB=$(2)/stitch.odb CHAIN_FILE=$(2)/scan_chains.txt SCAN_CHAINS="$(4)" \
+		$(if $(5),SCAN_ORDER=$(5)) \
 		$$(call timed,$(2)/logs/stitch.time) \
 		$(OPENROAD) -no_init -no_splash -exit -log $(2)/logs/stitch.log flow/scan_stitch.tcl
 
@@ -210,7 +212,7 @@ $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.gds $(2)/f
 endef
 
 $(eval $(call level_stages,scfr_part,$(PART),,))
-$(eval $(call level_stages,scfr_top,$(TOP),$(PART_VIEWS) flow/fences.tcl,$(TOP_SCAN_CHAINS)))
+$(eval $(call level_stages,scfr_top,$(TOP),$(PART_VIEWS) flow/fences.tcl,$(TOP_SCAN_CHAINS),bands))
 
 # PARTITION VIEWS
 # One session a corner, so that each view keeps its own clock-to-output. The routed database (final) gives the

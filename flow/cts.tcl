@@ -319,6 +319,15 @@ report_corners "cts after hold repair"
 if {$design eq "scfr_top"} {
     source flow/fences.tcl
     legalize_top
+    # Repair buffers that stood over a partition went to a band, and legalization moved others out of full
+    # channels: setup fell from -56.6 to -183.5 ps and hold from +17.4 to -184.5 ps at the slow corner on one trial
+    # floorplan. A second round repairs from the legal places, and its few new cells are legalized again.
+    estimate_parasitics -placement
+    report_corners "cts after legalization"
+    repair_timing -setup -repair_tns 100
+    repair_hold 5.0
+    report_corners "cts after second repair"
+    legalize_top
 } else {
     detailed_placement
 }

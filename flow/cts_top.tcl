@@ -303,6 +303,13 @@ proc split_gates {gates clock} {
             set master [$inst getMaster]
             $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
+            # A gate in a fence leaves it, since its run may stand in another unit's region; the fences
+            # (flow/fences.tcl) give it the group of the region that it now stands in. Kept in its own, the gate of
+            # registers in two channels went back to its region and drove the other run across a partition.
+            set group [$inst getGroup]
+            if {$group ne "NULL"} {
+                $group removeInst $inst
+            }
             add_group [$inst getName] gate [$inst findITerm CLK] [lmap iterm $run {pin_name $iterm}]
             lappend local_nets [$net getName]
             incr copy

@@ -10,6 +10,10 @@ set_routing_layers -signal $signal_layers -clock M4-[lindex [split $signal_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # ELECTRICAL REPAIR
+if {$design eq "scfr_top"} {
+    source flow/fences.tcl
+    keep_passthrough 1
+}
 estimate_parasitics -placement
 repair_design
 

@@ -1,3 +1,23 @@
+# The pass-through bits cross partition 1 on M7 alone, one straight track a bit from the south stage to the north
+# stage (235 um). The placement estimate takes the average wire (32 ohm/um, where M7 has 13), so repair buffered
+# each bit four times along a line over the partition; those buffers could only stand in the bands, 1,284 of them
+# under partition 1, where they crowded the distributor's registers and overflowed the band. Placement and the
+# tree stage keep these nets whole (dont_touch); scan stitching, which joins them, and the global-route stage's
+# repair, which judges them on their routed layers, take the mark off.
+proc keep_passthrough {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_passthrough.south_stage* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+                $net setDoNotTouch $keep
+                incr count
+            }
+        }
+    }
+    puts "fences: $count pass-through nets [expr {$keep ? "kept from" : "open to"}] repair"
+}
+
 # Cells that repair or the tree put inside an exclusive region join its group before each legalization. Left
 # out, they are legalized outside the fence, into a band that may have no room for them.
 proc join_fences {} {

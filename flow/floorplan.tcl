@@ -115,6 +115,12 @@ if {$design eq "scfr_part"} {
     }
     set margin 0.54
     set width [expr {[lindex $origins end] + $part_width + $channel}]
+    # The row of partitions stands 1.008 um (21 tracks) west of centre. The east edge channel holds partition 3's
+    # SRAM pair flush with the core's edge, so its strip beside the pair was 2.6 um against 3.6 um in the
+    # channels between partitions, too narrow for the pair's signal pins (2,645 vertical overflows there at the
+    # first pattern route); the west edge channel holds only the distributor's front end.
+    set west_shift 1.008
+    set origins [lmap x $origins {expr {$x - $west_shift}}]
     set height [expr {$part_height + 2 * $channel}]
     puts [format "outline: partition %.3f x %.3f um, block %.3f x %.3f um" $part_width $part_height $width $height]
     set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -125,6 +131,15 @@ if {$design eq "scfr_part"} {
     foreach inst $partitions x $origins {
         place_macro -macro_name [$inst getName] -location [list $x $channel] -orientation R0 -exact
         $inst setPlacementStatus FIRM
+    }
+    # The partitions' abstract leaves M6 open (flow/abstract.tcl), since FastRoute would take an M6 obstruction
+    # there as blocking M7 too, and the top may cross a partition on M7 alone. A routing obstruction on M6 over
+    # each partition keeps the top off it; made here, before the grid, it also keeps the top's M6 straps off the
+    # partitions' own M6 wires (made after the grid, it left 79 straps across them).
+    set m6 [[[ord::get_db] getTech] findLayer M6]
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 
     # COLLECTOR SRAMS
@@ -170,6 +185,31 @@ source flow/pins.tcl
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 0.5 $tie
 }
+# An SRAM's constant pins (its 64 write-mask bits) share one tie cell of each kind: a tie cell each put 128 cells
+# and nets into the 2.6 to 3.6 um beside a collector pair, which carries all of the pair's signal pins. The
+# partition's SRAMs keep theirs: it is signed off that way.
+set merged 0
+foreach inst [expr {$design eq "scfr_top" ? [instances_of $sram_master] : {}}] {
+    set keep {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+        set driver [lindex [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}] 0]
+        set tie [$driver getInst]
+        if {[[$tie getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+        set kind [[$tie getMaster] getName]
+        if {![dict exists $keep $kind]} {
+            dict set keep $kind $net
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [dict get $keep $kind]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr merged
+    }
+}
+puts "floorplan: $merged SRAM tie cells merged into one of each kind a macro"
 
 # CHECKS
 check_macros

@@ -18,6 +18,13 @@ if {$design eq "scfr_top"} {
     source flow/regions.tcl
 }
 
+# PASS-THROUGH NETS
+# Kept whole through the timing-driven pass (flow/fences.tcl, keep_passthrough), and open again for stitching.
+if {$design eq "scfr_top"} {
+    source flow/fences.tcl
+    keep_passthrough 1
+}
+
 # GLOBAL PLACEMENT
 # A first pass without pins places the cells, the pins then follow their loads, and the final pass is timing
 # driven. Macros stay where the floorplan fixed them. The scan inputs still share one tie net, which the
@@ -25,6 +32,10 @@ if {$design eq "scfr_top"} {
 global_placement -skip_io -density $placement_density
 source flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $placement_density
+
+if {$design eq "scfr_top"} {
+    keep_passthrough 0
+}
 
 # The timing-driven pass keeps the buffers of its repair, which join the supply nets here.
 global_connect

@@ -37,6 +37,10 @@ report_corners "global route"
 set hold_margin 5.0
 # ROUTE_REPAIR_ROUNDS=0 keeps the tree stage's repair, for a level whose cells can't take more buffers.
 set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
+if {$design eq "scfr_top"} {
+    source flow/fences.tcl
+    keep_passthrough 0
+}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -75,16 +75,38 @@ foreach inst [instances_of $sram_master] {
 }
 
 # The rotation unit reads 14 bits of codes from each partition's lane writers and gives the output stage three
-# bits, but its 960 store flops meet in wide 4:1 selects, so its own nets are many and short. It stands in the
-# lower part of the vertical channel between partitions 2 and 3, whose upright layers (M3, M5, M7) carry those
-# nets. In the outer rows of the south band its selects ran along the band, under partitions 2 and 3 beside the
-# distributor's 240-bit bus, and doubled the band's horizontal load there (429 nets across partition 2's centre
-# line against 252 across partition 0's). The channel's mouth at the band and the 16 um below the SRAM pair, where
-# the lane writers' hold buffers go, stay free.
-set rotation_channel 2
-lassign [lindex $channels $rotation_channel] west east
-set rotation_group [fence rotation [list [list [expr {$west + $sram_halo}] [row_above [expr {$south_band_top + 2.0}]] \
-    [expr {$east - $sram_halo}] [row_below [expr {[lindex $pair_bottoms $rotation_channel] - 16.0}]]]]]
+# bits, but its 960 store flops meet in wide 4:1 selects, so its own nets are many and short. Its rotation queue
+# (rho_*, restart_queue), which turns every output word, stands with the output register. Its two lanes are
+# apart until the match counts: each lane's code stores, selects and matches (pairs 0 to 11 for lane 0, 12 to 23
+# for lane 1) stand in the lower part of a vertical channel of their own, lane 0 with the count pipeline and the
+# rotation queue between partitions 2 and 3, lane 1 between partitions 1 and 2. Only the lane's matches of the
+# middle count group and its last partial counts cross between them, through the south band. In one 11 um
+# channel the stores and selects of both lanes overflowed its upright layers (M3, M5 and M7). The channel's
+# mouth at the band and the collector column below each SRAM pair stay free.
+set column_reach 24.0
+set rotation_groups {}
+foreach lane {0 1} channel_index {2 1} {
+    lassign [lindex $channels $channel_index] west east
+    lappend rotation_groups [fence rotation_lane$lane [list [list [expr {$west + $sram_halo}] \
+        [row_above [expr {$south_band_top + 2.0}]] [expr {$east - $sram_halo}] \
+        [row_below [expr {[lindex $pair_bottoms $channel_index] - $column_reach - 2.0}]]]]]
+}
+
+# Each collector column (the write control and lane writers of partition k) stands in the channel beside its
+# SRAM pair and below it, up to the north band's free rows, with the tie cells of the pair's constant pins.
+# Unfenced, the columns' write controls were pulled to the read sequencer and the lane writers spread into the
+# neighbouring channels, and their nets crossed the partitions at the height of the pairs.
+set column_groups {}
+foreach channel $channels pair_bottom $pair_bottoms {
+    lassign $channel west east
+    lappend column_groups [fence collector_column[llength $column_groups] [list [list [expr {$west + $sram_halo}] \
+        [row_below [expr {$pair_bottom - $column_reach}]] $east [row_below [lindex $partition_boxes 0 3]]]]]
+}
+
+# The read sequencer takes every column's counts and gives the chain its requests and the rotation unit its
+# compares: it stands in the north band between chain stages 1 and 2.
+set sequencer_group [fence read_sequencer [list [list [expr {[lindex $stage_boxes 1 2] + 1.0}] $north_fence_bottom \
+    [expr {[lindex $stage_boxes 2 0] - 1.0}] $north_fence_top]]]
 
 # The distributor's input register, cutter and first channel stage stand in the west channel beside the in_data
 # pins. Its control flops, unfenced, were pulled into the vertical channels between the block-set gates of the
@@ -142,6 +164,22 @@ proc select_stage {name} {
     error "can't tell the select-chain stage of $name"
 }
 
+# The rotation unit's lane of a flop or clock gate: lane 1's code stores, its matches (match_q is [3:0][23:0], so
+# bit b is pair b % 24) and the last partial count group (partial_count is [3:0][2:0][3:0]) are lane 1; the
+# rest, the store clock gates, the count pipeline and the queue, lane 0.
+proc rotation_lane {name} {
+    if {[regexp {g_store\\?\[\d\\?\]\.g_lane\\?\[(\d)\\?\]} $name -> lane]} {
+        return $lane
+    }
+    if {[regexp {match_q\\?\[(\d+)\\?\]} $name -> bit]} {
+        return [expr {$bit % 24 >= 12}]
+    }
+    if {[regexp {partial_count\\?\[(\d+)\\?\]} $name -> bit]} {
+        return [expr {($bit / 4) % 3 == 2}]
+    }
+    return 0
+}
+
 set members {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -151,8 +189,14 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_collector.u_select_chain.* $name]} {
         dict set members $inst [lindex $stage_groups [select_stage $name]]
+    } elseif {[regexp {^u_collector\.g_column\\?\[(\d)\\?\]\.} $name -> column]} {
+        dict set members $inst [lindex $column_groups $column]
+    } elseif {[string match u_collector.u_read_sequencer.* $name]} {
+        dict set members $inst $sequencer_group
+    } elseif {[regexp {^u_collector\.u_rotation\.(rho_|restart_queue)} $name]} {
+        dict set members $inst $output_group
     } elseif {[string match u_collector.u_rotation.* $name]} {
-        dict set members $inst $rotation_group
+        dict set members $inst [lindex $rotation_groups [rotation_lane $name]]
     } elseif {[regexp {^u_distributor\.(in_|cut_|word_index|block_|previous_kept|drop_event|busy|channel_|u_cut_gate|u_channel_gate)} $name]} {
         dict set members $inst $distributor_group
     } elseif {[string match u_collector.u_output.* $name]} {
@@ -165,6 +209,16 @@ foreach inst [$block getInsts] {
 }
 set named [dict size $members]
 
+# A gate whose every load is a member of one group joins it, until no more join. An SRAM counts as a member of
+# its column's group here, so that the tie cells of its constant pins and the gates that only it reads join the
+# column; the SRAM itself stays placed.
+set anchors {}
+foreach inst [instances_of $sram_master] {
+    if {![regexp {g_column\\?\[(\d)\\?\]} [$inst getName] -> column]} {
+        error "can't tell the column of SRAM [$inst getName]"
+    }
+    dict set anchors $inst [lindex $column_groups $column]
+}
 # A gate whose every load is a member of one group joins it, until no more join.
 set joined 1
 while {$joined} {
@@ -172,7 +226,7 @@ while {$joined} {
     foreach inst [$block getInsts] {
         if {[dict exists $members $inst]} continue
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+        if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst isFixed]} continue
         set group ""
         set loads 0
         foreach iterm [$inst getITerms] {
@@ -184,7 +238,13 @@ while {$joined} {
             foreach load [$net getITerms] {
                 if {$load eq $iterm} continue
                 set load_inst [$load getInst]
-                set load_group [expr {[dict exists $members $load_inst] ? [dict get $members $load_inst] : "none"}]
+                if {[dict exists $members $load_inst]} {
+                    set load_group [dict get $members $load_inst]
+                } elseif {[dict exists $anchors $load_inst]} {
+                    set load_group [dict get $anchors $load_inst]
+                } else {
+                    set load_group none
+                }
                 if {$group eq ""} {
                     set group $load_group
                 } elseif {$group ne $load_group} {
@@ -218,11 +278,3 @@ foreach group [$block getGroups] {
         [llength [$group getInsts]] $area $room [expr {100.0 * $area / $room}]]
 }
 puts "fences: $named flops and clock gates by name, [expr {[dict size $members] - $named}] gates by their loads"
-
-# ROUTING OBSTRUCTIONS
-# The partitions' abstract leaves M6 open (flow/abstract.tcl), and the top may cross a partition on M7 alone.
-set m6 [[[ord::get_db] getTech] findLayer M6]
-foreach inst [instances_of $partition_master] {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}

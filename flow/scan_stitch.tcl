@@ -9,6 +9,10 @@ if {[info exists ::env(KIT)] && $::env(KIT) ne ""} {
 set scan_in_port [expr {[info exists ::env(SCAN_IN_PORT)] ? $::env(SCAN_IN_PORT) : "scan_in"}]
 set scan_out_port [expr {[info exists ::env(SCAN_OUT_PORT)] ? $::env(SCAN_OUT_PORT) : "scan_out"}]
 set max_length [expr {[info exists ::env(SCAN_MAX_LENGTH)] ? $::env(SCAN_MAX_LENGTH) : 1000}]
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "" ? $::env(SCAN_ORDER) : "snake"}]
+if {$scan_order ni {snake bands}} {
+    error "SCAN_ORDER is snake or bands, not $scan_order"
+}
 set_thread_count 4
 
 # LIBERTY
@@ -286,6 +290,79 @@ proc snake_order {points} {
     return $order
 }
 
+# At a level whose cells stand only in the bands and channels between hardened blocks (SCAN_ORDER=bands), the
+# chains follow one path that never crosses a block: east along the south band, up the east channel, and west
+# along the north band, going down each vertical channel and back where the band passes its mouth. The path's
+# flip-flops are cut into chains of equal counts (within one). A bisection over the whole outline instead walks
+# its snake across the blocks at every turn, and the router must carry each such link round through a band.
+proc band_regions {points count} {
+    # The hardened blocks are the macros taller than half the core; SRAMs stand inside the channels.
+    set core [[ord::get_db_block] getCoreArea]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [$box getDY] > [$core dy] / 2} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    if {![llength $boxes]} {
+        error "SCAN_ORDER=bands at a level without hardened blocks"
+    }
+    set south [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set north [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    # Channel centres, west to east: the west edge channel, those between blocks, and the east edge channel.
+    set centres [list [expr {([$core xMin] + [lindex $boxes 0 0]) / 2.0}]]
+    foreach box [lrange $boxes 0 end-1] next [lrange $boxes 1 end] {
+        lappend centres [expr {([lindex $box 2] + [lindex $next 0]) / 2.0}]
+    }
+    set east_centre [expr {([lindex $boxes end 2] + [$core xMax]) / 2.0}]
+    set keyed {}
+    foreach point $points {
+        lassign $point x y
+        if {$y < $south} {
+            # south band, west to east
+            lappend keyed [list 0 $x 0 $point]
+            continue
+        }
+        if {$y > $north} {
+            # north band, east to west
+            lappend keyed [list 2 [expr {-$x}] 0 $point]
+            continue
+        }
+        set nearest $east_centre
+        foreach centre $centres {
+            if {abs($x - $centre) < abs($x - $nearest)} {
+                set nearest $centre
+            }
+        }
+        if {$nearest == $east_centre} {
+            # east channel, south to north
+            lappend keyed [list 1 $y 0 $point]
+        } else {
+            # a channel hanging from the north band, walked down from its mouth
+            lappend keyed [list 2 [expr {-$nearest}] [expr {-$y}] $point]
+        }
+    }
+    set sorted [lmap entry [lsort -command {apply {{a b} {
+        foreach i {0 1 2} {
+            set d [expr {[lindex $a $i] - [lindex $b $i]}]
+            if {$d < 0} {return -1}
+            if {$d > 0} {return 1}
+        }
+        return 0
+    }}} $keyed] {lindex $entry 3}]
+    set regions {}
+    set total [llength $sorted]
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set size [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+        lappend regions [lrange $sorted $start [expr {$start + $size - 1}]]
+        incr start $size
+    }
+    return $regions
+}
+
 proc bit_index {name} {
     if {![regexp {\[(\d+)\]$} $name -> index]} {
         return -1
@@ -464,8 +541,13 @@ dict for {domain indices} $plan {
         set box [$inst getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $inst]
     }
-    foreach index [lsort -integer $indices] region [split_regions $points $count] {
-        set order [lmap point [snake_order $region] {lindex $point 2}]
+    if {$scan_order eq "bands"} {
+        set regions [band_regions $points $count]
+    } else {
+        set regions [lmap region [split_regions $points $count] {snake_order $region}]
+    }
+    foreach index [lsort -integer $indices] region $regions {
+        set order [lmap point $region {lindex $point 2}]
         set last [expr {[llength $order] - 1}]
         for {set position $last} {$position >= 0} {incr position -1} {
             if {![dict exists $first_stages [[lindex $order $position] getName]]} break

@@ -267,15 +267,19 @@ if {$design eq "scfr_top"} {
         }
         return 0
     }
-    # unit: name pattern, group pattern, where its region must lie (north or south band, east or west edge
-    # channel, or upright: a vertical channel between two partitions)
+    # unit: name pattern (a regular expression), group pattern, where its region must lie (north or south band,
+    # east or west edge channel, upright: a vertical channel between two partitions, or channel: either of the last
+    # two)
     set fenced_units {
-        select-chain u_collector.u_select_chain.* select_chain_stage* north
-        rotation     u_collector.u_rotation.*     rotation           upright
-        distributor  u_distributor.cut_data*      distributor_front  west
-        output       u_collector.u_output.*       collector_output   east
-        pt-south     u_passthrough.south_stage*   passthrough_south  south
-        pt-north     u_passthrough.north_stage*   passthrough_north  north
+        select-chain   {^u_collector\.u_select_chain\.}                        select_chain_stage* north
+        rotation       {^u_collector\.u_rotation\.(?!rho_|restart_queue)}      rotation_lane*      upright
+        rotation-queue {^u_collector\.u_rotation\.(rho_|restart_queue)}       collector_output    east
+        column         {^u_collector\.g_column\\?\[\d\\?\]\.}                collector_column*   channel
+        sequencer      {^u_collector\.u_read_sequencer\.}                      read_sequencer      north
+        distributor    {^u_distributor\.cut_data}                              distributor_front   west
+        output         {^u_collector\.u_output\.}                              collector_output    east
+        pt-south       {^u_passthrough\.south_stage}                           passthrough_south   south
+        pt-north       {^u_passthrough\.north_stage}                           passthrough_north   north
     }
     set faults {}
     set groups {}
@@ -304,6 +308,7 @@ if {$design eq "scfr_top"} {
                     east  { expr {$bx0 >= $east_channel - 0.001} }
                     west  { expr {$bx1 <= $west_channel + 0.001} }
                     upright { in_upright $partition_boxes $bx0 $by0 $bx1 $by1 }
+                    channel { expr {[in_upright $partition_boxes $bx0 $by0 $bx1 $by1] || $bx0 >= $east_channel - 0.001} }
                 }]
                 if {!$inside} {
                     lappend faults [format "%s region (%.1f %.1f %.1f %.1f) leaves the %s band" [$group getName] \
@@ -315,7 +320,7 @@ if {$design eq "scfr_top"} {
         set outside 0
         foreach inst [$block getInsts] {
             set master_name [[$inst getMaster] getName]
-            if {![regexp {^(SDF|DFF|ICG)} $master_name] || ![string match $pattern [$inst getName]]} continue
+            if {![regexp {^(SDF|DFF|ICG)} $master_name] || ![regexp $pattern [$inst getName]]} continue
             incr flops
             set group [$inst getGroup]
             if {$group eq "NULL" || $group ni $unit_groups} {
