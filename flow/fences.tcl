@@ -1,3 +1,65 @@
+# An input that reaches thousands of flops over every band and channel (scan_en) gets one BUFx16f for each run
+# of at most group_size loads along a band or channel, standing at the run's centroid, before the timing-driven
+# placement. Left to repair, scan_en became one chain of about 80 BUFx12f through the whole top (5.4 ns against its
+# 5 ns bound at the first global route).
+proc split_fanout {port_name group_size} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port_name] getNet]
+    set boxes [lsort -integer -index 0 [lmap inst [instances_of $::partition_master] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set south [lindex $boxes 0 1]
+    set north [lindex $boxes 0 3]
+    set zones {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $south} {
+            dict lappend zones S [list $x $iterm]
+        } elseif {$y > $north} {
+            dict lappend zones N [list $x $iterm]
+        } else {
+            set channel 0
+            foreach box $boxes {
+                if {$x > ([lindex $box 0] + [lindex $box 2]) / 2} {
+                    incr channel
+                }
+            }
+            dict lappend zones C$channel [list $y $iterm]
+        }
+    }
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+    set count 0
+    dict for {zone members} $zones {
+        set sorted [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
+            set run [lrange $sorted $first [expr {$first + $group_size - 1}]]
+            set name ${port_name}_fan$count
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach member $run {
+                set iterm [lindex $member 1]
+                set box [[$iterm getInst] getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "fences: $port_name split over $count buffers of at most $group_size loads"
+}
+
 # The pass-through bits cross partition 1 on M7 alone, one straight track a bit from the south stage to the north
 # stage (235 um). The placement estimate takes the average wire (32 ohm/um, where M7 has 13), so repair buffered
 # each bit four times along a line over the partition; those buffers could only stand in the bands, 1,284 of them

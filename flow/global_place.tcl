@@ -31,6 +31,9 @@ if {$design eq "scfr_top"} {
 # congestion estimate reports as a large net (GRT-0281) until the chains are stitched.
 global_placement -skip_io -density $placement_density
 source flow/pins.tcl
+if {$design eq "scfr_top"} {
+    split_fanout scan_en 150
+}
 global_placement -timing_driven -routability_driven -density $placement_density
 
 if {$design eq "scfr_top"} {
