@@ -40,7 +40,7 @@ export TMPDIR := /tmp
         place-part cts-part global-route-part route-part eco-part final-part abstract-part synth-top floorplan-top \
         scan-top pdn-top global-place-top stitch-top place-top cts-top global-route-top route-top eco-top final-top \
         check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-part check-floorplan-top \
-        check-floorplan-selftest check-floorplan-selftest-part check-floorplan-selftest-top scan-sim-part scan-sim-top image-part image-top clean-part clean-top \
+        check-floorplan-selftest check-floorplan-selftest-part check-floorplan-selftest-top scan-sim-part scan-sim-top image-part image-top image-congestion-top clean-part clean-top \
         ci ci-function-part ci-function-top ci-tests ci-flow ci-early-top
 .PHONY: check-pin-order check-pin-order-selftest check-pin-order-selftest-top pin-tables
 .PHONY: handoff handoff-pack signoff signoff-part signoff-top check-slvt check-slvt-selftest clock-report-part clock-report-top \
@@ -268,6 +268,15 @@ $(BUILD)/flow/scfr_top_place.png: $(TOP)/place.def flow/layout_image.py
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd layout=$(abspath $(TOP)/place.def) \
 		-rd lefs="$(KIT_LEFS) $(abspath $(PART)/scfr_part.lef)" -rd png=$@ -rd width=800
+
+# The top's global-route congestion over its macros, from the router's report of the global-route stage
+# (scripts/congestion_map.py); white where no gcell overflows.
+$(BUILD)/flow/scfr_top_congestion.png: $(TOP)/grt.odb $(TOP)/place.def scripts/congestion_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/congestion_map.py --report $(TOP)/reports/route_congestion.rpt --def $(TOP)/place.def \
+		--lef $(PART)/scfr_part.lef --lef $(KIT)/lef/fakeregfile_128x64.lef --png $@
+
+image-congestion-top: $(BUILD)/flow/scfr_top_congestion.png
 
 image-part: $(BUILD)/flow/scfr_part_place.png
 image-top: $(BUILD)/flow/scfr_top_place.png

@@ -53,7 +53,10 @@ if {$design eq "scfr_part"} {
     if {[info exists ::env(PART_OUTLINE)] && $::env(PART_OUTLINE) ne ""} {
         lassign $::env(PART_OUTLINE) width height
     }
-    set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+    # The core reaches the east edge, where partition 3's SRAM pair stands flush with it. With the 0.54 um margin
+    # there too, the strip beside that pair was 2.6 um against 3.6 um in the channels between partitions, too
+    # narrow for the pair's signal pins (2,149 upright overflows there at the first pattern route, build/trF).
+    set core [list $margin $margin $width [expr {$height - $margin}]]
     puts [format "outline: cells %.0f um2, SRAMs %.0f um2, block %.3f x %.3f um" $cell_area $sram_area $width $height]
     if {$height - 2 * $margin < 4 * $sram_height + 10} {
         error "outline $width x $height um can't hold a column of four SRAMs and the col_* pins above it"
@@ -115,15 +118,12 @@ if {$design eq "scfr_part"} {
     }
     set margin 0.54
     set width [expr {[lindex $origins end] + $part_width + $channel}]
-    # The row of partitions stands 1.008 um (21 tracks) west of centre. The east edge channel holds partition 3's
-    # SRAM pair flush with the core's edge, so its strip beside the pair was 2.6 um against 3.6 um in the
-    # channels between partitions, too narrow for the pair's signal pins (2,645 vertical overflows there at the
-    # first pattern route); the west edge channel holds only the distributor's front end.
-    set west_shift 1.008
-    set origins [lmap x $origins {expr {$x - $west_shift}}]
     set height [expr {$part_height + 2 * $channel}]
     puts [format "outline: partition %.3f x %.3f um, block %.3f x %.3f um" $part_width $part_height $width $height]
-    set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+    # The core reaches the east edge, where partition 3's SRAM pair stands flush with it. With the 0.54 um margin
+    # there too, the strip beside that pair was 2.6 um against 3.6 um in the channels between partitions, too
+    # narrow for the pair's signal pins (2,149 upright overflows there at the first pattern route, build/trF).
+    set core [list $margin $margin $width [expr {$height - $margin}]]
     initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area $core
     source $kit/openRoad/make_tracks.tcl
 
