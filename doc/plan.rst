@@ -524,8 +524,9 @@ edge channels, and one vertical channel between neighbouring partitions.
   east along the south channel, with a stage below each partition, and enters each
   partition's south edge on M5.
 - The collector's SRAM pair of partition k stands upright in the vertical channel east of
-  it (the east edge channel for partition 3), flush with the next partition and pins
-  facing west. The 3.6 um beside it holds the lane writers and pin access.
+  it (the east edge channel for partition 3), flush with the next partition (the core's
+  east edge) and pins facing west. The 3.6 um beside it holds the lane writers and pin
+  access.
 - The collector's select chain runs east along the north channel to the output register
   at the east edge. The configuration block and the counters sit in the north channel
   below the AXI4-Lite pins, and the ``cfg_*`` and ``sts_*`` buses run along it into each
@@ -533,6 +534,25 @@ edge channels, and one vertical channel between neighbouring partitions.
 - The pass-through enters at the south edge, is registered in the south channel, crosses
   on M7 over the partitions and is registered again in the north channel. M7 is the only
   layer that the top may use over a partition.
+
+The top has no horizontal layer over a partition, so every top net that joins two vertical
+channels runs through a band, and each unit of the top stands in one region
+(``flow/regions.tcl``):
+
+- each collector column (its write control and lane writers) in its SRAM pair's channel,
+  beside and below the pair; the pair's write-mask pins share one tie cell of each kind;
+- the read sequencer in the north band between the select chain's stages 1 and 2;
+- the rotation unit split by lane, its lane 0 (with the count pipeline) in the lower part
+  of the channel between partitions 2 and 3 and its lane 1 in the channel between
+  partitions 1 and 2, the lanes joined only by lane 1's matches of the middle count group
+  and its last partial counts; its rotation queue with the output register;
+- the distributor's front end in the west channel and the pass-through stages at their
+  pins, as above.
+
+The core reaches the east edge of the outline, so that partition 3's SRAM pair, flush with
+it, has the same 3.6 um beside it as the other pairs. The top's scan chains follow one path
+through the bands and channels, and ``scan_en`` has a buffer for each run of at most 150
+loads along a band or channel.
 
 The SRAM (8.36 x 33.6 um) has all its signal pins on one long edge on M4 and blocks M1 to
 M4. Inside the partition the eight input-buffer SRAMs stand upright in two columns of four

@@ -403,3 +403,158 @@ found that a receive-reset pulse that falls and rises between two clock edges fi
 partition's assertion ``read_two_cycles`` (``rtl/part/scfr_input_buffer.sv``) a few edges after
 the partition leaves reset, because its ``$past`` looks back across the reset. Whether the
 outputs then match the model was not checked.
+
+Fourth round: the top's floorplan by unit
+-----------------------------------------
+
+All runs of this round were made on 2026-12-23 on the same machine and tree as the third
+(``BUILD=build``), with the partition's routed views unchanged. Trials ran the committed
+stage scripts from a scratch worktree into their own folders (``build/trA`` to ``build/trG``),
+and each was judged at the first pattern route (``ROUTE_CONGESTION_ITERATIONS=0``, no repair
+rounds), as before.
+
+What the third round left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of the third round's top with the 50 congestion iterations was run again
+from its tree stage (``build/g1``, 8 threads, repair rounds off). After its 50 iterations the
+router began a second series of 50, the sign that overflow remained, and it was stopped in
+that series after 80 minutes. Reading the first pattern route's congestion report net by net
+(``build/g0``) gave the causes:
+
+* Units that the floorplan left unfenced spread over two channels at mid-height. The four
+  collector columns' write controls had all been pulled into the channel between partitions
+  2 and 3, beside the read sequencer, and the lane writers of columns 0 and 1 spread into the
+  next channel (for example 37 of column 0's lane-0 flops between partitions 1 and 2); the
+  read sequencer itself stood half in each of those two channels. 380 nets had pins at
+  mid-height in two channels, which the router's Steiner trees join straight across a
+  partition, where the top has no horizontal layer.
+* The scan stitcher bisected the whole outline into six regions and snaked through each,
+  so every turn of a snake crossed a partition (for example ``u_collector.u_rotation.count[2]``
+  to ``u_collector.u_output.out_data[88]``, from one channel to the next at mid-height).
+* 128 tie cells for each collector pair's write-mask pins were placed in the north band,
+  each with a net down to its pin.
+
+Changes
+~~~~~~~
+
+* Each collector column (write control, lane writers, and the tie cells and gates that only
+  its SRAM pair reads) is fenced in its own channel, beside and below the pair; the read
+  sequencer stands in the north band between chain stages 1 and 2 (``flow/regions.tcl``).
+* The rotation unit is split by lane: each lane's code stores, selects and matches stand in
+  a channel of their own, lane 0 with the count pipeline between partitions 2 and 3, lane 1
+  between partitions 1 and 2. Only lane 1's matches of the middle count group and its last
+  partial counts (32 nets) pass between them. Its queue (``rho_*``, ``restart_queue``), which
+  turns every output word, stands with the output register. In one channel, squeezed below
+  column 2, the unit's upright overflow had doubled (7,089 against 3,783, ``build/trA``).
+* Each collector SRAM's 64 write-mask pins share one tie cell of each kind
+  (``flow/floorplan.tcl``, the top alone; 504 tie cells fewer).
+* The top's chains follow one path through the bands and channels, east along the south
+  band, up the east channel and west along the north band, down each vertical channel and
+  back (``SCAN_ORDER=bands`` in ``flow/scan_stitch.tcl``, set by the Makefile for the top).
+* A clock gate that the tree stage moves to one run of its registers leaves its fence, and
+  the fences give it the group of the region it then stands in (``flow/cts_top.tcl``). Kept in
+  its own, each store gate of the split rotation unit went back to lane 0's channel and drove
+  lane 1's run across partition 2: the first trial read 326,506 units of horizontal overflow
+  on those clock nets over partition 2 (``build/trC``).
+* The tree stage repairs a second time after legalization (``flow/cts.tcl``): on ``build/trD``
+  setup went from -56.6 to -252.9 ps at SS in legalization and back to -65.3 ps, hold to
+  +7.5 and +5.0 ps.
+* The pass-through nets are kept from placement repair (``keep_passthrough`` in
+  ``flow/fences.tcl``). The estimate takes the average wire, 32 ohm/um where M7 has 13, and
+  the timing-driven placement had buffered each of the 320 bits four times along its line
+  over partition 1; the bands then held those 1,281 buffers under partition 1, where the
+  south band overflowed (4,956 units, ``build/trE``). Without them the south band reads 12
+  (``build/trF``). The global-route stage takes the mark off, so that its repair judges the
+  nets on their routed layers.
+* ``scan_en`` is split before the timing-driven placement into runs of at most 150 loads
+  along each band and channel, each with a BUFx16f at its centroid (44 buffers). Slew repair
+  had strung it into one chain of about 80 BUFx12f, 5.37 ns against its 5 ns bound at the
+  first global route (-373.5 ps, ``build/trD``).
+* The M6 obstruction over each partition is made in the floorplan stage, before the grid.
+  Made afterwards in the third round, it let pdngen draw 79 of the top's M6 straps across the
+  partitions, over the partitions' own M6 supply pins; the floorplan
+  check's ``layers`` item had failed on it (``VDD M6 over a partition``) since that round.
+* The core reaches the die's east edge (``flow/floorplan.tcl``), where partition 3's SRAM pair
+  stands flush with it, so that the strip beside that pair is 3.6 um wide as in the channels
+  between partitions, against 2.6 um with the core's 0.54 um margin there (2,149 and 2,645
+  upright overflows in that strip in ``build/trF`` and ``build/trE``). A first try moved the row
+  of partitions 1.008 um west instead; it made the east edge channel 13.0 um, over the plan's
+  12 um, and the floorplan check's ``channels`` item failed on it (``build/scfr_top``, below).
+* The floorplan check holds the new units to their fences (columns in a channel, the
+  sequencer in the north band, both rotation lanes in vertical channels, the queue with the
+  output), and ``scripts/congestion_map.py`` draws the router's congestion report over the
+  macros.
+
+Trials
+~~~~~~
+
+=========  ===============================================  ==========  ==============
+run        floorplan and flow                               overflow    setup SS, GRT
+=========  ===============================================  ==========  ==============
+g0         third round (committed at b7a82db)               28,352      -373.2 ps
+trA        columns and sequencer fenced, rotation whole     22,273      -803.8 ps
+trB        as trA, sequencer in the rotation's channel      stopped in detailed placement
+                                                            (DPL-0017, no site for a
+                                                            sequencer flop)
+trC        rotation split by lane, its queue at the         14,794      not read
+           output, SRAM ties and scan path order
+trD        gates leave their fence, second repair           16,246      -373.5 ps
+trE        pass-through kept from detail-place repair       16,189      -363.0 ps
+trF        kept from the timing-driven placement too        12,974      -557.7 ps
+g2         ``scan_en`` split, row 1.008 um west (a43bce3,   4,295       -22.0 ps
+           east edge channel 13.0 um)
+g3         ``scan_en`` split, core to the east edge         9,420       -86.1 ps
+           (this round's committed floorplan)
+=========  ===============================================  ==========  ==============
+
+``trE`` kept the pass-through nets from repair only from the detailed placement on, after
+the timing-driven placement had buffered them, and changed nothing; ``trF`` keeps them
+from global placement on. ``trC``'s setup was not read, since its clock nets crossed
+partition 2 (above). A trial with gain-based buffering (``repair_design -buffer_gain``) for
+``scan_en`` stopped in the detailed placement (``RSZ-0149``, the option is deprecated, then
+``EST-0104``), and the split took its place. Worst setup at the global route of ``trD`` to
+``trF`` was ``scan_en``; at ``g2`` and ``g3`` it is not.
+
+``g2`` and ``g3`` are the first pattern routes of the make flow's own tree stages
+(``build/scfr_top`` on commit a43bce3 and ``build/h/scfr_top`` on this round's last floorplan),
+routed again without congestion iterations for this table. ``g3`` left overflow in two spots of
+the south band under partition 1, at both ends of the pass-through stage, where the stage's
+320 flops, the partition's 240 distributor registers and the input hold buffers of
+``pt_in`` (about three a bit, 505 hold buffers under partition 1) stand together; ``g2`` had none
+there. The tree stage of ``build/h`` ended at -51.2 ps of setup at SS and +12.3 and -10.2 ps of
+hold at SS and FF after its second repair.
+
+Pictures: ``scfr_top_bands.png`` shows the placed top of ``build/h/scfr_top``, power
+grid and fill hidden, each fence in its own colour: the select chain's stages and the
+collector columns and read sequencer in greens, the rotation lanes yellow, the output
+register cyan, the distributor's front end red, the pass-through stages magenta.
+``scfr_top_congestion.png`` is ``g3``'s congestion report drawn by
+``scripts/congestion_map.py`` (``make image-congestion-top`` draws the global-route stage's own).
+
+Global route with the congestion iterations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make flow's global-route stage (``make global-route-top``, 50 congestion iterations, 8
+threads) on ``build/scfr_top`` (a43bce3, the row 1.008 um west) took the 4,295 overflows of its
+first pattern route to 228 in its 50 iterations (1 h 20 min), and stopped there as it must
+(``GRT-0116``: M6 162, M4 59, M2 4 and M7 3). The 228 lie on 259 nets, one to seven gcells
+each, all horizontal over a partition at mid-height and most between 160 and 200 um, the
+height of the SRAM pairs: nets whose upright run beside a pair found its strip full and
+jogged across the partition to M7 (for example read data of column 2's lane-0 SRAM). What
+the strips beside the pairs carry (the pair's 200 or so signal pins, the column's cells
+placed among them, the read data up to the north band) is the next cause to work on; the
+stage's repair rounds did not run, and no database of this route was written.
+
+The same stage on this round's committed floorplan (``build/h/scfr_top``, core to the east
+edge) was in its congestion iterations when this record was written (iteration 42 of 50 at
+04:58), as was a second run of it from the same tree stage with ``ROUTE_ALLOW_CONGESTION=1``
+(``build/h2``), which writes its database whatever the overflow left, for a first detailed
+route of this floorplan.
+
+Not done in this round
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was not routed in detail, signed off, timed flat or given a clock report; its
+``signoff/pending`` rows keep the frozen top's figures. The top's views (issue of hand-off),
+the release runs and the hand-off analyses wait for a signed-off top.

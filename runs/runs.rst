@@ -277,6 +277,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 28,352
      - not routed
      - 472.056 x 236.22 um
+   * - closure, fourth round
+     - 2026-12-23
+     - before a43bce3 (trial ``build/trF``)
+     - top, columns, sequencer and rotation lanes fenced
+     - tree, first pattern route (FastRoute)
+     - -557.7 ps
+     - -20,940.8 ps (flow)
+     - +16.5 ps (SS), -3.8 ps (FF)
+     - 12,974
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, fourth round
+     - 2026-12-23
+     - a43bce3 (row 1.008 um west)
+     - top, ``build/scfr_top`` (``build/g2``)
+     - tree, first pattern route (FastRoute)
+     - -22.0 ps
+     - -50.7 ps (flow)
+     - -1.1 ps (SS), -1.1 ps (FF)
+     - 4,295
+     - not routed
+     - 472.056 x 236.22 um, east edge channel 13.0 um (over the limit)
+   * - closure, fourth round
+     - 2026-12-23
+     - this round's last floorplan (core to the east edge)
+     - top, ``build/h/scfr_top`` (``build/g3``)
+     - tree, first pattern route (FastRoute)
+     - -86.1 ps
+     - -1,359.4 ps (flow)
+     - +2.0 ps (SS), -5.0 ps (FF)
+     - 9,420
+     - not routed
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

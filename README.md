@@ -38,23 +38,27 @@ swap, and its whole `signoff` run ended `SIGNOFF PASS scfr_part: 28 passed` (run
 are committed under `views/` (`make views`), and sign-off's `rebuilt` check compares them with
 each build.
 
-The top is not signed off and does not route yet. In this round (`runs/closure.rst`, third
-round) its global router was found to give the top no M7 over the partitions: FastRoute
-takes a block's obstruction on M6 as blocking M7 too, so every net that crosses a partition,
-the pass-through bus first, overflowed whatever the floorplan. The partition's abstract now
-leaves M6 open and the top puts its own M6 routing obstruction over each partition, which
-gave the top its M7 back: the first pattern route of the rebuilt top leaves 28,352
-overflows (52,429 on the second round's floorplan, 113,830 with M7 still blocked), most of
-them nets drawn straight across partitions 2 and 3 that the congestion iterations must move
-into the bands. The rotation unit moved into a vertical channel, repair buffers over the
-partitions go to the bands, and the input register's port buffers stay in their fence. The
-top was not routed in detail, and its `signoff/pending` rows carry the frozen top's figures.
+The top is not signed off and has not been routed in detail. Its floorplan was reworked
+unit by unit in this round (`runs/closure.rst`, fourth round): each collector column is
+fenced beside its SRAM pair, the read sequencer stands in the north band, the rotation
+unit's two lanes stand in the channels either side of partition 2 with its queue at the
+output register, the scan chains follow the bands and channels, the pass-through bits are
+no longer buffered over partition 1, `scan_en` has a buffer for each run of 150 loads, and
+the core reaches the east edge so that every SRAM pair has a 3.6 um strip beside it. The
+first pattern route of the top's tree stage fell from 28,352 overflows (third round) to
+9,420, with -86.1 ps of setup at SS before any repair (`build/h/scfr_top`, run `g3`).
+With the 50 congestion iterations the make flow's global-route stage took a nearly identical
+floorplan (the row of partitions 1.008 um west, which made the east edge channel 13 um, over
+the plan's 12 um, and was taken back) from 4,295 overflows to 228, all on nets that jog
+across a partition beside the SRAM pairs' full strips, and stopped there (`GRT-0116`). The
+same stage on the committed floorplan was still running when these figures were written.
+Its `signoff/pending` rows carry the frozen top's figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); after this round's tree and legalization the top read -175.7 ps of setup at SS, placement parasitics (`build/t3`) | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -51.2 ps of setup and +12.3 ps (SS) and -10.2 ps (FF) of hold after its tree stage, placement parasitics, and -86.1 ps of setup at its first pattern route (`build/h/scfr_top`) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -67,12 +71,11 @@ top was not routed in detail, and its `signoff/pending` rows carry the frozen to
 
 ## Open items
 
-- The top does not route. The first pattern route leaves 28,352 overflows, horizontal over
-  partitions 2 and 3 and vertical in the rotation unit's channel most; a global route with the
-  congestion iterations and repair rounds was started on it (`runs/closure.rst`). After the
-  tree the worst setup classes are a scan chain that ends in the north band (-174.1 ps to
-  `scan_out`), the column write control to the slot gates (-113.6 ps) and the paths into and
-  out of the rotation unit in its new channel (-81.4 and -78.4 ps).
+- The top has not been routed in detail. Its global route leaves overflow after the
+  congestion iterations (228 on the row-shifted trial floorplan), on nets whose upright run
+  beside an SRAM pair finds the 3.6 um strip full; the strips' load and the input hold
+  buffers of `pt_in` under partition 1 are the open causes (`runs/closure.rst`, fourth
+  round).
 - The top's sign-off, flat timing of the whole block and the clock report on a routed top
   wait for a top that routes.
 - The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
