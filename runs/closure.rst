@@ -494,9 +494,7 @@ run        floorplan and flow                               overflow    setup SS
 =========  ===============================================  ==========  ==============
 g0         third round (committed at b7a82db)               28,352      -373.2 ps
 trA        columns and sequencer fenced, rotation whole     22,273      -803.8 ps
-trB        as trA, sequencer in the rotation's channel      stopped in detailed placement
-                                                            (DPL-0017, no site for a
-                                                            sequencer flop)
+trB        as trA, sequencer in the rotation's channel      stopped     DPL-0017
 trC        rotation split by lane, its queue at the         14,794      not read
            output, SRAM ties and scan path order
 trD        gates leave their fence, second repair           16,246      -373.5 ps
@@ -508,7 +506,8 @@ g3         ``scan_en`` split, core to the east edge         9,420       -86.1 ps
            (this round's committed floorplan)
 =========  ===============================================  ==========  ==============
 
-``trE`` kept the pass-through nets from repair only from the detailed placement on, after
+``trB`` stopped in the detailed placement, which found no site for a sequencer flop
+(``DPL-0017``). ``trE`` kept the pass-through nets from repair only from the detailed placement on, after
 the timing-driven placement had buffered them, and changed nothing; ``trF`` keeps them
 from global placement on. ``trC``'s setup was not read, since its clock nets crossed
 partition 2 (above). A trial with gain-based buffering (``repair_design -buffer_gain``) for
