@@ -546,10 +546,14 @@ placed among them, the read data up to the north band) is the next cause to work
 stage's repair rounds did not run, and no database of this route was written.
 
 The same stage on this round's committed floorplan (``build/h/scfr_top``, core to the east
-edge) was in its congestion iterations when this record was written (iteration 42 of 50 at
-04:58), as was a second run of it from the same tree stage with ``ROUTE_ALLOW_CONGESTION=1``
-(``build/h2``), which writes its database whatever the overflow left, for a first detailed
-route of this floorplan.
+edge) did not end within its 50 iterations: after the 49th the router took the non-default
+rule off a clock net (``GRT-0273``, ``tx_clk_trunk6696``), the sign that overflow remained,
+and began another 50, which were at their 49th at 07:02 when this record was closed, after
+2 h 50 min in the router; its result is not known. A second run from the same tree stage with
+``ROUTE_ALLOW_CONGESTION=1`` (``build/h2``) and a trial with each collector column fenced below
+its pair alone, so that the strips beside the pairs carry wires only (``build/trS``, the rotation
+lanes 12 um shorter; its tree stage read -137.2 ps of setup and +17.9 and +3.9 ps of hold),
+were in their iterations too, with no result.
 
 Not done in this round
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -50,8 +50,9 @@ first pattern route of the top's tree stage fell from 28,352 overflows (third ro
 With the 50 congestion iterations the make flow's global-route stage took a nearly identical
 floorplan (the row of partitions 1.008 um west, which made the east edge channel 13 um, over
 the plan's 12 um, and was taken back) from 4,295 overflows to 228, all on nets that jog
-across a partition beside the SRAM pairs' full strips, and stopped there (`GRT-0116`). The
-same stage on the committed floorplan was still running when these figures were written.
+across a partition beside the SRAM pairs' full strips, and stopped there (`GRT-0116`). On the
+committed floorplan the stage had not ended after 2 h 50 min: after its 49th iteration the
+router relaxed a clock net's rule and began another 50, the sign that overflow remained.
 Its `signoff/pending` rows carry the frozen top's figures.
 
 | target | limit | measured | source |
