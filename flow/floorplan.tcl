@@ -53,10 +53,7 @@ if {$design eq "scfr_part"} {
     if {[info exists ::env(PART_OUTLINE)] && $::env(PART_OUTLINE) ne ""} {
         lassign $::env(PART_OUTLINE) width height
     }
-    # The core reaches the east edge, where partition 3's SRAM pair stands flush with it. With the 0.54 um margin
-    # there too, the strip beside that pair was 2.6 um against 3.6 um in the channels between partitions, too
-    # narrow for the pair's signal pins (2,149 upright overflows there at the first pattern route, build/trF).
-    set core [list $margin $margin $width [expr {$height - $margin}]]
+    set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
     puts [format "outline: cells %.0f um2, SRAMs %.0f um2, block %.3f x %.3f um" $cell_area $sram_area $width $height]
     if {$height - 2 * $margin < 4 * $sram_height + 10} {
         error "outline $width x $height um can't hold a column of four SRAMs and the col_* pins above it"
