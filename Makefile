@@ -329,8 +329,12 @@ DESIGN=$(1) CHECK_ODB=$(BUILD)/flow/selftest/$(1)/fault.odb \
 for item in orientation scan $(4); do grep -Eq "^FAIL +$$item " $$log || missed="$$missed $$item"; done; \
 grep -Eq "scan fault: .* holds 1[0-9]{3} flops" $$log || missed="$$missed long-chain"; \
 grep -Eq "scan fault: .* mixes" $$log || missed="$$missed mixed-clocks"; \
+if [ "$(1)" = scfr_top ]; then \
+	grep -Eq "fence fault: .* stands in sram_strip0" $$log || missed="$$missed strip-cell"; \
+	grep -Eq "fence fault: region .*overlaps" $$log || missed="$$missed fence-overlap"; \
+fi; \
 if [ $$status -eq 1 ] && [ -z "$$missed" ]; then \
-	grep -E "^FAIL|scan fault" $$log; echo "selftest passed ($(1)): every planted fault was caught"; \
+	grep -E "^FAIL|scan fault|fence fault" $$log; echo "selftest passed ($(1)): every planted fault was caught"; \
 else \
 	grep -E "^(FAIL|PASS)|scan fault" $$log || true; echo "selftest FAILED ($(1)): status $$status, missed:$$missed"; exit 1; \
 fi

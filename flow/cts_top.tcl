@@ -437,7 +437,22 @@ proc feed_groups {names taps} {
     }
 }
 set rx_groups [dict keys $groups]
-feed_groups $rx_groups $rx_taps
+# The sample input register's groups are fed from the root itself, so that they arrive early enough for their
+# padding to set the lead below (input_lead_ps). Fed from a band tap, the input register's 275 sinks arrived at
+# the target with no stage to take away, and its inputs' hold took 240 endpoints of buffers.
+proc input_group {name} {
+    set inputs 0
+    set sinks [dict get $::groups $name sinks]
+    foreach pin $sinks {
+        if {[string match {u_distributor.in_*} $pin]} {
+            incr inputs
+        }
+    }
+    return [expr {2 * $inputs > [llength $sinks]}]
+}
+set input_groups [lmap name $rx_groups {expr {[input_group $name] ? $name : [continue]}}]
+feed_groups [lmap name $rx_groups {expr {$name in $input_groups ? [continue] : $name}}] $rx_taps
+feed_groups $input_groups [list [list {*}$rx_root_xy $rx_trunk]]
 
 # CONFIGURATION CLOCK
 # cfg_clk's registers sit in the north band near its pin, so its groups are fed from the root directly.
@@ -451,6 +466,28 @@ set cfg_groups [lmap name [dict keys $groups] {
 }]
 feed_groups $cfg_groups [list [list {*}$cfg_root_xy $cfg_trunk]]
 
+# PASS-THROUGH CLOCK
+# tx_clk clocks the two pass-through stages, the south one beside pt_in under partition 1 and the north one
+# beside pt_out above it, and the chain and synchronizer of its own domain. Its runs hang on group buffers fed
+# from its root, the north ones by repeaters straight up over partition 1 on M7. Built whole by the tree
+# builder, with the port's net first buffered as one long wire, the south stage was clocked 75 ps after the
+# north one at the slow corner, and pt_in's hold (0 ps from the mean arrival) took four buffers a bit.
+lassign [take_loads tx_clk] tx_loads tx_trunk tx_root_xy
+set tx_sorted [sort_loads $tx_loads]
+set local_nets [concat $local_nets [split_gates [dict get $tx_sorted gate] tx_clk] \
+                       [group_free [dict get $tx_sorted register] tx_clk]]
+set tx_groups [lmap name [dict keys $groups] {
+    if {$name in $rx_groups || $name in $cfg_groups} continue
+    set name
+}]
+feed_groups $tx_groups [list [list {*}$tx_root_xy $tx_trunk]]
+proc group_clock {name} {
+    if {$name in $::rx_groups} {
+        return rx_clk
+    }
+    return [expr {$name in $::cfg_groups ? "cfg_clk" : "tx_clk"}]
+}
+
 # ENABLES
 # A gate that moved to its registers, and every clone, may now sit far from the logic that drives its enable.
 estimate_parasitics -placement
@@ -458,15 +495,13 @@ repair_design
 
 # LOCAL TREES
 # The names go to the tree builder as plain words, since a Tcl list would brace the escaped brackets in them.
-# The tree builder grows a tree below each group's root and builds tx_clk whole. BUFx12 at every level, up to
+# The tree builder grows a tree below each group's root. BUFx12 at every level, up to
 # 20 sinks within 60 um a leaf.
 global_connect
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-    -repair_clock_nets -clk_nets [join [concat $local_nets tx_clk] " "]
-insert_buffer -net tx_clk -buffer_cell $trunk_master -location [inside_pin [$block findBTerm tx_clk] 1.5] \
-    -buffer_name tx_clk_root -net_name tx_clk_trunk
+    -repair_clock_nets -clk_nets [join $local_nets " "]
 global_connect
 
 # Arrivals from here on are the propagated clocks'.
@@ -596,17 +631,23 @@ foreach name [dict keys $groups] {
 # 500 ps to spare between the pin and the register beside it. The lead stays within the sign-off limit on port
 # registers (5% of the period, 45.5 ps, from the mean) with room for the local trees' own skew.
 set input_lead_ps 25.0
-proc input_group {name} {
+# The pass-through stages balance to the later of tx_clk's groups; the south stage, which samples pt_in, leads
+# by input_lead_ps as the sample input register does, and pt_out's budget (500 ps) pays for the north stage's
+# later clock.
+proc passthrough_input_group {name} {
     set inputs 0
     set sinks [dict get $::groups $name sinks]
     foreach pin $sinks {
-        if {[string match {u_distributor.in_*} $pin]} {
+        if {[string match {u_passthrough.south_stage*} $pin]} {
             incr inputs
         }
     }
     return [expr {2 * $inputs > [llength $sinks]}]
 }
 proc group_target {name} {
+    if {[group_clock $name] eq "tx_clk"} {
+        return [expr {$::tx_target - ([passthrough_input_group $name] ? $::input_lead_ps : 0.0)}]
+    }
     if {[dict get $::groups $name kind] ne "sram"} {
         if {[input_group $name]} {
             return [expr {$::target - $::input_lead_ps}]
@@ -627,10 +668,12 @@ proc group_target {name} {
     }
     return [dict get [arrivals_ps [dict keys $sources] rx_clk] slow]
 }
+set tx_target [tcl::mathfunc::max {*}[lmap name $tx_groups {dict get [group_arrival $name tx_clk] slow}]]
+puts [format "tx_clk: target %.1f ps at the slow corner, the south stage %.1f ps ahead" $tx_target $input_lead_ps]
 for {set round 1} {$round <= 4} {incr round} {
     set changed 0
     foreach name [dict keys $groups] {
-        set clock [expr {$name in $rx_groups ? "rx_clk" : "cfg_clk"}]
+        set clock [group_clock $name]
         set arrival [dict get [group_arrival $name $clock] slow]
         set count [expr {int(round(([group_target $name] - $arrival) / $stage_ps))}]
         set root [dict get $groups $name root]
@@ -650,7 +693,7 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "balancing round $round: $changed stages added or removed"
 }
 foreach name [dict keys $groups] {
-    set clock [expr {$name in $rx_groups ? "rx_clk" : "cfg_clk"}]
+    set clock [group_clock $name]
     set arrival [group_arrival $name $clock]
     puts [format "group %s (%s, %d sinks): %d stages, slow %.1f ps, fast %.1f ps, target %.1f ps" $name \
         [dict get $groups $name kind] [llength [dict get $groups $name sinks]] [dict get $stages $name] \

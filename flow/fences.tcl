@@ -89,6 +89,9 @@ proc join_fences {} {
     foreach region [$block getRegions] {
         set groups [$region getGroups]
         if {[$region getRegionType] ne "EXCLUSIVE" || ![llength $groups]} continue
+        # The strips beside the SRAM pairs hold their tie cells alone (flow/regions.tcl): a buffer that repair
+        # put there is legalized out of them.
+        if {[string match sram_strip* [$region getName]]} continue
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
             # Port buffers and their hold buffers stand at the pin, outside the core, until legalized. Judged

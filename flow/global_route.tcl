@@ -24,6 +24,10 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? \
     $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
 pin_access
+# ROUTE_REPORT_STEP=n writes the congestion report every n iterations as well, to follow a long run.
+if {[info exists ::env(ROUTE_REPORT_STEP)] && $::env(ROUTE_REPORT_STEP) ne ""} {
+    lappend congestion_options -congestion_report_iter_step $::env(ROUTE_REPORT_STEP)
+}
 global_route -congestion_iterations $congestion_iterations -resistance_aware -verbose {*}$congestion_options \
     -congestion_report_file $out_dir/reports/route_congestion.rpt
 

@@ -83,7 +83,7 @@ foreach inst [instances_of $sram_master] {
 # middle count group and its last partial counts cross between them, through the south band. In one 11 um
 # channel the stores and selects of both lanes overflowed its upright layers (M3, M5 and M7). The channel's
 # mouth at the band and the collector column below each SRAM pair stay free.
-set column_reach 24.0
+set column_reach 36.0
 set rotation_groups {}
 foreach lane {0 1} channel_index {2 1} {
     lassign [lindex $channels $channel_index] west east
@@ -92,15 +92,35 @@ foreach lane {0 1} channel_index {2 1} {
         [row_below [expr {[lindex $pair_bottoms $channel_index] - $column_reach - 2.0}]]]]]
 }
 
-# Each collector column (the write control and lane writers of partition k) stands in the channel beside its
-# SRAM pair and below it, up to the north band's free rows, with the tie cells of the pair's constant pins.
-# Unfenced, the columns' write controls were pulled to the read sequencer and the lane writers spread into the
-# neighbouring channels, and their nets crossed the partitions at the height of the pairs.
+# Each collector column (the write control and lane writers of partition k) stands in the channel below its SRAM
+# pair, over the channel's whole width. Unfenced, the columns' write controls were pulled to the read sequencer
+# and the lane writers spread into the neighbouring channels, and their nets crossed the partitions at the height
+# of the pairs. Fenced beside the pair as well, the lane writers filled the strip that carries the pair's pins,
+# and global routing could not clear it (228 overflows left after 50 iterations, all beside the pairs).
 set column_groups {}
 foreach channel $channels pair_bottom $pair_bottoms {
     lassign $channel west east
     lappend column_groups [fence collector_column[llength $column_groups] [list [list [expr {$west + $sram_halo}] \
-        [row_below [expr {$pair_bottom - $column_reach}]] $east [row_below [lindex $partition_boxes 0 3]]]]]
+        [row_below [expr {$pair_bottom - $column_reach}]] $east [row_below [expr {$pair_bottom - 0.6}]]]]]
+}
+
+# The strip between a partition and the SRAM pair beside it carries wires alone: every signal pin of the pair,
+# the read data up to the band and the write data up from the column. It is fenced for the pair's tie cells
+# only, which drive the write-mask pins along its edge, so that no other cell is placed there. (A placement
+# blockage there would serve as well, but the global placer then miscounts the room in every fence.)
+set strip_groups {}
+foreach channel $channels pair_bottom $pair_bottoms {
+    lassign $channel west east
+    set pair_west $east
+    foreach inst [instances_of $sram_master] {
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$x > $west && $x < $east} {
+            set pair_west [expr {min($pair_west, [ord::dbu_to_microns [$box xMin]])}]
+        }
+    }
+    lappend strip_groups [fence sram_strip[llength $strip_groups] [list [list $west [row_above $pair_bottom] \
+        $pair_west $north_band_bottom]]]
 }
 
 # The read sequencer takes every column's counts and gives the chain its requests and the rotation unit its
@@ -139,7 +159,7 @@ set passthrough_north [fence passthrough_north [list [list [expr {$bus_west - 1.
 # beside it and 90 cells found no legal site after hold repair.
 set pair_bottom [lindex $pair_bottoms 3]
 set output_group [fence collector_output [list [list [expr {[lindex $channels 3 0] + $sram_halo}] \
-    [row_below [expr {$pair_bottom - 74.0}]] $core_x1 [row_below [expr {$pair_bottom - 26.0}]]]]]
+    [row_below [expr {$pair_bottom - 74.0}]] $core_x1 [row_below [expr {$pair_bottom - $column_reach - 1.0}]]]]]
 
 # MEMBERS
 # Flops and clock gates by name. Netlist names keep the generate indices, escaped (chain_data\[130\]$_DFF_P_).
@@ -252,6 +272,10 @@ while {$joined} {
                 }
                 incr loads
             }
+        }
+        # A tie cell that holds only a pair's pins stands in the strip beside the pair.
+        if {$loads && $group ne "" && $group ne "none" && [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+            set group [lindex $strip_groups [lsearch -exact $column_groups $group]]
         }
         if {$loads && $group ne "" && $group ne "none"} {
             dict set members $inst $group

@@ -295,6 +295,19 @@ proc snake_order {points} {
 # along the north band, going down each vertical channel and back where the band passes its mouth. The path's
 # flip-flops are cut into chains of equal counts (within one). A bisection over the whole outline instead walks
 # its snake across the blocks at every turn, and the router must carry each such link round through a band.
+# The clock gate that drives a flip-flop's clock pin, or an empty string for a flip-flop on its clock's own net
+proc clock_gate_of {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
 proc band_regions {points count} {
     # The hardened blocks are the macros taller than half the core; SRAMs stand inside the channels.
     set core [[ord::get_db_block] getCoreArea]
@@ -344,14 +357,50 @@ proc band_regions {points count} {
             lappend keyed [list 2 [expr {-$nearest}] [expr {-$y}] $point]
         }
     }
+    # Within each band and channel the flip-flops behind one clock gate follow each other, in walking order, and
+    # the gates' runs follow in the order of their mean positions. A link between the branches of two gates is
+    # a hold path across their skew, and ordered by position alone the rotation unit's stores and the lane
+    # writers changed gate at almost every link (1,900 scan inputs within 5 ps of a hold miss after the tree).
+    set gate_ids [dict create]
+    set sums [dict create]
+    set counts [dict create]
+    set walked {}
+    foreach entry $keyed {
+        lassign $entry k0 k1 k2 point
+        set gate [clock_gate_of [lindex $point 2]]
+        # A channel hanging from the north band walks its third key; the bands and the east channel their second.
+        set channel [expr {$k2 != 0}]
+        set walk [expr {$channel ? $k2 : $k1}]
+        set group [expr {$gate eq "" ? "" : [list $k0 [expr {$channel ? $k1 : "band"}] $gate]}]
+        if {$group ne ""} {
+            if {![dict exists $gate_ids $gate]} {
+                dict set gate_ids $gate [expr {[dict size $gate_ids] + 1}]
+            }
+            dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $walk}]
+            dict incr counts $group
+        }
+        lappend walked [list $entry $channel $walk $group $gate]
+    }
+    set keyed {}
+    foreach item $walked {
+        lassign $item entry channel walk group gate
+        lassign $entry k0 k1 k2 point
+        set mean [expr {$group eq "" ? $walk : [dict get $sums $group] / [dict get $counts $group]}]
+        set id [expr {$gate eq "" ? 0 : [dict get $gate_ids $gate]}]
+        if {$channel} {
+            lappend keyed [list $k0 $k1 $mean $id $k2 $point]
+        } else {
+            lappend keyed [list $k0 $mean 0 $id $k1 $point]
+        }
+    }
     set sorted [lmap entry [lsort -command {apply {{a b} {
-        foreach i {0 1 2} {
+        foreach i {0 1 2 3 4} {
             set d [expr {[lindex $a $i] - [lindex $b $i]}]
             if {$d < 0} {return -1}
             if {$d > 0} {return 1}
         }
         return 0
-    }}} $keyed] {lindex $entry 3}]
+    }}} $keyed] {lindex $entry 5}]
     set regions {}
     set total [llength $sorted]
     set start 0

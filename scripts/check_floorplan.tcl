@@ -359,6 +359,45 @@ if {$design eq "scfr_top"} {
             }
         }
     }
+    # No two fences overlap: the placer and the legalizer serve one region's cells first, and the output
+    # register's fence over the last collector column's packed it into a third of its rows.
+    set region_boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend region_boxes [list [$region getName] {*}[box_um $box]]
+        }
+    }
+    foreach a $region_boxes {
+        foreach b $region_boxes {
+            lassign $a name_a ax0 ay0 ax1 ay1
+            lassign $b name_b bx0 by0 bx1 by1
+            if {[string compare $name_a $name_b] >= 0} continue
+            if {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && $ay0 < $by1 - 0.001 && $by0 < $ay1 - 0.001} {
+                lappend faults "region $name_a overlaps region $name_b"
+                puts "fence fault: region $name_a overlaps region $name_b"
+            }
+        }
+    }
+    # The strip between a partition and the SRAM pair beside it carries the pair's wires and holds no cell
+    # but the pair's tie cells.
+    set strips [lmap name [dict keys $groups] {expr {[string match sram_strip* $name] ? $name : [continue]}}]
+    if {[llength $strips] != [llength [instances_of $sram_master]] / 2} {
+        lappend faults "[llength $strips] strips fenced beside [expr {[llength [instances_of $sram_master]] / 2}] SRAM pairs"
+    }
+    foreach name $strips {
+        foreach box [[[dict get $groups $name] getRegion] getBoundaries] {
+            lassign [box_um $box] bx0 by0 bx1 by1
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master getType] in {CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP ENDCAP}} continue
+                lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+                if {$cx0 < $bx1 - 0.001 && $bx0 < $cx1 - 0.001 && $cy0 < $by1 - 0.001 && $by0 < $cy1 - 0.001} {
+                    lappend faults "[$inst getName] stands in $name"
+                    puts "fence fault: [$inst getName] ([$master getName]) stands in $name"
+                }
+            }
+        }
+    }
     set status [expr {[dict size $groups] && ![llength $faults] ? "PASS" : "FAIL"}]
     record fences $status "[dict size $groups] groups, $members members, [llength $faults] faults: [join [lrange $faults 0 2] {; }]"
 }

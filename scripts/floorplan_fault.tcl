@@ -96,6 +96,25 @@ if {[$block findInst u_part0] ne "NULL"} {
         }
     }
     turn_sram 1 MY
+    # A logic cell in the strip beside the first SRAM pair, and a region over the last column's fence
+    foreach group [$block getGroups] {
+        if {[$group getName] eq "sram_strip0"} {
+            set strip [lindex [[$group getRegion] getBoundaries] 0]
+        }
+        if {[$group getName] eq "collector_column3"} {
+            set column [lindex [[$group getRegion] getBoundaries] 0]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match u_collector.g_column* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            $inst setLocation [$strip xMin] [expr {[$strip yMin] + [ord::microns_to_dbu 2.7]}]
+            puts "moving [$inst getName] into sram_strip0"
+            break
+        }
+    }
+    set region [odb::dbRegion_create $block selftest_overlap]
+    odb::dbBox_create $region [$column xMin] [$column yMin] [$column xMax] [expr {[$column yMin] + [ord::microns_to_dbu 5.4]}]
+    puts "region selftest_overlap over the foot of collector_column3"
 }
 
 write_db $::env(FAULT_ODB)
