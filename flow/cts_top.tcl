@@ -437,9 +437,9 @@ proc feed_groups {names taps} {
     }
 }
 set rx_groups [dict keys $groups]
-# The sample input register's groups are fed from the root itself, so that they arrive early enough for their
-# padding to set the lead below (input_lead_ps). Fed from a band tap, the input register's 275 sinks arrived at
-# the target with no stage to take away, and its inputs' hold took 240 endpoints of buffers.
+# The sample input register's groups are fed from the band trunk like the rest. Fed from the root itself, they
+# needed 15 padding stages to reach the target at the slow corner, and since those scale between the corners
+# as cells do, and the trunk's wires hardly at all, the register arrived 250 ps early at the fast corner.
 proc input_group {name} {
     set inputs 0
     set sinks [dict get $::groups $name sinks]
@@ -450,9 +450,7 @@ proc input_group {name} {
     }
     return [expr {2 * $inputs > [llength $sinks]}]
 }
-set input_groups [lmap name $rx_groups {expr {[input_group $name] ? $name : [continue]}}]
-feed_groups [lmap name $rx_groups {expr {$name in $input_groups ? [continue] : $name}}] $rx_taps
-feed_groups $input_groups [list [list {*}$rx_root_xy $rx_trunk]]
+feed_groups $rx_groups $rx_taps
 
 # CONFIGURATION CLOCK
 # cfg_clk's registers sit in the north band near its pin, so its groups are fed from the root directly.
