@@ -12,8 +12,16 @@ routing_settings
 # At the platform's 0.25 on every layer the router put 36% and 42% of M2 and M3 to use and left M4 to M6 under
 # 10%. M2 and M3 keep more tracks free for pin access, the upper layers give theirs up, and resistance-aware
 # routing lifts the long nets onto M5 and M6, which took 12 ps off the worst setup path.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
+# The top's cells stand in its bands and channels at a third to half of their rows, and every route across
+# the block has to pass there, so it keeps less of M2 and M3 back: at the partition's figures, 50 iterations
+# left several hundred overflows in the bands beside the SRAM pairs' mouths and along partition 1.
+if {$design eq "scfr_top"} {
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.30
+} else {
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.40
+}
 set_global_routing_layer_adjustment M4-M6 0.15
 # A first pass that is to reach the layout however congested sets ROUTE_ALLOW_CONGESTION=1, which keeps the
 # overflow instead of stopping, and may set fewer ROUTE_CONGESTION_ITERATIONS.

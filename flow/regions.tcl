@@ -207,7 +207,19 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match u_collector.u_select_chain.* $name]} {
+    # The rx reset copies of the top (rtl/top/scfr_top.sv) stand with the units that they reset; the chain's
+    # stands with the sequencer, midway along the north band.
+    if {[regexp {^column_rst_n\\?\[(\d)\\?\]} $name -> column]} {
+        dict set members $inst [lindex $column_groups $column]
+    } elseif {[regexp {^(chain|sequencer)_rst_n} $name]} {
+        dict set members $inst $sequencer_group
+    } elseif {[string match rotation_rst_n* $name]} {
+        dict set members $inst [lindex $rotation_groups 0]
+    } elseif {[string match output_rst_n* $name]} {
+        dict set members $inst $output_group
+    } elseif {[string match distributor_rst_n* $name]} {
+        dict set members $inst $distributor_group
+    } elseif {[string match u_collector.u_select_chain.* $name]} {
         dict set members $inst [lindex $stage_groups [select_stage $name]]
     } elseif {[regexp {^u_collector\.g_column\\?\[(\d)\\?\]\.} $name -> column]} {
         dict set members $inst [lindex $column_groups $column]

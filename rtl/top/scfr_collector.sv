@@ -1,7 +1,11 @@
 // Block reordering, rotation alignment and output of the equalized symbols.
 module scfr_collector (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic [3:0]       column_rst_n,
+  input  logic             sequencer_rst_n,
+  input  logic             chain_rst_n,
+  input  logic             rotation_rst_n,
+  input  logic             output_rst_n,
   input  logic             scan_en,
   input  logic             block_valid,
   input  logic             block_dropped,
@@ -30,7 +34,7 @@ module scfr_collector (
   for (genvar p = 0; p < 4; p++) begin : g_column
     scfr_write_control u_write_control (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (column_rst_n[p]),
       .col_valid     (col_valid[p]),
       .col_first     (col_first[p]),
       .slot_enable   (slot_enable[p]),
@@ -45,7 +49,7 @@ module scfr_collector (
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       scfr_lane_writer u_lane_writer (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (column_rst_n[p]),
         .scan_en       (scan_en),
         .col_symbol    (col_data[p][16*lane +: 16]),
         .slot_enable   (slot_enable[p]),
@@ -70,7 +74,7 @@ module scfr_collector (
 
   scfr_read_sequencer u_read_sequencer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (sequencer_rst_n),
     .block_valid       (block_valid),
     .block_dropped     (block_dropped),
     .started           (started),
@@ -91,7 +95,7 @@ module scfr_collector (
 
   scfr_select_chain u_select_chain (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (chain_rst_n),
     .scan_en           (scan_en),
     .request_valid     (request_valid),
     .request_partition (request_partition),
@@ -112,7 +116,7 @@ module scfr_collector (
 
   scfr_rotation u_rotation (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rotation_rst_n),
     .scan_en           (scan_en),
     .code_valid        (code_valid),
     .code_tail         (code_tail),
@@ -128,7 +132,7 @@ module scfr_collector (
   // OUTPUT
   scfr_collector_output u_output (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (output_rst_n),
     .scan_en           (scan_en),
     .word_valid        (word_valid),
     .word_first        (word_first),

@@ -77,15 +77,34 @@ module scfr_top (
     .sync_rst_n  (tx_sync_rst_n)
   );
 
-  // RX RESET COPY
-  // Every rx register of the top resets from this flop, and it is the top side of the
-  // partitions' rst_n port, which they register once more. Words are accepted from the
-  // edge that loads it high, and the partitions' registers leave reset two edges later.
-  logic rx_rst_n_q;
+  // RX RESET COPIES
+  // Every rx register of the top and every partition resets from one of these flops, all
+  // loaded from the synchronizer at the same edge. Each unit has its own copy, placed with
+  // it: from one flop the reset net spanned the block and missed the far clock gates'
+  // enable setup. The partitions' copies are the top side of their rst_n ports, which they
+  // register once more. Words are accepted from the edge that loads the copies high, and the
+  // partitions' registers leave reset two edges later. Synthesis would merge equal flops,
+  // so each one is kept.
+  logic [3:0] part_rst_n;
+  logic [3:0] column_rst_n;
+  logic       distributor_rst_n;
+  logic       sequencer_rst_n;
+  logic       chain_rst_n;
+  logic       rotation_rst_n;
+  logic       output_rst_n;
+  logic       counters_rst_n;
 
-  always_ff @(posedge rx_clk) begin
-    rx_rst_n_q <= rx_sync_rst_n;
+  for (genvar p = 0; p < 4; p++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge rx_clk) part_rst_n[p] <= rx_sync_rst_n;
+    (* keep *) always_ff @(posedge rx_clk) column_rst_n[p] <= rx_sync_rst_n;
   end
+
+  (* keep *) always_ff @(posedge rx_clk) distributor_rst_n <= rx_sync_rst_n;
+  (* keep *) always_ff @(posedge rx_clk) sequencer_rst_n <= rx_sync_rst_n;
+  (* keep *) always_ff @(posedge rx_clk) chain_rst_n <= rx_sync_rst_n;
+  (* keep *) always_ff @(posedge rx_clk) rotation_rst_n <= rx_sync_rst_n;
+  (* keep *) always_ff @(posedge rx_clk) output_rst_n <= rx_sync_rst_n;
+  (* keep *) always_ff @(posedge rx_clk) counters_rst_n <= rx_sync_rst_n;
 
   // DISTRIBUTOR
   logic [3:0]                  dist_valid;
@@ -108,7 +127,7 @@ module scfr_top (
     .FIR_TAPS (FIR_TAPS)
   ) u_distributor (
     .clk              (rx_clk),
-    .rst_n            (rx_rst_n_q),
+    .rst_n            (distributor_rst_n),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_data          (in_data),
@@ -139,7 +158,7 @@ module scfr_top (
 
   scfr_part u_part0 (
     .rx_clk     (rx_clk),
-    .rst_n      (rx_rst_n_q),
+    .rst_n      (part_rst_n[0]),
     .dist_valid (dist_valid[0]),
     .dist_first (dist_first[0]),
     .dist_data  (dist_data[0]),
@@ -162,7 +181,7 @@ module scfr_top (
 
   scfr_part u_part1 (
     .rx_clk     (rx_clk),
-    .rst_n      (rx_rst_n_q),
+    .rst_n      (part_rst_n[1]),
     .dist_valid (dist_valid[1]),
     .dist_first (dist_first[1]),
     .dist_data  (dist_data[1]),
@@ -185,7 +204,7 @@ module scfr_top (
 
   scfr_part u_part2 (
     .rx_clk     (rx_clk),
-    .rst_n      (rx_rst_n_q),
+    .rst_n      (part_rst_n[2]),
     .dist_valid (dist_valid[2]),
     .dist_first (dist_first[2]),
     .dist_data  (dist_data[2]),
@@ -208,7 +227,7 @@ module scfr_top (
 
   scfr_part u_part3 (
     .rx_clk     (rx_clk),
-    .rst_n      (rx_rst_n_q),
+    .rst_n      (part_rst_n[3]),
     .dist_valid (dist_valid[3]),
     .dist_first (dist_first[3]),
     .dist_data  (dist_data[3]),
@@ -247,7 +266,11 @@ module scfr_top (
   // COLLECTOR
   scfr_collector u_collector (
     .clk               (rx_clk),
-    .rst_n             (rx_rst_n_q),
+    .column_rst_n      (column_rst_n),
+    .sequencer_rst_n   (sequencer_rst_n),
+    .chain_rst_n       (chain_rst_n),
+    .rotation_rst_n    (rotation_rst_n),
+    .output_rst_n      (output_rst_n),
     .scan_en           (scan_en),
     .block_valid       (block_valid),
     .block_dropped     (block_dropped),
@@ -268,7 +291,7 @@ module scfr_top (
 
   scfr_counters u_counters (
     .rx_clk         (rx_clk),
-    .rst_n          (rx_rst_n_q),
+    .rst_n          (counters_rst_n),
     .symerr_events  (symerr_events),
     .sat_events     (sat_events),
     .anchor_events  (anchor_events),

@@ -253,7 +253,7 @@ module scfr_config_tb #(
     .scan_en          (1'b0)
   );
 
-  // The top resets the counters one flop after the synchronizer (rx_rst_n_q), this bench straight from it
+  // The top resets the counters one flop after the synchronizer (counters_rst_n), this bench straight from it
   scfr_counters dut_counters (
     .rx_clk         (rx_clk),
     .rst_n          (rx_rst_n),
