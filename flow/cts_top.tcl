@@ -320,12 +320,12 @@ proc split_gates {gates clock} {
 }
 
 # Free registers of each run hang on a BUFx12 at the run's centroid.
-proc group_free {registers clock} {
+proc group_free {registers clock {label group}} {
     set local_nets {}
     set index 0
     foreach run [clusters_of $registers] {
         lassign [centroid $run] x y
-        set name ${clock}_group$index
+        set name ${clock}_$label$index
         set inst [place_cell $::group_master $name $x $y]
         set net [clock_net ${name}_net]
         [$inst findITerm Y] connect $net
@@ -384,8 +384,21 @@ foreach iterm $partition_pins {
 }
 
 # Local trees of the top's registers
+# The top's rx reset copies (rtl/top/scfr_top.sv) have groups of their own, clocked reset_lead_ps early: each
+# drives the synchronous resets and clock-gate overrides of a whole unit, and a gate's enable is due a setup
+# time before the gate's own clock, which runs ahead of its registers. In a run with other free registers, the
+# rotation unit's copy was clocked 230 ps after the target, and its gates' enables missed by 129 ps.
+set reset_copies {}
+set free_registers {}
+foreach iterm [dict get $rx_sorted register] {
+    if {[regexp {^[a-z]+_rst_n} [[$iterm getInst] getName]]} {
+        lappend reset_copies $iterm
+    } else {
+        lappend free_registers $iterm
+    }
+}
 set local_nets [concat [split_gates [dict get $rx_sorted gate] rx_clk] \
-                       [group_free [dict get $rx_sorted register] rx_clk]]
+                       [group_free $free_registers rx_clk] [group_free $reset_copies rx_clk reset]]
 
 # SRAMs: both clock pins of each on a BUFx16f beside its pin edge
 set srams {}
@@ -642,7 +655,11 @@ proc passthrough_input_group {name} {
     }
     return [expr {2 * $inputs > [llength $sinks]}]
 }
+set reset_lead_ps 60.0
 proc group_target {name} {
+    if {[string match rx_clk_reset* $name]} {
+        return [expr {$::target - $::reset_lead_ps}]
+    }
     if {[group_clock $name] eq "tx_clk"} {
         return [expr {$::tx_target - ([passthrough_input_group $name] ? $::input_lead_ps : 0.0)}]
     }
