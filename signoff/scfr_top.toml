@@ -34,6 +34,16 @@ gds = "$build/scfr_part/final.gds"
 report = "$reports/scfr_part/report.json"
 lib = { slow = "$build/scfr_part/scfr_part_slow.lib", typical = "$build/scfr_part/scfr_part_typical.lib", fast = "$build/scfr_part/scfr_part_fast.lib" }
 
+# BENCHES
+# The top's bench once more after a pulse power-up from random start values, so that a
+# register left out of the reset can show what it held. The design file's twelve runs keep
+# the held power-up reset, which the RTL's assertions need before they arm.
+[[extra_bench]]
+top = "scfr_tb"
+files = ["tests/tb/scfr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rx_reset +power_up=pulse +verilator+rand+reset+2 +verilator+seed+2"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

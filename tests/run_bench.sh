@@ -17,7 +17,7 @@ case $start in
   *[!0-9]*|'') echo "SCFR_BENCH_START must be zeros, ones or a seed number, not '$start'"; exit 1 ;;
   *) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
 esac
-all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate)
+all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate pulse)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
@@ -107,13 +107,20 @@ if [ ${#top_runs[@]} -gt 0 ]; then
       grep -m 3 -e '^ERROR' -e 'BENCH FAIL' "$log" | cut -c1-300 | sed 's/^/    /'
       continue
     fi
-    if [ ! -f "tests/cases/$run/counts.hex" ]; then
-      printf '%-12s %-6s %8s  %s\n' "$run" FAIL - "no vectors in tests/cases/$run"
+    # pulse: the rx_reset vectors after a power-up that asserts the resets between two edges
+    case_name=$run
+    run_args=("+test=$run")
+    if [ "$run" = pulse ]; then
+      case_name=rx_reset
+      run_args=(+test=rx_reset +power_up=pulse)
+    fi
+    if [ ! -f "tests/cases/$case_name/counts.hex" ]; then
+      printf '%-12s %-6s %8s  %s\n' "$run" FAIL - "no vectors in tests/cases/$case_name"
       status=1
       continue
     fi
     start=$(date +%s.%N)
-    "$build/top/scfr_tb" "+test=$run" "+period_ns=$period_ns" "${start_args[@]}" > "$log" 2>&1
+    "$build/top/scfr_tb" "${run_args[@]}" "+period_ns=$period_ns" "${start_args[@]}" > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     result=$(judge "$log" "$code")

@@ -30,6 +30,13 @@ module scfr_tb;
   localparam int  CFG_FIRST_HANDSHAKE = 6;      // cfg edges from r to the first handshake
   localparam int  INITIAL_GRACE       = 8;
 
+  // With +power_up=pulse the pins are high from the start and every register runs from
+  // the simulator's start values until one pulse asserts all three resets between two
+  // edges (a = r), the shortest reset allowed. Nothing is judged before the reset acts.
+  localparam real PULSE_WIDTH_NS      = 0.2;
+  localparam int  PULSE_FIRST_EDGE    = RESET_RELEASE_EDGE - 1;   // two edges run on the start values
+  localparam int  CFG_IDLE_LAST       = 5;      // AXI ready and valid 0 up to cfg edge r + 5
+
   // AXI
   localparam int  AXI_TIMEOUT_EDGES   = 128;
   localparam int  AXI_ACCEPT_EDGES    = 8;      // four cfg_clk cycles
@@ -202,6 +209,16 @@ module scfr_tb;
   int weakest_match = -1;
   int weakest_block = -1;
   string weakest_section = "";
+
+  // POWER-UP PULSE
+  bit power_up_pulse = 1'b0;
+  bit pulse_done = 1'b0;
+  int rx_pulse_edge = 0;               // a = r in rx edges
+  int cfg_edges = 0;
+  int cfg_pulse_fall = 0;              // a and r in cfg edges
+  int cfg_pulse_rise = 0;
+  int tx_pulse_fall = 0;               // a and r in tx edges
+  int tx_pulse_rise = 0;
 
   // RESET PINS SEEN BY THE MONITORS
   int rx_low_edges = 0;
@@ -565,6 +582,12 @@ module scfr_tb;
       end
     end
 
+    // Input word in the first cycle after the power-up pulse
+    if (power_up_pulse && !input_valid_at(RESET_RELEASE_EDGE + RX_FIRST_WORD_DELAY)) begin
+      fail($sformatf("vectors: no input word at edge %0d, the first cycle after the power-up pulse",
+                     RESET_RELEASE_EDGE + RX_FIRST_WORD_DELAY));
+    end
+
     // Pauses in the input stream stretch the latency of the word that spans them
     longest_gap = 0;
     longest_gap_edge = 0;
@@ -869,6 +892,13 @@ module scfr_tb;
     end
   endtask
 
+  function automatic bit rx_judged();
+    if (power_up_pulse) begin
+      return pulse_done && rx_edge >= rx_pulse_edge + RX_RESET_GRACE;
+    end
+    return rx_edge >= FIRST_EDGE + INITIAL_GRACE;
+  endfunction
+
   always @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       rx_low_edges++;
@@ -877,9 +907,13 @@ module scfr_tb;
       rx_initial = 1'b0;
     end
 
-    if (rx_edge >= FIRST_EDGE + INITIAL_GRACE && !finished) begin
+    if (rx_judged() && !finished) begin
       if ($isunknown(out_valid)) begin
         fail("out_valid is unknown");
+      end
+      if (power_up_pulse && rx_edge <= rx_pulse_edge + RX_FIRST_WORD_DELAY && out_valid !== 1'b0) begin
+        fail($sformatf("out_valid is %b at edge %0d, after the power-up pulse took effect and before any input word was accepted",
+                       out_valid, rx_edge));
       end
       if (out_valid !== 1'b1 && out_phase_restart !== 1'b0 && !(!rx_rst_n && rx_low_edges < RX_RESET_GRACE)) begin
         fail($sformatf("out_phase_restart is %b while out_valid is %b", out_phase_restart, out_valid));
@@ -903,6 +937,16 @@ module scfr_tb;
 
   // AXI READY DURING CFG RESET
   always @(posedge cfg_clk) begin
+    cfg_edges++;
+    if (power_up_pulse && pulse_done && !finished
+        && cfg_edges >= cfg_pulse_fall + CFG_RESET_GRACE && cfg_edges <= cfg_pulse_rise + CFG_IDLE_LAST) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000
+          || $isunknown({s_axi_bresp, s_axi_rresp})) begin
+        fail($sformatf("AXI outputs not idle at cfg edge a + %0d of the power-up pulse (awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b)",
+                       cfg_edges - cfg_pulse_fall, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                       s_axi_bresp, s_axi_rresp));
+      end
+    end
     if (!cfg_rst_n) begin
       cfg_low_edges++;
     end else begin
@@ -932,7 +976,14 @@ module scfr_tb;
       tx_initial = 1'b0;
     end
 
-    if (tx_edges >= 3 && !finished) begin
+    if (power_up_pulse && !finished && (!pulse_done || tx_edges < tx_pulse_fall + TX_RESET_GRACE)) begin
+      // pt_out is not judged before the pulse has acted
+    end else if (power_up_pulse && !finished && tx_edges <= tx_pulse_rise + TX_RELEASE_WINDOW) begin
+      if (pt_out !== '0) begin
+        fail($sformatf("pt_out is %h at tx edge a + %0d of the power-up pulse, expected 0 up to edge r + %0d",
+                       pt_out, tx_edges - tx_pulse_fall, TX_RELEASE_WINDOW));
+      end
+    end else if (tx_edges >= 3 && !finished) begin
       if (!tx_rst_n) begin
         if (tx_low_edges >= (tx_initial ? INITIAL_GRACE : TX_RESET_GRACE)) begin
           if (pt_out !== '0) begin
@@ -961,9 +1012,11 @@ module scfr_tb;
 
   // CLOCKS
   task automatic run_rx_clock();
-    for (int n = FIRST_EDGE; ; n++) begin
+    int first;
+    first = power_up_pulse ? PULSE_FIRST_EDGE : FIRST_EDGE;
+    for (int n = first; ; n++) begin
       real rise;
-      rise = (n - FIRST_EDGE + 1) * rx_period_ns;
+      rise = (n - first + 1) * rx_period_ns;
       #(rise - $realtime);
       rx_edge = n;
       rx_clk = 1'b1;
@@ -1016,9 +1069,32 @@ module scfr_tb;
       @(posedge rx_clk);
     end
     #(DRIVE_DELAY_NS);
+    if (!power_up_pulse) begin
+      rx_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      tx_rst_n = 1'b1;
+      return;
+    end
+
+    // POWER-UP PULSE
+    rx_pulse_edge = rx_edge;
+    cfg_pulse_fall = cfg_edges;
+    tx_pulse_fall = tx_edges;
+    rx_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    #(PULSE_WIDTH_NS);
     rx_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     tx_rst_n = 1'b1;
+    cfg_pulse_rise = cfg_edges;
+    tx_pulse_rise = tx_edges;
+    pulse_done = 1'b1;
+    if (rx_edge != rx_pulse_edge) begin
+      fail($sformatf("the power-up pulse spans rx edges %0d to %0d", rx_pulse_edge, rx_edge));
+    end
+    note($sformatf("power-up pulse between rx edges %0d and %0d, cfg edges %0d and %0d, tx edges %0d and %0d",
+                   rx_pulse_edge, rx_pulse_edge + 1, cfg_pulse_fall, cfg_pulse_rise + 1, tx_pulse_fall, tx_pulse_rise + 1));
   endtask
 
   // AXI TRANSFERS
@@ -1437,9 +1513,10 @@ module scfr_tb;
 
   // MAIN
   initial begin : main
-    bit ok;
-    int end_edge;
-    int watchdog_edge;
+    bit    ok;
+    int    end_edge;
+    int    watchdog_edge;
+    string power_up;
 
     ok = 1'b1;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1449,6 +1526,17 @@ module scfr_tb;
     if (!$value$plusargs("period_ns=%f", rx_period_ns) || rx_period_ns <= 0.2) begin
       fail("no usable +period_ns plusarg");
       ok = 1'b0;
+    end
+    if ($value$plusargs("power_up=%s", power_up)) begin
+      if (power_up == "pulse") begin
+        power_up_pulse = 1'b1;
+        rx_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        tx_rst_n = 1'b1;
+      end else begin
+        fail($sformatf("+power_up=%s is not a power-up this bench knows", power_up));
+        ok = 1'b0;
+      end
     end
     if (ok) begin
       load_vectors(ok);
