@@ -430,6 +430,120 @@ replaced, not a change of the stimulus. The bench passed every run at both level
 0.76 s of simulation for the twelve runs at the top and 0.71 s at the partition, with
 the maximum latency between 347 (halfrate) and 556 cycles (overflow).
 
+Four of the top's control survivors (91, 94, 97 and 104) are lost resets. Sign-off starts
+each mutant run from zeros and again from all ones, but the bench held its power-up reset
+for 18 edges, which flushes every start value long before the first word. The bench
+therefore takes ``+power_up=pulse``. The three reset pins are high from the start, the
+clocks run two rx edges on whatever the registers hold, and one pulse then asserts all three
+resets between rx edges -3 and -2, so that a = r in every domain. That is the shortest reset
+the SCFR interface allows (section Resets). The release edge is that of the held reset, so
+the vectors are unchanged. No output is judged before the reset acts, and from the same
+section the bench then requires:
+
+- ``out_valid`` at 0 from edge a+5 up to edge r+5, where word 0 is accepted, and every word
+  after that equal to the model's;
+- every AXI ready and valid output at 0, and both responses known, at ``cfg_clk`` edges a+4
+  to r+5;
+- ``pt_out`` at 0 at ``tx_clk`` edges a+4 to r+6, and from r+7 on the ``pt_in`` of two edges
+  before.
+
+The twelve runs of ``designs/scfr_top.json`` keep the held reset, because the RTL's
+assertions arm only after eight reset edges in a row. The pulse runs as an extra bench in
+``signoff/scfr_top.toml`` from random start values (``+test=rx_reset +power_up=pulse
++verilator+rand+reset+2 +verilator+seed+2``), which sign-off uses in its coverage and
+mutants checks, not in its bench check and not at a release. It is also the run ``pulse`` of
+``tests/run_bench.sh``, which ``make ci`` runs from zeros, from all ones and from seed 2.
+
+Each new check was seen to fail on a copy of the RTL with one fault (``build/faults``, the
+bench built as ``tests/run_bench.sh`` builds it and run with ``+test=rx_reset
++power_up=pulse``):
+
+===========================================  ================  =================================================================
+fault                                        start             first error
+===========================================  ================  =================================================================
+north pass-through stage without reset       all ones, seed 2  ``pt_out is ... at tx edge a + 4 of the power-up pulse``
+collector ``out_valid`` without reset        all ones          ``out_valid is 1 at edge 2, after the power-up pulse took effect``
+configuration write ready at 1 in reset      zeros             ``AXI outputs not idle at cfg edge a + 4 of the power-up pulse``
+===========================================  ================  =================================================================
+
+On the RTL of commit b35a854 with the pulse, we ran the commands above with ``--out
+build/so/top`` and ``--out build/so/part``. The partition's configuration has no pulse run,
+and its bench changed only by the new option. ``build/so/top_base`` is the top's run on
+the same commit before the change.
+
+=============  =============  ====================  ==================  =====================  ====================
+level          all            control               lines               branches               bench
+=============  =============  ====================  ==================  =====================  ====================
+top, before    27 of 30       13 of 20 (14), fails  100 % (914 of 914)  97.8 % (350 of 358)    12 runs pass
+top, after     27 of 30       13 of 20 (14), fails  100 % (914 of 914)  99.4 % (356 of 358)    12 runs pass
+partition      29 of 30       16 of 20              100 % (470 of 470)  97.1 % (165 of 170)    12 runs pass
+=============  =============  ====================  ==================  =====================  ====================
+
+The draw and the survivors are those of the runs before. The six branches that the pulse
+adds are the assertions' arming counters seeing a reset shorter than eight edges, and
+without the pulse run the top's branches are 97.8 %. The extra bench counts neither at a
+release nor in the bench check, so the bench column is the design file's twelve runs.
+
+The pulse kills none of the seven. We also compiled the bench with the mutated netlist that
+sign-off wrote in ``build/so/top_base/mutants`` and ran the unmutated top and each of the
+seven after the pulse from eight random starts (seeds 1 to 8). Every run passed, so no start
+value separates them. With ``+power_up=pulse`` and all ones, all eight failed, the unmutated
+top among them (below). The reasons:
+
+- 91: ``word_valid`` loads a valid mark that is itself reset. Even a pulse clears the top
+  at edges a+4 and a+5, so the value that the lost reset keeps at a+4 reaches registers
+  that are still in reset, and from a+5 on its input is 0.
+- 97: without its reset ``clear_first`` follows a clear request during the reset. Its only
+  effect is to clear the low half of the SATURATE count at r+6 and the high half at r+7,
+  where the reset has just set both and the event count to 0.
+- 94: the delay line has 29 stages and keeps shifting during the reset, so its stale first
+  marks have left it 29 edges after a+5. The first pair of the new stream enters it 40
+  edges after the partition's release at r+6 (edge 43 in the pulse run). The stale marks
+  come with no valid pair and only reload the output gain and threshold, which every
+  block loads again before its first pair.
+- 104: the slot register has no reset at all, and every slot is loaded again before the
+  SRAM write that takes it.
+- 96, 101 and 103 keep their reasons above.
+
+The control figure is unchanged, so the pending row stands as written.
+
+Miss: from all ones the pulse loses block 0. The run ``pulse`` fails on the unmodified RTL
+from all ones (``SCFR_BENCH_START=ones tests/run_bench.sh pulse``). Every word of section A
+mismatches, the first at out edge 235, and the bench stops at its limit of 200 errors:
+
+.. code-block:: text
+
+   ERROR at rx edge 235: output mismatch at word 0 of section A (block 0, word 0 in block), out edge 235: expected 2f16f5ce0a333017cc0c15d10e1015d4 got f2ee2f3313f034f237d033f1f0efed32
+
+The distributor judges a block's first word with ``busy``, its copy of the partitions'
+``dist_busy``, which is a plain flop. Word 0 is accepted at r+5 and judged at r+6 with the
+copy loaded at r+5, which holds ``dist_busy`` as it was after edge r+4. The partitions are
+cleared only from edge a+5, so with a = r the copy holds the flags from before the reset.
+A debug copy of the bench showed all four at 1 and ``drop_event`` set at edge r+6, so
+block 0 was dropped and DROP counted one. The SCFR interface allows no such drop: after a
+receive reset no partition has reads left (section Drops), and the word at r+5 is word 0
+of block 0 (section Requests that meet). A reset of one cycle or more clears the copy in
+time. Block 0 goes to partition 0, so a random start passes only when that partition's
+flag was 0 before the pulse. By the same reading a pulse in mid-traffic drops the first block after
+it whenever partition 0's ``dist_busy`` was 1 before the pulse, which by the drop rule's
+count is the case for about 400 of every 496 cycles at the full input rate. The bench's
+reset ops last at least one cycle, so no run makes a pulse in mid-traffic, and that case
+was not simulated.
+
+The test stays in, so ``make ci`` fails in its all-ones run until the RTL is changed. The
+sign-off configuration carries the random start alone, because a run that fails with no
+mutant on stops both the coverage and the mutants check. With the all-ones pulse as a
+second extra run (``--out build/so/top_ones``) both ended in ERROR and gave no figures.
+
+The bench makes no AXI access in the first cycle after the pulse. Shown at the first
+``cfg_clk`` edge after the pin rises, which is edge a+1, an access gets READY at a+2 and
+its handshake at a+3, where the reset takes effect, and the RTL drops it without a
+response. A trial of the bench that made the access (a write and a read) saw both
+handshakes at a+3 and neither response within 128 cycles, and the run's own writes came
+late. The interface document's rule for the first cycle after a configuration reset
+(handshake at r+6) does not hold for a pulse, and the document does not say whether such a
+transfer is abandoned or must complete.
+
 Four-state reset check
 ----------------------
 
@@ -508,6 +622,9 @@ Not checked
   use eight.
 - The pass-through is left to the testbench, and the tx_reset run's expected words are
   the plain receive stream.
+- A receive-reset pulse (a = r) in mid-traffic, which by reading the RTL drops the first
+  block after it whenever partition 0 was busy before it (section Mutants). The bench's
+  reset ops last at least one cycle.
 - The rx_reset run resets at one point of the stream. The rtl_gatedcount copy above, whose
   collector write progress keeps its count through a receive reset, passed rx_reset and
   workload in the two-state bench.
