@@ -559,5 +559,88 @@ Not done in this round
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top was not routed in detail, signed off, timed flat or given a clock report; its
-``signoff/pending`` rows keep the frozen top's figures. The top's views (issue of hand-off),
-the release runs and the hand-off analyses wait for a signed-off top.
+``signoff/pending`` rows keep the frozen top's figures. The top's hand-off views, the release
+runs and the hand-off analyses wait for a signed-off top.
+
+Fifth round: strips, scan order, trees and reset copies
+--------------------------------------------------------
+
+All runs of this round were made on 2026-12-23 on the same machine. The partition was built
+again from an empty tree (``BUILD=build/f``, commit 44aa344, 8 threads, 70 minutes to its
+views); its whole ``signoff`` run and a ``signoff --release`` run both ended
+``SIGNOFF PASS scfr_part: 30 passed``, with the figures of ``runs/signoff.csv`` unchanged,
+and the ``rebuilt`` check found its views equal to the committed ones. The top's trials ran
+from scratch worktrees into their own folders (``build/trT`` to ``build/trW``) on that
+partition's views, and the make flow's own stages into ``build/g`` (the partition and kit
+linked to ``build/f``).
+
+CI on the last commit of the fourth round failed in the partition's floorplan check
+(``orientation``: lane 1's SRAMs off the east edge). The core of the partition had been moved
+to its east edge with the top's by mistake; the partition's margin is restored (44aa344), and
+the check passes on the new partition (``build/f``).
+
+Causes read from the fourth round's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The strips beside the SRAM pairs held the columns' cells as well as the pairs' wires. Net
+  by net, 200 to 330 nets local to a channel crossed each height of a pair, 176 of them in the
+  east edge channel between cells in the strip and cells below it (``build/trS``).
+* Hold repair after the tree put 3,407 buffers in (``build/trT``): on scan inputs whose chain
+  changed clock gate at almost every link (the rotation stores 849 and the lane writers 533
+  endpoints within 5 ps at FF), on ``pt_in`` (320 bits: the tree builder, given ``tx_clk``
+  whole after the port's net had been buffered as a long wire, clocked the south stage 75 ps
+  after the north one at SS), and on ``in_data`` (240 bits). Legalizing them packed the
+  rotation lanes into a third of their rows at full density, and the channel between
+  partitions 2 and 3 overflowed upright (3,549 at the first pattern route of ``trT``).
+* The output register's fence overlapped the last collector column's by 10 um once the
+  columns were fenced lower, and the placer packed the output register into a third of its
+  fence.
+* One flop after the synchronizer drove every rx synchronous reset and clock-gate override of
+  the top. From wherever it stood, its net spanned the block, and the far clock gates' enables,
+  due a setup time (90 ps) before the gates' early clocks, missed by 87 ps after the tree
+  (``build/f`` before its restart).
+
+Changes
+~~~~~~~
+
+* Each strip between a partition and the SRAM pair beside it is a fence of its own, holding
+  the pair's tie cells alone, and the columns stand below the pairs, 36 um up from the pair's
+  foot (``flow/regions.tcl``). A placement blockage there made the global placer miscount the
+  room of every fence (``GPL-0301``, 256% in a rotation lane), so a fence holds the strip
+  instead. The output register's fence ends below the column's.
+* The floorplan check fails on two fences that overlap and on any cell but a tie cell in a
+  strip; its self-test plants both.
+* The top's chains keep the flops of one clock gate together within each band and channel,
+  in walking order, with the gates' runs in the order of their mean positions
+  (``flow/scan_stitch.tcl``). Links that change gate fell from 2,528 to 112, and the chains'
+  wire length did not change.
+* ``tx_clk`` is built like ``rx_clk`` and ``cfg_clk``: its runs hang on group buffers fed from
+  its root, and the south stage, which samples ``pt_in``, is balanced 25 ps ahead of the north
+  one (``flow/cts_top.tcl``).
+* The top's rx reset flop is kept once for each unit, fenced with it (``rtl/top/scfr_top.sv``,
+  ``rtl/top/scfr_collector.sv``); the copies are loaded on the same edge, so the design's
+  behaviour is unchanged, and the bench's ``rx_reset`` and ``workload`` runs pass. The tree
+  gives the copies groups of their own, balanced 60 ps ahead of the target.
+* The top's global route keeps 30% of M2 and M3 back, against 50% and 40% at the partition.
+
+A trial that fed the sample input register from the rx root through padding stages, to give
+it the lead of the pass-through stage, was taken back: balanced at SS with 15 stages, it came
+250 ps early at FF, and the next stage's hold took 2,002 buffers (``build/trV``).
+
+Trials
+~~~~~~
+
+=========  ===============================================  ==========  ============  ==========
+run        change                                           hold bufs   setup, tree   overflow
+=========  ===============================================  ==========  ============  ==========
+trS        columns below the pairs (fourth round's trial)   not read    -137.2 ps     6,190
+trT        strips fenced for ties                           3,407       -66.3 ps      10,763
+trU        scan order by gate, tx_clk built, input lead     424 + 148   -34.5 ps      5,511
+trV        as trU, output fence apart from the column       2,002       -85.2 ps      (iterated)
+g          make flow, input register fed from the trunk,    1,786 + 276 -128.7 ps     (stopped)
+           reset copies in free-register runs
+trW        reset copies in groups of their own, 60 ps lead  872 + 168   -25.7 ps      (iterated)
+=========  ===============================================  ==========  ============  ==========
+
+Setup is the tree stage's final figure at SS on placement parasitics; overflow is the first
+pattern route (no congestion iterations, no repair).

@@ -530,8 +530,12 @@ count is the case for about 400 of every 496 cycles at the full input rate. The 
 reset ops last at least one cycle, so no run makes a pulse in mid-traffic, and that case
 was not simulated.
 
-The test stays in, so ``make ci`` fails in its all-ones run until the RTL is changed. The
-sign-off configuration carries the random start alone, because a run that fails with no
+Fix: the distributor now counts a partition as busy only once it has sent that partition a
+block since reset (``served`` in ``rtl/top/scfr_distributor.sv``). A partition is busy only
+while it holds a block, so the rule drops nothing that the old one kept in any run that
+starts from a reset of a cycle or more. With the fix, ``pulse``, ``rx_reset``, ``workload``
+and ``drop_turn`` pass from zeros, from all ones and from seed 2. The sign-off configuration
+carries the random start alone, because a run that fails with no
 mutant on stops both the coverage and the mutants check. With the all-ones pulse as a
 second extra run (``--out build/so/top_ones``) both ended in ERROR and gave no figures.
 
@@ -622,9 +626,10 @@ Not checked
   use eight.
 - The pass-through is left to the testbench, and the tx_reset run's expected words are
   the plain receive stream.
-- A receive-reset pulse (a = r) in mid-traffic, which by reading the RTL drops the first
-  block after it whenever partition 0 was busy before it (section Mutants). The bench's
-  reset ops last at least one cycle.
+- A receive-reset pulse (a = r) in mid-traffic. Before the distributor's ``served`` flags it
+  dropped, by reading the RTL, the first block after it whenever partition 0 was busy
+  before it (section Mutants); the bench's reset ops last at least one cycle, so the fix is
+  shown only for the power-up pulse.
 - The rx_reset run resets at one point of the stream. The rtl_gatedcount copy above, whose
   collector write progress keeps its count through a receive reset, passed rx_reset and
   workload in the two-state bench.

@@ -48,6 +48,11 @@ module scfr_distributor #(
     busy <= part_busy;
   end
 
+  // A partition counts as busy only once it has been sent a block since reset. The flags
+  // are a flop behind the partitions, which leave reset two edges after the top, so after a
+  // short reset pulse they still held the flags from before it and block 0 was dropped.
+  logic [3:0] served;
+
   // BLOCK CUTTER
   logic [6:0] word_index;               // of the next word within its block, 0 to 123
   logic [1:0] block_partition;          // partition of the current block
@@ -66,7 +71,7 @@ module scfr_distributor #(
   assign block_start = (word_index == 7'd0);
   assign current_partition = block_start ? block_partition + 2'd1 : block_partition;
   assign previous_partition = current_partition - 2'd1;
-  assign drop = block_start && busy[current_partition];
+  assign drop = block_start && busy[current_partition] && served[current_partition];
   assign current_kept = block_start ? !drop : block_kept;
   assign prior_kept = block_start ? block_kept : previous_kept;
   assign lead_out = (word_index[6:2] == 5'd0);
@@ -93,7 +98,11 @@ module scfr_distributor #(
       block_valid <= 1'b0;
       block_dropped <= 1'b0;
       drop_event <= 1'b0;
+      served <= 4'd0;
     end else begin
+      if (in_valid_q) begin
+        served <= served | send_first;
+      end
       cut_valid <= in_valid_q ? send : 4'd0;
       cut_first <= in_valid_q ? send_first : 4'd0;
       block_valid <= in_valid_q && block_start;
