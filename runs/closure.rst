@@ -644,3 +644,49 @@ trW        reset copies in groups of their own, 60 ps lead  872 + 168   -25.7 ps
 
 Setup is the tree stage's final figure at SS on placement parasitics; overflow is the first
 pattern route (no congestion iterations, no repair).
+
+The bench's new power-up run (``pulse``: the resets asserted between two edges after two
+edges on the start values) found that after such a pulse from all ones the distributor
+dropped block 0: its copy of the partitions' busy flags, a flop behind partitions that
+leave reset two edges after the top, still held the flags from before the pulse. The
+distributor now counts a partition as busy only once it has sent it a block since reset
+(commit 81e13fe, ``runs/model.rst``, Mutants). The bench passes every run from zeros, all
+ones and a random start on that RTL. The top's layout runs of this round were made on the
+RTL before that fix (66a9d5a); the fix adds four flops and a gate to the distributor.
+
+Global route with the congestion iterations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trWi`` is the global-route stage (``flow/global_route.tcl`` of 66a9d5a, 4 threads) on
+``trW``'s tree stage, which is the make flow's tree stage of ``build/g`` on commit 66a9d5a and
+gave the same figures at 8 threads (-25.7 ps of setup at SS, +16.9 ps and -24.7 ps of hold at
+SS and FF). It wrote its congestion report every five iterations:
+
+==========  =====  =====  ===  =====  =====  ===  ===  ===  ===  ===
+iteration   5      10     15   20     25     30   35   40   45   50
+overflow    1,310  1,157  967  1,022  1,216  758  599  580  486  301
+==========  =====  =====  ===  =====  =====  ===  ===  ===  ===  ===
+
+After 50 iterations 301 remain: 153 over partition 3's east edge beside the east edge channel,
+between 80 and 180 um (the output register and the last column below the SRAM pair), 117 over
+partition 1 at its west edge beside the pair of column 0 and in the north band's mouth there,
+and 20 in the north band. All are horizontal. ``scfr_top_congestion_iterated.png`` draws that
+report over the placed top of ``build/g``. The make flow's own stage on ``build/g`` was in its
+40th iteration when this record was closed, 3 h 10 min after it began; its result is not
+known. The fourth round's floorplan had ended its 50 iterations with 228 on the row-shifted
+trial and with more than that on the committed one.
+
+Not done in this round
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top does not yet route: 301 overflows after the iterations are the best figure, so the
+top was not routed in detail, signed off, timed flat or given a clock report, and its
+``signoff/pending`` rows keep the frozen top's figures. The remaining overflow lies beside the
+east edge channel, which holds the output register, the rotation queue and the last column
+with the ``out_*`` pins, and beside the pair of column 0, and is the next cause to read net by
+net. ``pt_in`` still takes hold buffers at FF (320 endpoints within 5 ps after the tree of
+``build/g``): the port's reference register is a south-stage flop, so the stage's lead over the
+north stage buys no margin, and the clock's own derate (5% of about 180 ps) and uncertainty
+exceed the path from pin to register. ``in_data`` has the same at FF (240 endpoints), where the
+input register's branch, wire-heavy, comes 72 ps after the reference at FF though balanced at
+SS.

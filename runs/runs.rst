@@ -310,6 +310,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 9,420
      - not routed
      - 472.056 x 236.22 um
+   * - closure, fifth round
+     - 2026-12-23
+     - 44aa344
+     - partition, ``build/f`` (empty tree)
+     - sign-off and release runs
+     - +13.8 ps
+     - 0
+     - +2.2 ps (FF)
+     - 0
+     - 0 judged
+     - 21,865 um2
+   * - closure, fifth round
+     - 2026-12-23
+     - before d113e8a (trial ``build/trU``)
+     - top, strips fenced, scan by gate, tx_clk built
+     - tree, first pattern route (FastRoute)
+     - -32.8 ps
+     - -601.2 ps (flow)
+     - +3.6 ps (SS), -32.0 ps (FF)
+     - 5,511
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, fifth round
+     - 2026-12-23
+     - 66a9d5a (trial ``build/trWi`` on ``build/g``'s tree)
+     - top, reset copies with their own tree groups
+     - global route, 50 congestion iterations
+     - -25.7 ps (tree)
+     - -56.4 ps (tree)
+     - +16.9 ps (SS), -24.7 ps (FF), tree
+     - 301
+     - not routed
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

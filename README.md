@@ -29,37 +29,32 @@ the first block after a drop or a receive reset, and every reset synchronizer ha
 plain flops after its asynchronous stages. The partition's RTL and netlist are unchanged
 by them.
 
-The partition is signed off. It was built again from an empty tree (`BUILD=build`) with the
-committed scripts on 2026-12-22, on a new machine, and came out as the earlier tree
-`build/s4` did: an ECO stage on the routed database closed its one hold miss with one RVT
-swap, and its whole `signoff` run ended `SIGNOFF PASS scfr_part: 28 passed` (run with
-`--record` on commit d1f8af4 with edits to the top's scripts alone, the figures in
-`runs/signoff.csv` unchanged; `runs/closure.rst`). Its abstract and its SS and FF timing views
-are committed under `views/` (`make views`), and sign-off's `rebuilt` check compares them with
-each build.
+The partition is signed off. It was built again from an empty tree (`BUILD=build/f`) with
+the committed scripts of commit 44aa344 on 2026-12-23, and both its whole `signoff` run and
+`signoff --release` ended `SIGNOFF PASS scfr_part: 30 passed`, with the figures of
+`runs/signoff.csv` unchanged (recorded earlier with `--record` on commit d1f8af4). Its abstract
+and its SS and FF timing views are committed under `views/` (`make views`), and sign-off's
+`rebuilt` check found them equal to the ones of that build. Later commits change the
+partition's scripts only on paths that the top alone takes.
 
-The top is not signed off and has not been routed in detail. Its floorplan was reworked
-unit by unit in this round (`runs/closure.rst`, fourth round): each collector column is
-fenced beside its SRAM pair, the read sequencer stands in the north band, the rotation
-unit's two lanes stand in the channels either side of partition 2 with its queue at the
-output register, the scan chains follow the bands and channels, the pass-through bits are
-no longer buffered over partition 1, `scan_en` has a buffer for each run of 150 loads, and
-the core reaches the east edge so that every SRAM pair has a 3.6 um strip beside it. The
-first pattern route of the top's tree stage fell from 28,352 overflows (third round) to
-9,420, with -86.1 ps of setup at SS before any repair (`build/h/scfr_top`, run `g3`).
-With the 50 congestion iterations the make flow's global-route stage took a nearly identical
-floorplan (the row of partitions 1.008 um west, which made the east edge channel 13 um, over
-the plan's 12 um, and was taken back) from 4,295 overflows to 228, all on nets that jog
-across a partition beside the SRAM pairs' full strips, and stopped there (`GRT-0116`). On the
-committed floorplan the stage had not ended after 2 h 50 min: after its 49th iteration the
-router relaxed a clock net's rule and began another 50, the sign that overflow remained.
-Its `signoff/pending` rows carry the frozen top's figures.
+The top is not signed off and has not been routed in detail. This round (`runs/closure.rst`,
+fifth round) gave the strips beside the SRAM pairs to their wires alone, kept each clock
+gate's flops together along the scan chains, built `tx_clk` from its root, and gave every
+unit its own copy of the rx reset flop with a tree group of its own. Hold buffers after the
+tree fell from 3,407 to 872 and setup after the tree from -128.7 to -25.7 ps at SS. The global
+route with its 50 congestion iterations now ends at 301 overflows (`build/trWi` on the tree
+stage of `build/g`, commit 66a9d5a), against 228 on the fourth round's row-shifted trial and
+more on its committed floorplan, all horizontal beside the east edge channel and beside
+column 0's SRAM pair. A route with no overflow is the open step before detailed routing.
+Its `signoff/pending` rows carry the frozen top's figures. The bench found that a reset pulse
+between two edges after a power-up from all ones dropped block 0; the distributor was fixed at
+commit 81e13fe, after this round's layout runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -51.2 ps of setup and +12.3 ps (SS) and -10.2 ps (FF) of hold after its tree stage, placement parasitics, and -86.1 ps of setup at its first pattern route (`build/h/scfr_top`) | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); the top read -25.7 ps of setup and +16.9 ps (SS) and -24.7 ps (FF) of hold after its tree stage, placement parasitics (`build/g/scfr_top`, commit 66a9d5a); not routed | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -72,11 +67,14 @@ Its `signoff/pending` rows carry the frozen top's figures.
 
 ## Open items
 
-- The top has not been routed in detail. Its global route leaves overflow after the
-  congestion iterations (228 on the row-shifted trial floorplan), on nets whose upright run
-  beside an SRAM pair finds the 3.6 um strip full; the strips' load and the input hold
-  buffers of `pt_in` under partition 1 are the open causes (`runs/closure.rst`, fourth
-  round).
+- The top has not been routed in detail. After the global route's 50 congestion
+  iterations 301 overflows remain, over partition 3's east edge beside the east edge
+  channel (output register, rotation queue, last column and `out_*` pins) and beside
+  column 0's SRAM pair (`runs/closure.rst`, fifth round). `pt_in` and `in_data` still take
+  hold buffers at FF.
+- The interface document does not say what happens to an AXI access whose handshake falls
+  on the edge where a configuration reset pulse takes effect; the RTL drops it without a
+  response (`runs/model.rst`, Mutants).
 - The top's sign-off, flat timing of the whole block and the clock report on a routed top
   wait for a top that routes.
 - The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
