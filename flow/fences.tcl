@@ -188,7 +188,125 @@ proc to_bands {} {
 
 # The legalizer may move a cell 60 um across and 120 um up or down at the top.
 proc legalize_top {} {
+    pull_into_fences
     to_bands
     join_fences
     detailed_placement -max_displacement {60 120}
+}
+
+# A buffer that the timing-driven placement or repair adds between cells of one fenced unit is placed by the
+# global placer outside every exclusive region, since it joins no group: beside the east edge channel's output
+# register and collector column, whose fences fill the channel, such buffers were legalized 60 to 110 um away,
+# in the bands, and each of their nets crossed the channel twice (about 190 of the 310 to 400 nets across the
+# channel at the heights of the column and the SRAM pair, build/g). Buffers and inverters are taken in clusters
+# that share nets; a cluster whose every other neighbour is a cell of one group, or a pin of the SRAM pair that
+# the group's column writes, joins that group, each cell moved to its neighbours' centre inside the fence. A
+# cluster that reaches a port, a partition pin, free logic or a second group stays where it is: it carries a
+# long wire that repair buffered on purpose. Clock-tree cells stay out.
+proc pull_into_fences {} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {[regexp {^(clk|cts)} [$inst getName]]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            dict set candidates $inst $inst
+        }
+    }
+    # Clusters by union over shared nets
+    proc find_root {parents_name inst} {
+        upvar $parents_name parents
+        while {[dict get $parents $inst] ne $inst} {
+            set inst [dict get $parents $inst]
+        }
+        return $inst
+    }
+    set parents $candidates
+    dict for {inst unused} $candidates {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && [dict exists $candidates $cell]} {
+                    set a [find_root parents $inst]
+                    set b [find_root parents $cell]
+                    if {$a ne $b} {
+                        dict set parents $a $b
+                    }
+                }
+            }
+        }
+    }
+    set clusters {}
+    dict for {inst unused} $candidates {
+        dict lappend clusters [find_root parents $inst] $inst
+    }
+    set joined 0
+    dict for {root members} $clusters {
+        set groups {}
+        set free 0
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[llength [$net getBTerms]]} {
+                    set free 1
+                }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $candidates $cell]} continue
+                    set group [$cell getGroup]
+                    if {[[$cell getMaster] getName] eq $::sram_master} {
+                        regexp {g_column\\?\[(\d+)\\?\]} [$cell getName] -> column
+                        set group [$block findGroup collector_column$column]
+                    }
+                    if {$group eq "NULL" || [string match sram_strip* [$group getName]]} {
+                        set free 1
+                    } else {
+                        dict set groups [$group getName] $group
+                    }
+                }
+            }
+        }
+        if {$free || [dict size $groups] != 1} continue
+        set group [lindex [dict values $groups] 0]
+        foreach inst $members {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    set box [expr {[[[$other getInst] getMaster] isBlock] ? [$other getBBox] : [[$other getInst] getBBox]}]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set best {}
+            foreach boundary [[$group getRegion] getBoundaries] {
+                set cx [expr {min(max($x, [$boundary xMin]), [$boundary xMax] - [[$inst getMaster] getWidth])}]
+                set cy [expr {min(max($y, [$boundary yMin]), [$boundary yMax] - [[$inst getMaster] getHeight])}]
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $cx $cy]
+                }
+            }
+            $group addInst $inst
+            $inst setLocation [lindex $best 1] [lindex $best 2]
+            incr joined
+        }
+    }
+    puts "fences: $joined buffers in [dict size $clusters] clusters; those wholly within one fence joined its group"
 }
