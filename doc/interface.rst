@@ -410,16 +410,18 @@ place in the group's span with at least two routing tracks between pins. The tab
 are the binding statement, and ``make check-pin-order`` holds the final DEF of each level to
 them (the script reads this section).
 
-- ``name[a:b]`` is the bus in index order from bit a to bit b, and ``*`` stands for any
-  name. Every pin of the layout belongs to exactly one row.
+- ``name[a:b]`` is the bus in index order from bit a to bit b, ``name[a:b:s]`` every
+  s-th bit of it, and ``*`` stands for any name. Every pin of the layout belongs to
+  exactly one row.
 - The order runs along the edge. In an ordered row the pins lie in the order listed, and
   the pitch is the distance between the centres of neighbouring pins, in um.
 - A row centred on the edge has its middle within 1 um of the middle of the edge.
 - Straight above means that each pin has the x of the pin with the same index in the
   named bus.
 - "free" leaves the order, the pitch or the position to the pin placer.
-- Horizontal pins (west and east edges) are on M4, vertical ones (south and north) on M5.
-  The supply pins are straps over the whole area of the level, so their edge is "area".
+- Horizontal pins (west and east edges) are on M4, vertical ones (south and north) on M5,
+  except the odd output bits, which are on M6. The supply pins are straps over the whole
+  area of the level, so their edge is "area".
 
 Block top (``scfr_top``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +433,9 @@ pins                                           edge   layer  order           pit
 ``rx_clk``, ``rx_rst_n``                       west   M4     free            free   within 10 um below ``in_data[0]``
 ``pt_in[0:319]``                               south  M5     west to east    0.192  centred on the edge
 ``pt_out[0:319]``                              north  M5     west to east    0.192  straight above ``pt_in[0:319]``
-``out_*``                                      east   M4     free            free   free
+``out_data[0:126:2]``                          east   M4     south to north  0.096  free
+``out_valid``, ``out_phase_restart``           east   M4     south to north  0.096  free
+``out_data[1:127:2]``                          east   M6     south to north  0.128  free
 ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``        north  M5     free            free   west of ``pt_out[0]``
 ``tx_clk``, ``tx_rst_n``, ``test_mode``        south  M5     free            free   west of ``pt_in[0]``
 ``scan_*``                                     south  M5     free            free   free
@@ -440,13 +444,15 @@ pins                                           edge   layer  order           pit
 
 Symbol 0 of an input word is therefore the southmost, and ``in_valid`` follows
 ``in_data[239]`` at the same pitch. The pass-through crosses the block on straight M7
-tracks, so the chip should keep its bit order on both sides. The ``out_*`` group is
-``out_valid``, ``out_data`` and ``out_phase_restart``. It is placed on the east edge
-between the south channel and partition 3's collector SRAMs, next to the output register.
+tracks, so the chip should keep its bit order on both sides. The output pins stand on
+the east edge beside the north channel, from 0.6 um above partition 3's north edge, next
+to the output register at the end of the select chain. The channel's 12 um of edge hold
+65 pins a layer at two tracks' pitch, so the even bits of ``out_data`` are on M4 and the
+odd bits on M6, each in index order from south to north, and ``out_valid`` and
+``out_phase_restart`` follow ``out_data[126]`` on M4.
 The scan pins take the south edge outside the corner channels on both sides of ``pt_in``,
-so that each partition's chains leave the block below it. The check holds the spans of
-``out_*`` and ``scan_*`` to their edge and layer only, because their bounds come from the
-placed macros.
+so that each partition's chains leave the block below it. The check holds the span of
+``scan_*`` to its edge and layer only, because its bounds come from the placed macros.
 
 Partition (``scfr_part``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,23 +56,38 @@ if {$design eq "scfr_part"} {
             -pin_size {0.192 0.024} -force_to_die_boundary
     }
 
-    # The output register stands at the east edge from 30 to 70 um below partition 3's collector SRAMs, where the
-    # select chain comes down from the north band, and the configuration block in the north channel under its
-    # AXI4-Lite pins. The scan ports take the whole south edge beside pt_in, so that each partition's chains leave
-    # the block below it. Kept west of pt_in, partition 3's scan outputs missed their functional budget by 48 ps
-    # at placement.
+    # The output pins take the east edge beside the north band, where the output register stands, in bit order
+    # from south to north: even bits on M4 every second track, odd bits on M6 every second track, then out_valid
+    # and out_phase_restart on M4. The band's 12 um of edge holds 65 pins a layer at that pitch, not 130 on one.
+    # The configuration block sits in the north channel under its AXI4-Lite pins. The scan ports take the whole
+    # south edge beside pt_in, so that each partition's chains leave the block below it. Kept west of pt_in,
+    # partition 3's scan outputs missed their functional budget by 48 ps at placement.
     set channel [ord::dbu_to_microns [[[lindex [instances_of $partition_master] 0] getBBox] yMin]]
-    set east_sram_bottom $die_height
-    foreach box [macro_boxes $sram_master] {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > $die_width - $channel} {
-            set east_sram_bottom [expr {min($east_sram_bottom, $y0 - $sram_halo)}]
+    set output_south [expr {$die_height - $channel + 0.6}]
+    set m4_first [expr {0.012 + ceil(($output_south - 0.012) / 0.048) * 0.048}]
+    set m6_first [expr {0.016 + ceil(($output_south - 0.016) / 0.064) * 0.064}]
+    set names {}
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "out_data\[$bit\]"
+    }
+    lappend names out_valid out_phase_restart
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set slot [expr {$index / 2}]
+        if {$index % 2 == 0 || $index >= 128} {
+            set slot [expr {$index < 128 ? $slot : 64 + $index - 128}]
+            set layer M4
+            set y [expr {$m4_first + $slot * 0.096}]
+            set size {0.192 0.024}
+        } else {
+            set layer M6
+            set y [expr {$m6_first + $slot * 0.128}]
+            set size {0.192 0.032}
         }
+        place_pin -pin_name [lindex $names $index] -layer $layer -location [list $die_width $y] -pin_size $size \
+            -force_to_die_boundary
     }
     set west_part [expr {$bus_west - 2}]
     set_io_pin_constraint -pin_names {rx_clk rx_rst_n} -region left:[expr {$sample_south - 10}]-$sample_south
-    set_io_pin_constraint -pin_names {out_*} \
-        -region right:[expr {$east_sram_bottom - 70}]-[expr {$east_sram_bottom - 30}]
     set_io_pin_constraint -pin_names {s_axi_* cfg_clk cfg_rst_n} -region top:$channel-$west_part
     set_io_pin_constraint -pin_names {tx_clk tx_rst_n test_mode} -region bottom:$channel-$west_part
     set_io_pin_constraint -pin_names {scan_*} -region bottom:$channel-[expr {$die_width - $channel}]

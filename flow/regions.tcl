@@ -153,13 +153,13 @@ lassign [pin_span pt_out*] bus_west bus_east
 set passthrough_north [fence passthrough_north [list [list [expr {$bus_west - 1.0}] \
     [expr {$north_fence_top - $stage_rows * $row_height}] [expr {$bus_east + 1.0}] $north_fence_top]]]
 
-# The output register stands in the east edge channel below partition 3's SRAM pair, beside the out_* pins,
-# which flow/pins.tcl puts from 30 to 70 um below the pair. The 30 um under the pair stay free for its lane
-# writers and the hold buffers on its inputs: with the fence right below the pair, they crowded the 3.6 um
-# beside it and 90 cells found no legal site after hold repair.
-set pair_bottom [lindex $pair_bottoms 3]
-set output_group [fence collector_output [list [list [expr {[lindex $channels 3 0] + $sram_halo}] \
-    [row_below [expr {$pair_bottom - 74.0}]] $core_x1 [row_below [expr {$pair_bottom - $column_reach - 1.0}]]]]]
+# The output register and the rotation queue stand in the north band west of the last chain stage, beside the
+# out_* pins at the band's east end. Below partition 3's SRAM pair, in the east edge channel, the chain's word
+# came down past the pair, where the channel has only the 3.6 um strip and M7 over the macros upright: about 300
+# nets at the pair's height, and global routing left 153 overflows there after 50 iterations (trWi).
+set output_east [expr {[lindex $stage_boxes 3 0] - 1.0}]
+set output_group [fence collector_output [list [list [expr {$output_east - 36.0}] $north_fence_bottom \
+    $output_east $north_fence_top]]]
 
 # MEMBERS
 # Flops and clock gates by name. Netlist names keep the generate indices, escaped (chain_data\[130\]$_DFF_P_).

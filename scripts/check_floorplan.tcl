@@ -273,11 +273,11 @@ if {$design eq "scfr_top"} {
     set fenced_units {
         select-chain   {^u_collector\.u_select_chain\.}                        select_chain_stage* north
         rotation       {^u_collector\.u_rotation\.(?!rho_|restart_queue)}      rotation_lane*      upright
-        rotation-queue {^u_collector\.u_rotation\.(rho_|restart_queue)}       collector_output    east
+        rotation-queue {^u_collector\.u_rotation\.(rho_|restart_queue)}       collector_output    north
         column         {^u_collector\.g_column\\?\[\d\\?\]\.}                collector_column*   channel
         sequencer      {^u_collector\.u_read_sequencer\.}                      read_sequencer      north
         distributor    {^u_distributor\.cut_data}                              distributor_front   west
-        output         {^u_collector\.u_output\.}                              collector_output    east
+        output         {^u_collector\.u_output\.}                              collector_output    north
         pt-south       {^u_passthrough\.south_stage}                           passthrough_south   south
         pt-north       {^u_passthrough\.north_stage}                           passthrough_north   north
     }

@@ -72,10 +72,13 @@ def simple_tables(lines):
 
 def expand(item):
     """Names of one table entry: a bus range in index order, a pattern, or a name."""
-    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)(?::(\d+))?\]", item)
     if match:
         base, first, last = match.group(1), int(match.group(2)), int(match.group(3))
-        step = 1 if last >= first else -1
+        stride = int(match.group(4) or 1)
+        if stride < 1 or (last - first) % stride:
+            raise OrderError(f"can't read pin entry '{item}': the stride must divide the range")
+        step = stride if last >= first else -stride
         return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
     if re.fullmatch(r"[\w*]+(\[\d+\])?", item):
         return [item]
