@@ -548,6 +548,85 @@ late. The interface document's rule for the first cycle after a configuration re
 (handshake at r+6) does not hold for a pulse, and the document does not say whether such a
 transfer is abandoned or must complete.
 
+On the RTL of commit fad1336, after the distributor's ``served`` flags, we ran the top
+again with ``signoff run signoff/scfr_top.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/so_mut``:
+
+=====  ========  ====================  ==================  ====================  ============
+level  all       control               lines               branches              bench
+=====  ========  ====================  ==================  ====================  ============
+top    27 of 30  13 of 20 (14), fails  100 % (924 of 924)  99.4 % (358 of 360)   12 runs pass
+=====  ========  ====================  ==================  ====================  ============
+
+The mutants check took 455 s. Its control survivors are the same seven. In the other draw
+11 and 18 survive as before, and 24 (the write gate of partition 0's lane-0 input buffer
+with its enable stuck at 1) stands where 23 stood. Without the pulse run the branches are
+97.8 %. The pulse run passed with no mutant on, or the check would have stopped. On the
+same commit ``tests/run_bench.sh`` passed its 14 runs from zeros, with ``phase_selftest``
+and the input buffer's unit bench, and a maximum latency of 560 cycles (drop_turn).
+
+We then read each survivor's change, as the report gives it, against the SCFR interface
+(sections Sample stream, Resets and Counters) for an input that the specification allows
+and that shows the change at an output. We found none, for these reasons:
+
+- 91, ``chain_rst_n`` stuck at 1 in the reset of the select chain's ``word_valid``. The
+  flop then loads the valid mark of the last hop at every edge. That mark is itself reset
+  from the first reset edge a+4, so the flop differs only in the cycle after a+4. Its
+  loads (``out_valid``, ``out_phase_restart``, the rotation queue's pop and
+  ``rho_active``) are all cleared at a+5 as well, because even a pulse holds the top in
+  reset at a+4 and a+5. ``out_data`` is loaded through its gate during the reset, and
+  ``word_valid`` does not select its value. From a+5 on both netlists hold the same state.
+- 94, partition 2's ``delay_first`` without reset. The line keeps shifting during the
+  reset, and the last stale mark enters it at the partition's first reset edge a+5, so
+  all have left by a+34. The first pair of a new stream reaches the line at r+46 at the
+  earliest. In between, a stale mark only reloads the output gain and threshold and
+  raises ``col_first`` without ``col_valid``, which the collector ignores, and the first
+  pair of the next block loads the gain and threshold again.
+- 96, collector column 0 writing at ``position`` 3 without ``symbol_valid``. The partition
+  sends each lane word as two pairs on consecutive cycles, starting at pair 0 of a block,
+  and every later stage only delays them. ``position`` 3 therefore always follows a valid
+  ``position`` 2 in the next cycle. A receive reset clears the column from a+4 to r+5 and
+  the partition, whose ``col_valid`` is then 0, from a+5 to r+6, so no run is cut in a way
+  that the column sees.
+- 97, SATURATE's ``clear_first`` without reset. During the reset it follows the clear
+  request, because ``clear_seen`` is held at 0. Every register that reads it is reset up
+  to r+5, and at r+6 and r+7 the extra clear meets a low half, a high half and an event
+  count that the reset has just set to 0, with no carry. From r+6 on ``clear_first`` is
+  the same in both. A clear written during the receive reset leaves the count at 0 either
+  way, as the SCFR interface requires (section Requests that meet).
+- 101, partition 0's anchor search writing 31 to ``anchor_symbol`` while no anchor is
+  found. That happens only while ``anchor_found`` is 0, and every step that sets
+  ``anchor_found`` also writes ``anchor_symbol``. The gain capture needs ``anchor_found``,
+  and the capture flops, which load ``anchor_target`` bit 0 while the reset holds their
+  gate open, load it again at the second reset edge with the symbol cleared. After a pulse
+  the gain's first stage can keep a value from that first edge, but the next capture
+  pushes it ahead of its own data, and the gain register loads only the captured value.
+- 103, ANCHOR's ``carry`` stuck at 0 at the high half. The carry rises only when the low
+  half wraps, after 65,536 events since a reset or clear. An event is a block without an
+  anchor, at most one a block, and a partition takes 512 cycles a block, so the four
+  partitions give at most 4 events in 512 cycles and the carry needs 8,388,608 cycles.
+  Each mutant run's script limits it to 10 s of CPU (``ulimit -S -t 10`` in
+  ``build/so_mut/mutants/bench0``), and the compiled bench simulated at most 66 us a
+  second in these runs, which is about 730,000 cycles in 10 s.
+- 104, the reset term of the gate on slot 0 of column 0's lane 1. The slot has no reset,
+  so it then keeps its value through the reset instead of loading the partition's symbol.
+  After every reset the column counts from ``position`` 0, and slot 0 of each word is
+  loaded at the word's own ``position`` 0, before the write at ``position`` 3 takes it.
+
+So the top's control draw stays at 13 of 20. No bench case or option was added, and the
+pending row gives these reasons.
+
+We also ran the sign-off's compiled mutant bench (``build/so_mut/mutants/bench0``, with
+``+signoff_mutant=N``) on two trial cases made with ``model/gen_vectors.py``'s ``Run`` and
+kept only in ``build/exp``. Each has a 12-cycle receive reset, a SATURATE clear shown 4
+edges after the reset starts, so that the request reaches the counters inside the reset,
+and intensity glitches before and after it. The unmutated top and 91, 94, 96, 97, 101 and
+104 all passed, and 102 and 95 failed, as a check that the option selects a mutant. A clear
+whose request spans the release could not be placed: the op sequencer runs one access at
+a time, and an access that has not finished at the release collides with the bench's own
+access in the first cycle after the reset. Trials of the same kind with resets of two and
+three cycles failed on the unmutated top (section Not checked).
+
 Four-state reset check
 ----------------------
 
@@ -619,11 +698,12 @@ Not checked
 - Output timing, event timing and the collector SRAM overwrite margin are budget
   estimates in the model, not cycle-exact. The bench's restart check rests on the read
   schedule, which is exact, and on equal partition latencies.
-- The bench takes a word as section B as soon as the rx reset pin rises. With a reset of
-  one cycle, a word still in the output register leaves after the pin has risen, so a
-  one-cycle reset fails the bench although the RTL behaves. We saw this in a sweep over
-  reset points with a one-cycle reset, and every point passed with two cycles. The runs
-  use eight.
+- The bench takes a word as section B as soon as the rx reset pin rises. A word may still
+  leave up to edge a+4, so with a reset of three cycles or fewer a word that leaves after
+  the pin has risen fails the bench although the RTL behaves. We saw this in a sweep over
+  reset points with a one-cycle reset, where every point passed with two cycles, and later
+  in output bursts with two and three cycles (``ERROR at rx edge 655: output mismatch at
+  word 0 of section B``, reset from edge 652 to 654). The runs use eight.
 - The pass-through is left to the testbench, and the tx_reset run's expected words are
   the plain receive stream.
 - A receive-reset pulse (a = r) in mid-traffic. Before the distributor's ``served`` flags it
