@@ -415,7 +415,8 @@ them (the script reads this section).
   exactly one row.
 - The order runs along the edge. In an ordered row the pins lie in the order listed, and
   the pitch is the distance between the centres of neighbouring pins, in um.
-- A row centred on the edge has its middle within 1 um of the middle of the edge.
+- A row centred on the edge has its middle within 1 um of the middle of the edge, and one
+  centred at a coordinate within 1 um of it.
 - Straight above means that each pin has the x of the pin with the same index in the
   named bus.
 - "free" leaves the order, the pitch or the position to the pin placer.
@@ -431,7 +432,7 @@ pins                                           edge   layer  order           pit
 =============================================  =====  =====  ==============  =====  ==================================
 ``in_data[0:239]``, ``in_valid``               west   M4     south to north  0.192  centred on the edge
 ``rx_clk``, ``rx_rst_n``                       west   M4     free            free   within 10 um below ``in_data[0]``
-``pt_in[0:319]``                               south  M5     west to east    0.192  centred on the edge
+``pt_in[0:319]``                               south  M5     west to east    0.192  centred at 178.524 um
 ``pt_out[0:319]``                              north  M5     west to east    0.192  straight above ``pt_in[0:319]``
 ``out_data[0:126:2]``                          east   M4     south to north  0.096  free
 ``out_valid``, ``out_phase_restart``           east   M4     south to north  0.096  free
@@ -444,7 +445,9 @@ pins                                           edge   layer  order           pit
 
 Symbol 0 of an input word is therefore the southmost, and ``in_valid`` follows
 ``in_data[239]`` at the same pitch. The pass-through crosses the block on straight M7
-tracks, so the chip should keep its bit order on both sides. The output pins stand on
+tracks, so the chip should keep its bit order on both sides. Its buses are centred on
+partition 1 (x = 127.008 to 230.040 um), clear of the vertical channels, whose M7 tracks
+carry the channels' own traffic. The output pins stand on
 the east edge beside the north channel, from 0.6 um above partition 3's north edge, next
 to the output register at the end of the select chain. The channel's 12 um of edge hold
 65 pins a layer at two tracks' pitch, so the even bits of ``out_data`` are on M4 and the

@@ -144,7 +144,10 @@ def parse_position(level, text, pins):
     if text == "free":
         return ("free",)
     if text == "centred on the edge":
-        return ("centred",)
+        return ("centred", None)
+    match = re.fullmatch(r"centred at ([\d.]+) um", text)
+    if match:
+        return ("centred", float(match.group(1)))
     match = re.fullmatch(r"straight above ``([^`]+)``", text)
     if match:
         return ("above", expand(match.group(1)))
@@ -217,11 +220,12 @@ def check_row(layout, row, positions):
     if kind == "centred" and placed:
         axis = 1 if row["edge"] in ("west", "east") else 0
         die = [layout.microns(value) for value in layout.die]
-        middle = (die[axis] + die[axis + 2]) / 2
+        middle = (die[axis] + die[axis + 2]) / 2 if row["position"][1] is None else row["position"][1]
         values = [positions[name][axis] for name in placed]
         centre = (min(values) + max(values)) / 2
         if abs(centre - middle) > CENTRE_TOLERANCE_UM:
-            faults.append(f"row centred at {centre:.3f} um, edge middle {middle:.3f} um "
+            written = "edge middle" if row["position"][1] is None else "written centre"
+            faults.append(f"row centred at {centre:.3f} um, {written} {middle:.3f} um "
                           f"(more than {CENTRE_TOLERANCE_UM} um apart)")
     elif kind == "above":
         reference = row["position"][1]
