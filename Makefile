@@ -416,7 +416,7 @@ clock-report-selftest: $(PART)/place.odb
 FLAT_RUNS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
 
 $(BUILD)/flat/%.txt: $(TOP)/final.v $(TOP)/final.spef $(PART)/final.v $(PART)/final.spef scripts/flat_timing.tcl \
-		constraints/scfr_top.func.sdc constraints/scfr_top.shift.sdc $(KIT_READY)
+		scripts/sta_read.tcl constraints/scfr_top.func.sdc constraints/scfr_top.shift.sdc $(KIT_READY)
 	@mkdir -p $(@D)
 	TOP=scfr_top TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef PART_NETLIST=$(PART)/final.v \
 		PART_SPEF=$(PART)/final.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

@@ -3,25 +3,10 @@ proc stop {status message} {
     exit $status
 }
 
-# A warning while the netlists, constraints or parasitics are read means a name that matched nothing or a line
-# that was dropped, so it stops the run as an error does.
-proc run {label allow_warnings command} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel #0 $command} message]
-    set log [sta::redirect_string_end]
-    puts -nonewline $log
-    if {$failed} {
-        stop 2 "$label: $message"
-    }
-    set warnings [regexp -all -inline -line {^\s*(?:\[WARNING[^\]]*\]|Warning:?\s*\d*:?).*$} $log]
-    if {!$allow_warnings && [llength $warnings]} {
-        stop 2 "$label gave [llength $warnings] warnings, first: [string trim [lindex $warnings 0]]"
-    }
-    return $log
-}
-
 # An error of STA or of this script is status 2, never the status 1 of a timing miss.
 try {
+    source [file join [file dirname [info script]] sta_read.tcl]
+
     # INPUTS
     foreach name {TOP_NETLIST TOP_SPEF KIT MODE CORNER} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -45,6 +30,7 @@ try {
         lappend constraints $::env(EXTRA_SDC)
     }
     set files [list {*}$netlists {*}$constraints $::env(TOP_SPEF)]
+    set part_spef ""
     if {[llength $part_instances]} {
         foreach name {PART_NETLIST PART_SPEF} {
             if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -52,89 +38,24 @@ try {
             }
         }
         lappend netlists $::env(PART_NETLIST)
-        lappend files $::env(PART_NETLIST) $::env(PART_SPEF)
+        set part_spef $::env(PART_SPEF)
+        lappend files $::env(PART_NETLIST) $part_spef
     }
 
     # LIBRARIES
     # One corner a session, because a session with both corners mixes their clock latencies.
-    set liberty_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-    set tag [dict get {slow SS typical TT fast FF} $corner]
-    set libraries {}
-    foreach vt {LVT RVT SLVT} {
-        dict for {group release} $liberty_releases {
-            set pattern asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*
-            lappend libraries {*}[glob -nocomplain $kit/lib/NLDM/$pattern]
-        }
-    }
-    if {[llength $libraries] != 15} {
-        stop 2 "$kit holds [llength $libraries] of the 15 standard-cell Liberty files at $tag"
-    }
-    lappend libraries $kit/lib/NLDM/fakeregfile_128x64.lib
-    foreach file [concat $files $libraries] {
-        if {![file readable $file]} {
-            stop 2 "$file can't be read"
-        }
-    }
-    # The kit's SIMPLE libraries carry timing groups on output pins, which STA ignores (STA-1212).
-    suppress_msg 1212
-    foreach file $libraries {
-        run "read_liberty $file" 1 [list read_liberty $file]
-    }
+    set libraries [corner_libraries $kit $corner]
+    require_files [concat $files $libraries]
+    read_libraries $libraries
 
     # NETLISTS
-    foreach file $netlists {
-        run "read_verilog $file" 0 [list read_verilog $file]
-    }
-    run "link_design $top" 0 [list link_design -no_black_boxes $top]
-    set unlinked {}
-    set iterator [sta::leaf_instance_iterator]
-    set drivers 0
-    while {[$iterator has_next]} {
-        set instance [$iterator next]
-        if {[$instance liberty_cell] eq "NULL"} {
-            lappend unlinked [sta::get_full_name $instance]
-        }
-        set pins [$instance pin_iterator]
-        while {[$pins has_next]} {
-            incr drivers [[$pins next] is_driver]
-        }
-        $pins finish
-    }
-    $iterator finish
-    incr drivers [llength [get_ports -quiet -filter "direction == input" *]]
-    if {[llength $unlinked]} {
-        stop 2 "[llength $unlinked] instances have no Liberty cell, first: [lrange $unlinked 0 4]"
-    }
-    foreach name $part_instances {
-        set instance [sta::find_instance $name]
-        if {$instance eq "NULL" || [$instance is_leaf]} {
-            stop 2 "$name is no partition instance of $top"
-        }
-    }
+    set drivers [read_netlists $top $netlists $part_instances netlist]
 
     # CONSTRAINTS
-    # Clocks are propagated, and the scan controls are held by case analysis as in sign-off.
-    set ::clock_tree_built 1
-    foreach file $constraints {
-        run "read_sdc $file" 0 [list read_sdc $file]
-    }
+    read_constraints $constraints
 
     # PARASITICS
-    run "read_spef $::env(TOP_SPEF)" 0 [list read_spef $::env(TOP_SPEF)]
-    foreach name $part_instances {
-        run "read_spef -path $name" 0 [list read_spef -path $name $::env(PART_SPEF)]
-    }
-    set log [run report_parasitic_annotation 1 report_parasitic_annotation]
-    if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated] ||
-        ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
-        stop 2 "report_parasitic_annotation gave no counts"
-    }
-    set annotated [expr {100.0 * ($drivers - $unannotated - $partial) / max($drivers, 1)}]
-    puts [format "parasitics: %d of %d drivers unannotated, %d partly, %.2f%% annotated" $unannotated $drivers \
-              $partial $annotated]
-    if {$annotated < 95.0} {
-        stop 2 [format "only %.2f%% of the drivers are annotated" $annotated]
-    }
+    read_parasitics $::env(TOP_SPEF) $part_spef $part_instances $drivers
 
     # TIMING
     set results {}
