@@ -43,6 +43,7 @@ export TMPDIR := /tmp
         check-floorplan-selftest check-floorplan-selftest-part check-floorplan-selftest-top scan-sim-part scan-sim-top image-part image-top image-congestion-top clean-part clean-top \
         ci ci-function-part ci-function-top ci-tests ci-flow ci-early-top
 .PHONY: check-pin-order check-pin-order-selftest check-pin-order-selftest-top pin-tables
+.PHONY: liberty-vs-flat liberty-vs-flat-selftest
 .PHONY: handoff handoff-pack signoff signoff-part signoff-top check-slvt check-slvt-selftest clock-report-part clock-report-top \
         clock-report-selftest flat-timing flat-timing-selftest ir-top ir-top-selftest bumps buffer-latency \
         check-floorplan-final reset-xcheck scan-sim-selftest reset-structure reset-structure-selftest
@@ -58,6 +59,7 @@ help:
 	@echo "make signoff          both levels to GDS, signoff at both levels and the project's own checks"
 	@echo "make check-floorplan  floorplan and scan check on both placed levels (check-floorplan-selftest)"
 	@echo "make check-withdrawn  withdrawn-shape check on every netlist (check-withdrawn-selftest)"
+	@echo "make liberty-vs-flat  partition's Liberty views against flat timing (liberty-vs-flat-selftest)"
 	@echo "make scan-sim-part    shift simulation through every chain (scan-sim-top: the whole block)"
 	@echo "make image-part       layout pictures (image-top)"
 	@echo "Settings: BUILD=$(BUILD) THREADS=$(THREADS) CI_JOBS=$(CI_JOBS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
@@ -446,6 +448,77 @@ flat-timing-selftest: $(PART)/final.v $(PART)/final.spef
 		echo "selftest FAILED: status $$own, $$short, $$missing and $$sparse"; exit 1; \
 	fi
 
+# LIBERTY VIEWS AGAINST FLAT TIMING
+# The paths between top registers and partition pins are timed twice, by the top with the partition's Liberty view
+# of the corner and flat as above, each in a session of its own, and the worst setup and hold slack of each pin
+# group are compared. Status 1 is a difference over the script's tolerance or a group timed one way only, status 2 a
+# missing file, an unlinked design, parasitics on under 95% of the drivers, a warning while reading, or no such
+# path at all. The views are written from the functional SDC, so the functional mode alone is compared.
+LIBERTY_VS_FLAT_RUNS := func_slow func_fast
+LIBERTY_VS_FLAT := $(BUILD)/liberty_vs_flat
+LIBERTY_VS_FLAT_INPUTS := scripts/liberty_vs_flat.tcl scripts/sta_read.tcl constraints/scfr_top.func.sdc $(KIT_READY)
+
+# $(1) side (liberty, flat or compare), $(2) run (MODE_CORNER), $(3) more environment
+liberty_vs_flat = SIDE=$(1) MODE=$(word 1,$(subst _, ,$(2))) CORNER=$(word 2,$(subst _, ,$(2))) $(3) \
+	$(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/liberty_vs_flat.tcl
+
+$(LIBERTY_VS_FLAT)/%.liberty.paths: $(TOP)/final.v $(TOP)/final.spef $(PART_VIEWS) $(LIBERTY_VS_FLAT_INPUTS)
+	@mkdir -p $(@D)
+	$(call liberty_vs_flat,liberty,$*,TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+		PART_LIBERTY=$(PART)/scfr_part_$(word 2,$(subst _, ,$*)).lib RESULT=$@) > $(@D)/$*.liberty.log 2>&1 \
+		|| { grep "^LIBERTY VS FLAT" $(@D)/$*.liberty.log; exit 1; }
+
+$(LIBERTY_VS_FLAT)/%.flat.paths: $(TOP)/final.v $(TOP)/final.spef $(PART)/final.v $(PART)/final.spef \
+		$(LIBERTY_VS_FLAT_INPUTS)
+	@mkdir -p $(@D)
+	$(call liberty_vs_flat,flat,$*,TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+		PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef RESULT=$@) > $(@D)/$*.flat.log 2>&1 \
+		|| { grep "^LIBERTY VS FLAT" $(@D)/$*.flat.log; exit 1; }
+
+$(LIBERTY_VS_FLAT)/%.txt: $(LIBERTY_VS_FLAT)/%.liberty.paths $(LIBERTY_VS_FLAT)/%.flat.paths
+	$(call liberty_vs_flat,compare,$*,LIBERTY_RESULT=$< FLAT_RESULT=$(word 2,$^)) | tee $(@D)/$*.log
+	cp $(@D)/$*.log $@
+
+# Each side's paths are kept: the self-test takes the flat side of the SS run.
+.PRECIOUS: $(LIBERTY_VS_FLAT)/%.liberty.paths $(LIBERTY_VS_FLAT)/%.flat.paths
+
+liberty-vs-flat: $(addprefix $(LIBERTY_VS_FLAT)/,$(addsuffix .txt,$(LIBERTY_VS_FLAT_RUNS)))
+
+# The slow view with dist_busy's clock-to-output 50 ps late (scripts/shift_liberty_arc.py) against the flat run at
+# SS must fail on that group of every instance, whose setup slack with the view must fall by at least 40 ps from
+# the run with the built view, and a missing SPEF must stop a flat session with status 2. The case must still be
+# the committed view with that one change.
+LIBERTY_VS_FLAT_CASE := tests/cases/liberty_vs_flat/scfr_part_ss_dist_busy_late.lib
+
+liberty-vs-flat-selftest: $(LIBERTY_VS_FLAT)/func_slow.liberty.paths $(LIBERTY_VS_FLAT)/func_slow.flat.paths \
+		$(TOP)/final.v $(TOP)/final.spef $(LIBERTY_VS_FLAT_INPUTS) views/scfr_part_ss.lib scripts/shift_liberty_arc.py
+	@mkdir -p $(LIBERTY_VS_FLAT)/selftest
+	@dir=$(LIBERTY_VS_FLAT)/selftest; flat=$(LIBERTY_VS_FLAT)/func_slow.flat.paths; \
+	$(PYTHON) scripts/shift_liberty_arc.py views/scfr_part_ss.lib --pin dist_busy --shift-ps 50 \
+		--output $$dir/late.lib; \
+	stale=0; cmp -s <(tail -n +2 $$dir/late.lib) <(tail -n +2 $(LIBERTY_VS_FLAT_CASE)) || stale=1; \
+	good=0; $(call liberty_vs_flat,compare,func_slow,LIBERTY_RESULT=$< FLAT_RESULT=$$flat) > $$dir/good.log 2>&1 \
+		|| good=$$?; \
+	late=0; $(call liberty_vs_flat,liberty,func_slow,TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+		PART_LIBERTY=$(LIBERTY_VS_FLAT_CASE) RESULT=$$dir/late.paths) > $$dir/late_liberty.log 2>&1 || late=$$?; \
+	compared=0; $(call liberty_vs_flat,compare,func_slow,LIBERTY_RESULT=$$dir/late.paths FLAT_RESULT=$$flat) \
+		> $$dir/late.log 2>&1 || compared=$$?; \
+	missing=0; $(call liberty_vs_flat,flat,func_slow,TOP_NETLIST=$(TOP)/final.v \
+		TOP_SPEF=tests/cases/liberty_vs_flat/missing.spef PART_NETLIST=$(PART)/final.v \
+		PART_SPEF=$(PART)/final.spef RESULT=$$dir/missing.paths) > $$dir/missing.log 2>&1 || missing=$$?; \
+	caught=$$(grep -c "^over the tolerance: u_part[0-3] dist_\* out setup" $$dir/late.log || true); \
+	moved=$$(awk '$$2 == "dist_*" && $$3 == "out" {if (FNR == NR) slack[$$1] = $$4; \
+		else if (slack[$$1] - $$4 >= 40) moved++} END {print moved + 0}' $$dir/good.log $$dir/late.log); \
+	grep -E "^u_part[0-3] +dist_\* +out|^LIBERTY VS FLAT" $$dir/good.log $$dir/late.log $$dir/missing.log || true; \
+	if [ $$stale -eq 0 ] && [ $$good -le 1 ] && [ $$late -eq 0 ] && [ $$compared -eq 1 ] && [ $$caught -eq 4 ] \
+		&& [ $$moved -eq 4 ] && [ $$missing -eq 2 ] && grep -q "missing.spef can't be read" $$dir/missing.log; then \
+		echo "selftest passed: the late arc failed on all four instances, the missing SPEF stopped the run"; \
+	else \
+		echo "selftest FAILED: case stale $$stale, status $$good, $$late, $$compared and $$missing," \
+			"$$caught instances over the tolerance and $$moved moved by 40 ps"; \
+		exit 1; \
+	fi
+
 # HAND-OFF VIEWS
 # The top's abstract and timing views, one corner a session as the partition's, from the functional SDC without
 # its driving cell (flow/abstract.tcl): with several corners loaded the fast view takes the slow clock-to-output,
@@ -631,11 +704,11 @@ signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v $(VIEWS)
 signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS)
 	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
-SIGNOFF_CHECKS := flat-timing check-slvt check-floorplan-final check-withdrawn scan-sim-part scan-sim-top \
-	buffer-latency ir-top clock-report-part clock-report-top reset-xcheck reset-structure check-pin-order
-SIGNOFF_SELFTESTS := flat-timing-selftest check-slvt-selftest check-floorplan-selftest check-withdrawn-selftest \
-	ir-top-selftest clock-report-selftest scan-sim-selftest reset-structure-selftest check-pin-order-selftest \
-	check-pin-order-selftest-top
+SIGNOFF_CHECKS := flat-timing liberty-vs-flat check-slvt check-floorplan-final check-withdrawn scan-sim-part \
+	scan-sim-top buffer-latency ir-top clock-report-part clock-report-top reset-xcheck reset-structure check-pin-order
+SIGNOFF_SELFTESTS := flat-timing-selftest liberty-vs-flat-selftest check-slvt-selftest check-floorplan-selftest \
+	check-withdrawn-selftest ir-top-selftest clock-report-selftest scan-sim-selftest reset-structure-selftest \
+	check-pin-order-selftest check-pin-order-selftest-top
 
 check-floorplan-final: $(PART)/final.odb $(TOP)/final.odb
 	$(call check_floorplan,scfr_part,$(PART)/final.odb)

@@ -75,6 +75,15 @@ file                                           view
 - The SDC files source the port-budget helper of the sign-off installation
   (``/opt/signoff/sdc.tcl``), which sets each port's delay from the mean clock arrival
   at its registers. A chip flow that times the block by its Liberty views needs neither.
+- The partition's Liberty views are checked against the layout that they describe.
+  ``make liberty-vs-flat`` times every path between a top register and a partition pin
+  twice in the functional mode at SS and FF, once with the top's netlist and SPEF and the
+  view of the corner, and once flat with both levels' netlists and SPEF. It fails where
+  the worst setup or hold slack of a pin group (``dist_*`` inputs of ``u_part0``, for
+  example) differs by more than 10 ps, the hold uncertainty. Pins wired to a top port
+  (``scan_in``, ``scan_out``, ``rx_clk``) are left out, since their budgets count from
+  the mean clock arrival at each session's own registers. It has not yet been run on a
+  routed top.
 - The SRAM's Liberty view is typical only. Every timing figure through an SRAM, in these
   views too, is an estimate that carries a 10% derate on the macro's delays.
 - The manifest names, for each file, the log of the run that wrote it and the commit, or

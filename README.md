@@ -75,8 +75,9 @@ commit 81e13fe, after this round's layout runs.
 - The interface document does not say what happens to an AXI access whose handshake falls
   on the edge where a configuration reset pulse takes effect; the RTL drops it without a
   response (`runs/model.rst`, Mutants).
-- The top's sign-off, flat timing of the whole block and the clock report on a routed top
-  wait for a top that routes.
+- The top's sign-off, flat timing of the whole block, the comparison of the partition's
+  Liberty views with flat timing and the clock report on a routed top wait for a top that
+  routes.
 - The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
   output under inputs that the specification allows, which simulation over every bench case
   and 72 random runs of 30,000 cycles confirmed, and one needs 65,536 anchor events.
@@ -115,12 +116,14 @@ From a clean clone of commit 822060b, with an empty HOME, `.ci/run` passed in 17
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
 own checks of what the command doesn't measure: flat timing of the whole block in
-OpenSTA, the SLVT share, the clock report (insertion delay and skew per clock and level,
-and at each port's registers), the floorplan and scan check, the withdrawn shape in every
-netlist, the shift simulation through every chain, the buffer read latency, the top's IR
-with the bump model, the four-state reset check, the reset structure check and the pin
-order against `doc/interface.rst`, each with a self-test on a bad input. `make eco-part`
-and `make eco-top` run the ECO stage between routing and the finish stage.
+OpenSTA, the partition's Liberty views against flat timing on the paths that cross a
+partition's edge, the SLVT share, the clock report (insertion delay and skew per clock
+and level, and at each port's registers), the floorplan and scan check, the withdrawn
+shape in every netlist, the shift simulation through every chain, the buffer read
+latency, the top's IR with the bump model, the four-state reset check, the reset
+structure check and the pin order against `doc/interface.rst`, each with a self-test on a
+bad input. `make eco-part` and `make eco-top` run the ECO stage between routing and the
+finish stage.
 `make help` lists the stage targets. Without further settings the top stops in its
 global route stage, since it misses setup by more than 25 ps there and does not route
 (Open items). The first pass reached its GDS with
