@@ -188,6 +188,7 @@ proc to_bands {} {
 
 # The legalizer may move a cell 60 um across and 120 um up or down at the top.
 proc legalize_top {} {
+    split_by_channel
     pull_into_fences
     to_bands
     join_fences
@@ -309,4 +310,73 @@ proc pull_into_fences {} {
         }
     }
     puts "fences: $joined buffers in [dict size $clusters] clusters; those wholly within one fence joined its group"
+}
+
+# A net whose loads stand at mid-height in two vertical channels (control nets shared by the rotation unit's two
+# lanes, a reset copy feeding two columns) was routed straight across the partition between them, on no capacity
+# (180 overflows each, 720 of 780 at the 15th congestion iteration, trZ), and the iterations never moved it.
+# Each channel's loads other than the driver's get a buffer of their own at that channel's mouth in the band
+# nearer them, so the net runs along the band and the buffers' nets up or down their channels.
+proc split_by_channel {} {
+    set block [ord::get_db_block]
+    set boxes [lsort -integer -index 0 [lmap inst [instances_of $::partition_master] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set south [lindex $boxes 0 1]
+    set north [lindex $boxes 0 3]
+    set middle [expr {($south + $north) / 2}]
+    set core [$block getCoreArea]
+    # Channel k lies east of k partitions; its centre is the buffers' x.
+    set centres [list [expr {([$core xMin] + [lindex $boxes 0 0]) / 2}]]
+    foreach box $boxes next [lrange $boxes 1 end] {
+        set east [expr {$next eq "" ? [$core xMax] : [lindex $next 0]}]
+        lappend centres [expr {([lindex $box 2] + $east) / 2}]
+    }
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set step [ord::microns_to_dbu 1.0]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+        set driver_channel ""
+        set groups {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set channel 0
+            foreach part $boxes {
+                if {$x > [lindex $part 2]} {
+                    incr channel
+                }
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver_channel [expr {$y > $south && $y < $north ? $channel : "band"}]
+            } elseif {$y > $south && $y < $north && ![[$inst getMaster] isBlock]} {
+                dict lappend groups $channel [list $iterm $y]
+            }
+        }
+        if {[dict size $groups] < 2} continue
+        dict for {channel members} $groups {
+            if {$channel eq $driver_channel} continue
+            set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+            set name [$net getName]_channel$channel
+            regsub -all {[^A-Za-z0-9_]} $name _ name
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            set y [expr {$mean < $middle ? $south - $step - [$master getHeight] : $north + $step}]
+            $buffer setLocation [expr {round([lindex $centres $channel]) - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "fences: $count channel buffers for nets whose loads stand in several vertical channels"
 }

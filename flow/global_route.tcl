@@ -22,7 +22,29 @@ if {$design eq "scfr_top"} {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3 0.40
 }
-set_global_routing_layer_adjustment M4-M6 0.15
+# The top's bands carry every horizontal route past the partitions on M2, M4 and M6 alone, and 15% kept back on M4
+# to M6 left the south band under partition 1 short by one or two tracks a row (263 overflows there at the 15th
+# congestion iteration, 43 with 5% kept back; trZ against build/k).
+if {$design eq "scfr_top"} {
+    set_global_routing_layer_adjustment M4-M6 0.05
+} else {
+    set_global_routing_layer_adjustment M4-M6 0.15
+}
+# The tree builder gives each local tree's root net a double-spaced rule. In the top's full bands such a net found
+# no room and was routed across a partition's edge at a usage of 200 on edges of no capacity (1,600 of 2,405
+# overflows at the 35th iteration, trY), and the iterations diverged. The top's clock nets take plain tracks.
+if {$design eq "scfr_top"} {
+    set plain 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr plain
+        }
+    }
+    puts "global route: $plain clock nets without their non-default rule"
+    source flow/fences.tcl
+    legalize_top
+}
 # A first pass that is to reach the layout however congested sets ROUTE_ALLOW_CONGESTION=1, which keeps the
 # overflow instead of stopping, and may set fewer ROUTE_CONGESTION_ITERATIONS.
 set congestion_options {}
