@@ -21,6 +21,7 @@ GATE_SLACK = 4  # edges between input words 0 and 4 of a block at the full rate
 CYCLE_GOAL = 3500
 OVERFLOW_CYCLE_GOAL = 5500  # a drop needs about 28 blocks at the full input rate
 DROP_TURN_CYCLE_GOAL = 6000
+RESET_SERIES_CYCLE_GOAL = 9000
 LATE_ANCHOR = 26  # in input word 3 of the block, after the lead-in pause
 
 
@@ -53,7 +54,9 @@ in.hex              61 digits a cycle: {3'b0, in_valid, in_data[239:0]}, line c
                     after edge -3, so the first word is accepted at edge 2 and
                     every line before it has in_valid at 0
 ops.hex             32 digits: edge [127:96], opcode [95:88], param [87:64],
-                    address [63:32], data [31:0]
+                    address [63:32], data [31:0]; a reset's param is its
+                    length r - a in cycles, and 0 is a receive reset pulse
+                    between edges a and a + 1
 expect.hex          48 digits a word: [191:160] accept edge of the last input word
                     that the word needs (the one completing its data), [159:128]
                     accept edge of the input word carrying its first symbol,
@@ -61,6 +64,9 @@ expect.hex          48 digits a word: [191:160] accept edge of the last input wo
 restarts.hex        8 digits: index in expect.hex of a block's first word that must
                     leave in the cycle after the previous block's last word (see
                     block.RESTART_MARGIN); the file may be empty
+sections.hex        8 digits, only in runs with more than one receive reset: index
+                    in expect.hex of the first word after each receive reset, in
+                    reset order (the first is the section A count of counts.hex)
 phase_restarts.hex  8 digits: index in expect.hex of a word that leaves with
                     out_phase_restart at 1, that is the first word of the first block
                     after a receive reset and of the first delivered block after a
@@ -245,7 +251,7 @@ class Run:
     # OPS
 
     def op(self, edge, opcode, addr=0, data=0, param=0):
-        if edge % 2:
+        if edge % 2 and opcode < registers.OP_RX_RESET:
             raise ValueError("%s: op at odd edge %d" % (self.name, edge))
         self.ops.append(Op(edge, opcode, param, addr, data))
 
@@ -312,7 +318,7 @@ class Run:
                       len(self.valid)) + 32
         drained += drained % 2
         last_op = max((op.edge for op in self.ops), default=0)
-        edge = max(drained, last_op + OP_SPACING)
+        edge = block.even_at_least(max(drained, last_op + OP_SPACING))
         if final_reads:
             edge = self.counter_reads(edge)
         for addr in clears:
@@ -380,6 +386,10 @@ class Run:
         with open(os.path.join(directory, "sent.hex"), "w") as handle:
             for word in result.expect:
                 handle.write("%08x\n" % sent_word(self.symbols, word.symbol_index))
+        if len(result.sections) > 1:
+            with open(os.path.join(directory, "sections.hex"), "w") as handle:
+                for index in result.sections:
+                    handle.write("%08x\n" % index)
         with open(os.path.join(directory, "counts.hex"), "w") as handle:
             handle.write("%08x%08x%08x%08x\n" % (
                 len(self.cycles_list), len(self.ops), len(result.expect), result.section_a))
@@ -702,6 +712,47 @@ def extremes():
     return run
 
 
+# Receive resets by length r - a and edge a after the first word of the section they end.
+# Block 0 of a section leaves a word every 4 cycles, as its partition writes it, and the
+# later blocks in bursts. The edges put a + 1 to a + 4 on block 0's word 40, on the middle
+# of block 1, on its last word, and on its last word and block 2's first word.
+RESET_POINTS = (261, 658, 721, 722)
+SHORT_RESETS = tuple((length, point) for point in RESET_POINTS for length in (1, 2, 3))
+RESET_PULSES = tuple((0, point) for point in RESET_POINTS)
+
+
+def reset_series(name, seed, description, resets):
+    run = Run(name, seed, description)
+    run.cycle_goal = RESET_SERIES_CYCLE_GOAL
+    start = block.FIRST_WORD_EDGE
+    for length, offset in resets:
+        reset_edge = start + offset
+        restart = reset_edge + length + block.RESET_TO_FIRST_WORD
+        if restart % 32 == 31:
+            reset_edge += 1
+            restart += 1
+        run.op(reset_edge, registers.OP_RX_RESET, param=length)
+        run.fill_until(restart)  # words in the reset window are discarded
+        start = restart
+    run.words(block.NEW_WORDS * 2 + block.LEAD_IN_WORDS)
+    run.finish()
+    return run
+
+
+def short_resets():
+    return reset_series("short_resets", 113, "Receive resets of one, two and three cycles, "
+                        "each while the output sends a block, at four points of the block "
+                        "stream (sections A to M of expect.hex); a word is accepted in the "
+                        "first cycle after each.", SHORT_RESETS)
+
+
+def reset_pulses():
+    return reset_series("reset_pulses", 114, "Receive reset pulses between two edges (r = a), "
+                        "each while the output sends a block, at the four points of "
+                        "short_resets (sections A to E of expect.hex); a word is accepted in "
+                        "the first cycle after each.", RESET_PULSES)
+
+
 def dispersion():
     run = Run("dispersion", 111, "Residual dispersion (neighbour taps 0.1j) with mild noise, "
               "equalized by the committed inverse FIR set (one side only with two taps), "
@@ -727,7 +778,7 @@ def halfrate():
 
 RUNS = {function.__name__: function for function in (
     workload, rx_reset, cfg_reset, tx_reset, pauses, overflow, commit, errors, anchors,
-    extremes, dispersion, halfrate, drop_turn)}
+    extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses)}
 
 
 def main():

@@ -78,6 +78,7 @@ class RunResult:
     segments: list
     expect: list  # section A then section B
     section_a: int  # words in section A (0 without an rx reset)
+    sections: list  # expect index of the first word after each rx reset
     counters: dict  # counter name -> value at the end, after the last reset and clear
     read_values: dict  # op index -> expected read data
     last_output_edge: int  # estimate
@@ -246,16 +247,19 @@ def run(cycles, ops, fir_taps=2):
     """
     config = registers.ConfigTimeline(ops, fir_taps)
     resets = [op for op in ops if op.opcode == registers.OP_RX_RESET]
-    if len(resets) > 1:
-        raise ValueError("one rx reset per run")
 
     # SEGMENTS BETWEEN RX RESETS
-    # Words before a segment's start are discarded but still count in the run's symbols
-    bounds = [(FIRST_WORD_EDGE, 0, len(cycles))]
-    if resets:
-        reset = resets[0]
-        restart = reset.edge + reset.param + RESET_TO_FIRST_WORD
-        bounds = [(FIRST_WORD_EDGE, 0, reset.edge + 1), (restart, reset.edge + 1, len(cycles))]
+    # Words before a segment's start are discarded but still count in the run's symbols.
+    # A reset's param is r - a, so 0 is a pulse between two edges.
+    bounds = []
+    start, cleared = FIRST_WORD_EDGE, 0
+    for reset in resets:
+        if reset.edge < start:
+            raise ValueError("rx reset at edge %d before the previous one's first word at %d"
+                             % (reset.edge, start))
+        bounds.append((start, cleared, reset.edge + 1))
+        start, cleared = reset.edge + reset.param + RESET_TO_FIRST_WORD, reset.edge + 1
+    bounds.append((start, cleared, len(cycles)))
     segments = []
     for number, (start, cleared, stop) in enumerate(bounds):
         accept_edges = [edge for edge in range(start, stop) if cycles[edge] is not None]
@@ -276,9 +280,13 @@ def run(cycles, ops, fir_taps=2):
         counters[name] = counter_value(segments, config, addr, end)
 
     expect = [word for segment in segments for word in segment.expect]
-    section_a = len(segments[0].expect) if resets else 0
+    sections = []
+    for segment in segments[:-1]:
+        sections.append((sections[-1] if sections else 0) + len(segment.expect))
+    section_a = sections[0] if sections else 0
     last_output = max((word.output_edge for word in expect), default=0)
-    return RunResult(fir_taps, segments, expect, section_a, counters, read_values, last_output)
+    return RunResult(fir_taps, segments, expect, section_a, sections, counters, read_values,
+                     last_output)
 
 
 def counter_value(segments, config, addr, edge):

@@ -14,12 +14,22 @@ from gen_vectors import FIR_TAPS  # noqa: E402
 
 CASES = os.environ.get("SCFR_CASES", os.path.join(ROOT, "tests", "cases"))
 RUN_NAMES = ("anchors", "cfg_reset", "commit", "dispersion", "errors", "extremes",
-             "halfrate", "overflow", "pauses", "rx_reset", "tx_reset", "workload", "drop_turn")
+             "halfrate", "overflow", "pauses", "rx_reset", "tx_reset", "workload", "drop_turn",
+             "short_resets", "reset_pulses")
 REGENERATED = RUN_NAMES
 # Runs whose every block anchors and whose lead-in overlaps decide alike, so that the
 # output keeps one rotation against the transmitted points from one phase mark to the next
 ALIGNED_RUNS = ("cfg_reset", "commit", "dispersion", "drop_turn", "halfrate", "overflow", "pauses",
-                "rx_reset", "tx_reset", "workload")
+                "rx_reset", "tx_reset", "workload", "short_resets", "reset_pulses")
+
+
+def section_starts(directory, run, section_a):
+    """expect.hex index of the first word after each rx reset."""
+    path = os.path.join(directory, run, "sections.hex")
+    if os.path.isfile(path):
+        with open(path) as handle:
+            return [int(line, 16) for line in handle.read().split()]
+    return [section_a] if section_a else []
 
 
 def clean_block(seed, fir_taps=FIR_TAPS):
@@ -191,18 +201,28 @@ class VectorFiles(unittest.TestCase):
                 ops = self.read_lines(run, "ops.hex")
                 self.assertEqual(len(ops), n_ops)
                 edges = []
+                rx_resets = 0
                 for line in ops:
                     self.assertRegex(line, r"^[0-9a-f]{32}$")
                     edge = int(line[0:8], 16)
-                    self.assertEqual(edge % 2, 0)
-                    self.assertIn(int(line[8:10], 16), (0x01, 0x02, 0x03, 0x10, 0x11, 0x12))
+                    opcode = int(line[8:10], 16)
+                    self.assertIn(opcode, (0x01, 0x02, 0x03, 0x10, 0x11, 0x12))
+                    if opcode < 0x10:
+                        self.assertEqual(edge % 2, 0)
+                    rx_resets += opcode == 0x10
                     self.assertLess(edge, n_in)
                     edges.append(edge)
                 self.assertEqual(edges, sorted(edges))
                 expect = self.read_lines(run, "expect.hex")
                 self.assertEqual(len(expect), n_expect)
                 self.assertLessEqual(section_a, n_expect)
-                for section in (expect[:section_a], expect[section_a:]):
+                starts = section_starts(CASES, run, section_a)
+                self.assertEqual(len(starts), rx_resets)
+                self.assertEqual(starts[:1], [section_a] if rx_resets else [])
+                self.assertEqual(starts, sorted(starts))
+                bounds = [0] + starts + [n_expect]
+                for first, end in zip(bounds, bounds[1:]):
+                    section = expect[first:end]
                     first_edges = [int(line[0:8], 16) for line in section]
                     self.assertEqual(first_edges, sorted(first_edges))
                     last_edges = [int(line[0:8], 16) for line in section]
@@ -224,7 +244,7 @@ class VectorFiles(unittest.TestCase):
                 indices = [int(line, 16) for line in restarts]
                 self.assertEqual(indices, sorted(set(indices)))
                 for index in indices:
-                    self.assertTrue(0 < index < n_expect and index != section_a, index)
+                    self.assertTrue(0 < index < n_expect and index not in starts, index)
                 marks = self.read_lines(run, "phase_restarts.hex")
                 for line in marks:
                     self.assertRegex(line, r"^[0-9a-f]{8}$")
@@ -232,11 +252,12 @@ class VectorFiles(unittest.TestCase):
                 self.assertEqual(marks, sorted(set(marks)))
                 self.assertTrue(all(0 <= index < n_expect for index in marks), marks)
                 self.assertEqual(marks[:1], [0] if n_expect else [])
-                if 0 < section_a < n_expect:
-                    self.assertIn(section_a, marks)
+                for first in starts:
+                    if first < n_expect:
+                        self.assertIn(first, marks)
                 for index in marks:
-                    self.assertEqual((index - (section_a if index >= section_a else 0)) % 124, 0,
-                                     index)
+                    first = max(start for start in [0] + starts if start <= index)
+                    self.assertEqual((index - first) % 124, 0, index)
                 sent = self.read_lines(run, "sent.hex")
                 self.assertEqual(len(sent), n_expect)
                 for line in sent:
@@ -248,8 +269,11 @@ class VectorFiles(unittest.TestCase):
                             "--out", scratch] + list(REGENERATED),
                            check=True, stdout=subprocess.DEVNULL)
             for run in REGENERATED:
-                for name in ("counts.hex", "in.hex", "ops.hex", "expect.hex", "restarts.hex",
-                             "phase_restarts.hex", "sent.hex"):
+                names = ["counts.hex", "in.hex", "ops.hex", "expect.hex", "restarts.hex",
+                         "phase_restarts.hex", "sent.hex"]
+                if os.path.isfile(os.path.join(scratch, run, "sections.hex")):
+                    names.append("sections.hex")
+                for name in names:
                     with self.subTest(run=run, file=name):
                         with open(os.path.join(scratch, run, name)) as handle:
                             fresh = handle.read()
@@ -260,27 +284,31 @@ class VectorFiles(unittest.TestCase):
 
 
 
-def block_turns(expect, sent, section_a):
+def block_turns(expect, sent, sections):
     """Per output block: (index of its first word, the quarter turn of the output that
     best matches the transmitted points, the fraction of symbols that then match)."""
-    starts = list(range(0, section_a, 124)) + list(range(section_a, len(expect), 124))
+    bounds = [0] + sections + [len(expect)]
     turns = []
-    for start in starts:
-        end = min(start + 124, section_a if start < section_a else len(expect))
-        counts = [0] * 4
-        for index in range(start, end):
-            data = int(expect[index][16:], 16)
-            points = int(sent[index], 16)
-            for k in range(8):
-                value = (channel.signed(data >> 16 * k, 8), channel.signed(data >> (16 * k + 8), 8))
-                wanted = (points >> 4 * k) & 15
-                for turn in range(4):
-                    real, imag = arith.rotate(turn, value)
-                    code = (arith.level(real) + 48) // 32 | ((arith.level(imag) + 48) // 32) << 2
-                    counts[turn] += code == wanted
-        best = max(range(4), key=lambda turn: counts[turn])
-        turns.append((start, best, counts[best] / (8.0 * (end - start))))
+    for first, last in zip(bounds, bounds[1:]):
+        for start in range(first, last, 124):
+            turns.append(block_turn(expect, sent, start, min(start + 124, last)))
     return turns
+
+
+def block_turn(expect, sent, start, end):
+    counts = [0] * 4
+    for index in range(start, end):
+        data = int(expect[index][16:], 16)
+        points = int(sent[index], 16)
+        for k in range(8):
+            value = (channel.signed(data >> 16 * k, 8), channel.signed(data >> (16 * k + 8), 8))
+            wanted = (points >> 4 * k) & 15
+            for turn in range(4):
+                real, imag = arith.rotate(turn, value)
+                code = (arith.level(real) + 48) // 32 | ((arith.level(imag) + 48) // 32) << 2
+                counts[turn] += code == wanted
+    best = max(range(4), key=lambda turn: counts[turn])
+    return start, best, counts[best] / (8.0 * (end - start))
 
 
 class PhaseMarks(unittest.TestCase):
@@ -296,7 +324,8 @@ class PhaseMarks(unittest.TestCase):
         marks = {int(line, 16) for line in self.read_lines(directory, run, "phase_restarts.hex")}
         section_a = int(self.read_lines(directory, run, "counts.hex")[0][24:32], 16)
         current = None
-        for start, turn, matched in block_turns(expect, sent, section_a):
+        for start, turn, matched in block_turns(expect, sent,
+                                                section_starts(directory, run, section_a)):
             # A wrong symbol order matches about one point in eight at its best turn
             self.assertGreater(matched, 0.3, (run, start))
             if start in marks:
