@@ -159,6 +159,7 @@ module scfr_tb;
   int            op_count = 0;
   int            expect_count = 0;
   int            section_a_count = 0;
+  int            section_lines[$];    // sections.hex
   logic [243:0]  in_lines[$];
   logic [127:0]  op_lines[$];
   logic [191:0]  expect_lines[$];     // [191:160] completing input edge, [159:128] first symbol's input edge, [127:0] out_data
@@ -170,17 +171,16 @@ module scfr_tb;
   int            last_input_edge = -1;
   bit            first_symbol_limit = 1'b1;  // no input pauses: the limit also holds from the first symbol
 
-  // MID-RUN RX RESET
-  bit rx_reset_in_run = 1'b0;
-  int rx_reset_edge = 0;
-  int rx_reset_release_edge = 0;
-  int rx_restart_edge = 0;             // first edge at which words are accepted after the reset
-  int section_b_base = 0;              // added to section B's input edges when they count from the restart
-  bit after_rx_reset = 1'b0;
+  // MID-RUN RX RESETS
+  // Section k of expect.hex holds the words after the k-th rx reset op (section A before the first).
+  int rx_reset_edges[$];               // edge a of each op
+  int rx_release_edges[$];             // edge r, equal to a for a pulse between two edges
+  int section_starts[$];               // expect.hex index of each section's first word
+  int section_bases[$];                // added to a section's input edges when they count from its restart
+  int section_words[$];                // words taken in each section
+  int current_section = 0;             // section of the words that leave now
 
   // OUTPUT STREAM
-  int words_a = 0;
-  int words_b = 0;
   int mismatch_count = 0;
   int max_latency = -1;                // from the first symbol's input edge
   int max_latency_word = -1;
@@ -244,6 +244,35 @@ module scfr_tb;
   int           tx_edges = 0;
   int           pt_checked = 0;
 
+  // SECTIONS
+  function automatic int rx_resets();
+    return rx_reset_edges.size();
+  endfunction
+
+  function automatic string section_name(int number);
+    if (rx_resets() == 0) begin
+      return "-";
+    end
+    return $sformatf("%c", 8'("A") + 8'(number));
+  endfunction
+
+  function automatic int section_end(int number);
+    return (number + 1 < section_starts.size()) ? section_starts[number + 1] : expect_count;
+  endfunction
+
+  function automatic int words_after_last();
+    return (section_words.size() > rx_resets()) ? section_words[rx_resets()] : 0;
+  endfunction
+
+  function automatic int words_before_last();
+    int count;
+    count = 0;
+    for (int k = 0; k < rx_resets() && k < section_words.size(); k++) begin
+      count += section_words[k];
+    end
+    return count;
+  endfunction
+
   // ERRORS AND VERDICT
   function automatic void finish_run();
     if (finished) begin
@@ -251,7 +280,7 @@ module scfr_tb;
     end
     finished = 1'b1;
     $display("SUMMARY test %s: %0d words after the last rx reset, %0d before it, %0d mismatches, max latency %0d cycles (word %0d) from the first symbol, %0d (word %0d) from completion, %0d block starts checked for a gap, %0d pass-through words checked",
-             test_name, words_b, words_a, mismatch_count, max_latency, max_latency_word,
+             test_name, words_after_last(), words_before_last(), mismatch_count, max_latency, max_latency_word,
              max_complete_latency, max_complete_word, restart_checks, pt_checked);
     $display("SUMMARY rotation: %0d blocks judged against the transmitted points, %0d phase restarts seen (%0d wrong), %0d turn changes at a mark, %0d without one, %0d not judged, weakest majority %0d per %0d symbols (block %0d of section %s)",
              blocks_judged, marks_seen, mark_errors, turn_changes_marked, turn_changes_unmarked, turn_changes_unjudged,
@@ -364,6 +393,7 @@ module scfr_tb;
     string folder;
     string sent_path;
     bit    file_ok;
+    int    rx_reset_ops;
     folder = {"tests/cases/", test_name, "/"};
     ok = 1'b1;
 
@@ -401,6 +431,19 @@ module scfr_tb;
     if (op_lines.size() != op_count) begin
       fail($sformatf("ops.hex holds %0d lines, counts.hex says %0d", op_lines.size(), op_count));
       ok = 1'b0;
+    end
+
+    // Runs with more than one rx reset list the sections in sections.hex
+    rx_reset_ops = 0;
+    foreach (op_lines[i]) begin
+      rx_reset_ops += int'(op_code(i) == OP_RX_RESET);
+    end
+    if (rx_reset_ops > 1) begin
+      load_hex({folder, "sections.hex"}, 8, file_ok);
+      ok &= file_ok;
+      foreach (file_lines[i]) begin
+        section_lines.push_back(int'(file_lines[i][31:0]));
+      end
     end
     load_hex({folder, "restarts.hex"}, 8, file_ok);
     ok &= file_ok;
@@ -477,14 +520,12 @@ module scfr_tb;
 
   function automatic void check_vectors();
     int previous_edge;
-    int rx_resets;
     int gap;
     int longest_gap;
     int longest_gap_edge;
     int first_valid;
 
     previous_edge = -1000000;
-    rx_resets = 0;
     for (int i = 0; i < op_count; i++) begin
       int edge_number;
       edge_number = op_edge(i);
@@ -505,7 +546,8 @@ module scfr_tb;
           end
         end
         OP_RX_RESET, OP_CFG_RESET, OP_TX_RESET: begin
-          if (op_param(i) < 1) begin
+          // An rx reset of length 0 is a pulse between edges a and a + 1
+          if (op_param(i) < 1 && op_code(i) != OP_RX_RESET) begin
             fail($sformatf("vectors: reset op %0d has no length", i));
           end
           if (edge_number < 0) begin
@@ -517,32 +559,54 @@ module scfr_tb;
         end
       endcase
       if (op_code(i) == OP_RX_RESET) begin
-        rx_resets++;
-        rx_reset_in_run = 1'b1;
-        rx_reset_edge = edge_number;
-        rx_reset_release_edge = edge_number + op_param(i);
-        rx_restart_edge = rx_reset_release_edge + RX_FIRST_WORD_DELAY;
+        if (rx_resets() > 0 && edge_number < rx_release_edges[rx_resets() - 1] + RX_FIRST_WORD_DELAY) begin
+          fail($sformatf("vectors: rx reset op %0d at edge %0d starts before the words after the one before", i, edge_number));
+        end
+        rx_reset_edges.push_back(edge_number);
+        rx_release_edges.push_back(edge_number + op_param(i));
       end
     end
-    if (rx_resets > 1) begin
-      fail($sformatf("vectors: %0d rx reset ops, the bench supports one", rx_resets));
-    end
-    if (!rx_reset_in_run && section_a_count != 0) begin
+    if (rx_resets() == 0 && section_a_count != 0) begin
       fail($sformatf("vectors: counts.hex gives %0d words before an rx reset, but no rx reset op", section_a_count));
     end
-    if (section_a_count > expect_count) begin
-      fail("vectors: section A is longer than expect.hex");
-    end
-    after_rx_reset = !rx_reset_in_run;
 
-    // Input edges of section B are absolute, so they cannot precede the restart; a file that
-    // counts them from the restart instead is taken as such.
-    if (rx_reset_in_run && expect_count > section_a_count
-        && int'(expect_lines[section_a_count][159:128]) < rx_restart_edge) begin
-      section_b_base = rx_restart_edge;
-      $display("NOTE vectors: section B input edges count from the restart edge %0d", rx_restart_edge);
+    section_starts.push_back(0);
+    if (rx_resets() > 1) begin
+      if (section_lines.size() != rx_resets()) begin
+        fail($sformatf("vectors: sections.hex must hold one line for each of the %0d rx reset ops", rx_resets()));
+      end else if (section_lines[0] != section_a_count) begin
+        fail($sformatf("vectors: sections.hex starts at word %0d, counts.hex gives %0d words in section A",
+                       section_lines[0], section_a_count));
+      end
+      foreach (section_lines[i]) begin
+        section_starts.push_back(section_lines[i]);
+      end
+    end else if (rx_resets() == 1) begin
+      section_starts.push_back(section_a_count);
     end
-    stream_complete = !rx_reset_in_run && expect_count == 0;
+    for (int k = 0; k < section_starts.size(); k++) begin
+      if (section_starts[k] > section_end(k)) begin
+        fail($sformatf("vectors: section %s starts at word %0d, after the next one or the end of expect.hex",
+                       section_name(k), section_starts[k]));
+      end
+    end
+
+    // Input edges after a reset are absolute, so they cannot precede its restart; a file that
+    // counts them from the restart instead is taken as such.
+    for (int k = 0; k < section_starts.size(); k++) begin
+      int restart_edge;
+      section_words.push_back(0);
+      section_bases.push_back(0);
+      if (k == 0 || section_starts[k] >= expect_count) begin
+        continue;
+      end
+      restart_edge = rx_release_edges[k - 1] + RX_FIRST_WORD_DELAY;
+      if (int'(expect_lines[section_starts[k]][159:128]) < restart_edge) begin
+        section_bases[k] = restart_edge;
+        $display("NOTE vectors: section %s input edges count from the restart edge %0d", section_name(k), restart_edge);
+      end
+    end
+    stream_complete = rx_resets() == 0 && expect_count == 0;
 
     // An access and an input word in the first cycle after each reset ends
     for (int i = 0; i < op_count; i++) begin
@@ -595,7 +659,12 @@ module scfr_tb;
     first_valid = -1;
     for (int c = 0; c < in_cycles; c++) begin
       bit in_rx_reset;
-      in_rx_reset = rx_reset_in_run && c >= rx_reset_edge && c < rx_restart_edge;
+      in_rx_reset = 1'b0;
+      for (int k = 0; k < rx_resets(); k++) begin
+        if (c >= rx_reset_edges[k] && c < rx_release_edges[k] + RX_FIRST_WORD_DELAY) begin
+          in_rx_reset = 1'b1;
+        end
+      end
       if (in_lines[c][243:241] != '0) begin
         fail($sformatf("vectors: in.hex line %0d has bits above the valid bit", c));
       end
@@ -812,37 +881,30 @@ module scfr_tb;
     logic [127:0] got;
     got = out_data;
 
-    if (!after_rx_reset) begin
-      section = "A";
-      section_base = 0;
-      section_size = section_a_count;
-      if (words_a >= section_a_count) begin
-        fail($sformatf("extra output word %h before the rx reset ends: section A holds %0d words", got, section_a_count));
-        words_a++;
-        return;
-      end
-      index = words_a;
-      words_a++;
-      input_edge = int'(expect_lines[index][159:128]);
-      complete_edge = int'(expect_lines[index][191:160]);
-    end else begin
-      section = rx_reset_in_run ? "B" : "-";
-      section_base = section_a_count;
-      section_size = expect_count - section_a_count;
-      if (words_b >= section_size) begin
+    section_base = section_starts[current_section];
+    section_size = section_end(current_section) - section_base;
+    section = section_name(current_section);
+    if (section_words[current_section] >= section_size) begin
+      if (current_section < rx_resets()) begin
+        fail($sformatf("extra output word %h before the rx reset at edge %0d takes effect: section %s holds %0d words",
+                       got, rx_reset_edges[current_section], section, section_size));
+      end else begin
         fail($sformatf("extra output word %h after the last expected word (%0d words expected)", got, section_size));
-        words_b++;
-        return;
       end
-      index = section_a_count + words_b;
-      words_b++;
+      section_words[current_section]++;
+      return;
+    end
+    index = section_base + section_words[current_section];
+    section_words[current_section]++;
+    input_edge = int'(expect_lines[index][159:128]) + section_bases[current_section];
+    complete_edge = int'(expect_lines[index][191:160]) + section_bases[current_section];
+    if (current_section == rx_resets()) begin
       stream_edges.push_back(rx_edge);
-      input_edge = int'(expect_lines[index][159:128]) + section_b_base;
-      complete_edge = int'(expect_lines[index][191:160]) + section_b_base;
-      if (words_b == section_size) begin
+      if (section_words[current_section] == section_size) begin
         stream_complete = 1'b1;
       end
     end
+
     // A block start named in restarts.hex must leave in the cycle after the previous
     // block's last word, because its own first word was written well before that one.
     if (restart_words.exists(index) && last_word_index == index - 1) begin
@@ -1357,6 +1419,14 @@ module scfr_tb;
   endtask
 
   // RESET OPS
+  function automatic void open_section();
+    current_section++;
+    reference_turn = -1;
+    if (current_section == rx_resets() && section_words[current_section] == section_end(current_section) - section_starts[current_section]) begin
+      stream_complete = 1'b1;
+    end
+  endfunction
+
   task automatic reset_pulse(input int domain, input int assert_edge, input int cycles);
     int release_edge;
     release_edge = assert_edge + cycles;
@@ -1367,16 +1437,19 @@ module scfr_tb;
       DOMAIN_CFG: cfg_rst_n = 1'b0;
       default:    tx_rst_n = 1'b0;
     endcase
-    wait_edge(release_edge);
-    #(DRIVE_DELAY_NS);
+    if (cycles == 0) begin
+      #(PULSE_WIDTH_NS);
+      if (rx_edge != assert_edge) begin
+        fail($sformatf("the rx reset pulse after edge %0d spans edge %0d", assert_edge, rx_edge));
+      end
+    end else begin
+      wait_edge(release_edge);
+      #(DRIVE_DELAY_NS);
+    end
     case (domain)
       DOMAIN_RX: begin
         rx_rst_n = 1'b1;
-        after_rx_reset = 1'b1;
-        reference_turn = -1;
-        if (words_b == expect_count - section_a_count) begin
-          stream_complete = 1'b1;
-        end
+        open_section();
       end
       DOMAIN_CFG: begin
         cfg_rst_n = 1'b1;
@@ -1505,8 +1578,8 @@ module scfr_tb;
   // WATCHDOG
   task automatic run_watchdog(int limit_edge);
     wait_edge(limit_edge);
-    fail($sformatf("watchdog at edge %0d: %0d of %0d words after the rx reset, %0d before it, ops %0s, %0d resets and %0d accesses pending",
-                   limit_edge, words_b, expect_count - section_a_count, words_a,
+    fail($sformatf("watchdog at edge %0d: %0d of %0d words after the last rx reset, %0d before it, ops %0s, %0d resets and %0d accesses pending",
+                   limit_edge, words_after_last(), expect_count - section_starts[rx_resets()], words_before_last(),
                    ops_done ? "done" : "running", resets_pending, probes_pending));
     finish_run();
   endtask
@@ -1568,8 +1641,8 @@ module scfr_tb;
       end_edge = ((last_input_edge > last_word_edge) ? last_input_edge : last_word_edge) + DRAIN_CYCLES;
       wait_edge(end_edge);
 
-      if (rx_reset_in_run && !after_rx_reset) begin
-        fail("the rx reset op never released");
+      if (current_section < rx_resets()) begin
+        fail($sformatf("the rx reset op at edge %0d never released", rx_reset_edges[current_section]));
       end
       if (pt_checked == 0) begin
         fail("no pass-through word was checked");
