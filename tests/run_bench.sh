@@ -17,7 +17,7 @@ case $start in
   *[!0-9]*|'') echo "SCFR_BENCH_START must be zeros, ones or a seed number, not '$start'"; exit 1 ;;
   *) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
 esac
-all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate pulse)
+all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate pulse short_resets reset_pulses)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else

@@ -179,6 +179,7 @@ module scfr_tb;
   int section_bases[$];                // added to a section's input edges when they count from its restart
   int section_words[$];                // words taken in each section
   int current_section = 0;             // section of the words that leave now
+  int words_after_reset_edge = 0;      // words of the section that left after edge a of its reset
 
   // OUTPUT STREAM
   int mismatch_count = 0;
@@ -896,6 +897,9 @@ module scfr_tb;
     end
     index = section_base + section_words[current_section];
     section_words[current_section]++;
+    if (current_section < rx_resets() && rx_edge > rx_reset_edges[current_section]) begin
+      words_after_reset_edge++;
+    end
     input_edge = int'(expect_lines[index][159:128]) + section_bases[current_section];
     complete_edge = int'(expect_lines[index][191:160]) + section_bases[current_section];
     if (current_section == rx_resets()) begin
@@ -961,12 +965,46 @@ module scfr_tb;
     return rx_edge >= FIRST_EDGE + INITIAL_GRACE;
   endfunction
 
+  // SECTIONS AT A RECEIVE RESET
+  // Words of the stream before a reset may leave up to edge a + 4, whatever its length, so
+  // the reset's section opens at a + 5. From there to edge r + 5, where the new stream's
+  // word 0 is accepted, out_valid must stay 0.
+  function automatic void open_section();
+    int a;
+    int given;
+    a = rx_reset_edges[current_section];
+    given = section_words[current_section];
+    if (given > 0) begin
+      note($sformatf("rx reset at edge %0d, r = a + %0d: section %s gave %0d of its %0d words, %0d of them at edges a + 1 to a + 4, the last (block %0d, word %0d in block) at edge %0d",
+                     a, rx_release_edges[current_section] - a, section_name(current_section), given,
+                     section_end(current_section) - section_starts[current_section], words_after_reset_edge,
+                     (given - 1) / WORDS_PER_BLOCK, (given - 1) % WORDS_PER_BLOCK, last_word_edge));
+    end else begin
+      note($sformatf("rx reset at edge %0d, r = a + %0d: section %s gave no word",
+                     a, rx_release_edges[current_section] - a, section_name(current_section)));
+    end
+    current_section++;
+    words_after_reset_edge = 0;
+    reference_turn = -1;
+    if (current_section == rx_resets() && section_end(current_section) == section_starts[current_section]) begin
+      stream_complete = 1'b1;
+    end
+  endfunction
+
+  function automatic bit rx_quiet();
+    return current_section > 0 && rx_edge <= rx_release_edges[current_section - 1] + RX_FIRST_WORD_DELAY;
+  endfunction
+
   always @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       rx_low_edges++;
     end else begin
       rx_low_edges = 0;
       rx_initial = 1'b0;
+    end
+
+    while (!finished && current_section < rx_resets() && rx_edge >= rx_reset_edges[current_section] + RX_RESET_GRACE) begin
+      open_section();
     end
 
     if (rx_judged() && !finished) begin
@@ -977,22 +1015,29 @@ module scfr_tb;
         fail($sformatf("out_valid is %b at edge %0d, after the power-up pulse took effect and before any input word was accepted",
                        out_valid, rx_edge));
       end
-      if (out_valid !== 1'b1 && out_phase_restart !== 1'b0 && !(!rx_rst_n && rx_low_edges < RX_RESET_GRACE)) begin
+      if (out_valid !== 1'b1 && out_phase_restart !== 1'b0) begin
         fail($sformatf("out_phase_restart is %b while out_valid is %b", out_phase_restart, out_valid));
       end
-      if (!rx_rst_n && rx_low_edges >= (rx_initial ? INITIAL_GRACE : RX_RESET_GRACE)) begin
-        if (out_valid !== 1'b0) begin
+      if (rx_initial) begin
+        if (!rx_rst_n && rx_low_edges >= INITIAL_GRACE && out_valid !== 1'b0) begin
           fail($sformatf("out_valid is high %0d cycles into an rx reset", rx_low_edges));
+        end else if (out_valid === 1'b1) begin
+          fail("out_valid is high before the first rx reset has ended");
         end
-        if ($isunknown(out_data)) begin
+        if (!rx_rst_n && $isunknown(out_data)) begin
+          fail("out_data is unknown during rx reset");
+        end
+      end else if (rx_quiet()) begin
+        if (out_valid !== 1'b0) begin
+          fail($sformatf("out_valid is %b at edge %0d, after edge a + 4 of the rx reset at edge %0d and before the first word after it is accepted at edge %0d",
+                         out_valid, rx_edge, rx_reset_edges[current_section - 1],
+                         rx_release_edges[current_section - 1] + RX_FIRST_WORD_DELAY));
+        end
+        if (!rx_rst_n && $isunknown(out_data)) begin
           fail("out_data is unknown during rx reset");
         end
       end else if (out_valid === 1'b1) begin
-        if (rx_initial) begin
-          fail("out_valid is high before the first rx reset has ended");
-        end else begin
-          take_word();
-        end
+        take_word();
       end
     end
   end
@@ -1419,14 +1464,6 @@ module scfr_tb;
   endtask
 
   // RESET OPS
-  function automatic void open_section();
-    current_section++;
-    reference_turn = -1;
-    if (current_section == rx_resets() && section_words[current_section] == section_end(current_section) - section_starts[current_section]) begin
-      stream_complete = 1'b1;
-    end
-  endfunction
-
   task automatic reset_pulse(input int domain, input int assert_edge, input int cycles);
     int release_edge;
     release_edge = assert_edge + cycles;
@@ -1447,10 +1484,7 @@ module scfr_tb;
       #(DRIVE_DELAY_NS);
     end
     case (domain)
-      DOMAIN_RX: begin
-        rx_rst_n = 1'b1;
-        open_section();
-      end
+      DOMAIN_RX:  rx_rst_n = 1'b1;
       DOMAIN_CFG: begin
         cfg_rst_n = 1'b1;
         cfg_release_edge = release_edge;
