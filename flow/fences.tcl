@@ -361,8 +361,11 @@ proc split_by_channel {} {
         dict for {channel members} $groups {
             if {$channel eq $driver_channel} continue
             set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-            set name [$net getName]_channel$channel
-            regsub -all {[^A-Za-z0-9_]} $name _ name
+            regsub -all {[^A-Za-z0-9_]} [$net getName]_channel$channel _ stem
+            set name $stem
+            for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
+                set name ${stem}_$copy
+            }
             set buffer [odb::dbInst_create $block $master $name]
             set output [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $net
