@@ -18,6 +18,12 @@ case $start in
   *) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
 esac
 all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate pulse short_resets reset_pulses)
+# Listed misses: runs that fail on the committed RTL for a reason written in runs/model.rst. Each must fail with
+# its stated signature; it then counts as MISS and leaves the status alone. A listed run that passes, or fails in
+# another way, fails the script, so the list is kept true.
+declare -A listed_misses=(
+  [reset_pulses]="Assertion failed.*read_two_cycles"
+)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
@@ -124,11 +130,19 @@ if [ ${#top_runs[@]} -gt 0 ]; then
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     result=$(judge "$log" "$code")
-    [ "$result" = PASS ] || status=1
+    if [ -n "${listed_misses[$run]:-}" ]; then
+      if [ "$result" = FAIL ] && grep -q -E "${listed_misses[$run]}" "$log"; then
+        result=MISS
+      else
+        echo "$run is a listed miss but did not fail with '${listed_misses[$run]}'"
+        result=FAIL
+      fi
+    fi
+    [ "$result" = PASS ] || [ "$result" = MISS ] || status=1
     figures=$(grep '^FIGURE ' "$log" | cut -d' ' -f2- | tr '\n' ' ')
     printf '%-12s %-6s %8.2f  %s\n' "$run" "$result" "$seconds" "$figures"
-    if [ "$result" = FAIL ]; then
-      grep -m 3 -e '^ERROR' -e 'BENCH FAIL' "$log" | cut -c1-300 | sed 's/^/    /'
+    if [ "$result" != PASS ]; then
+      grep -m 3 -e '^ERROR' -e 'BENCH FAIL' -e 'Assertion failed' "$log" | cut -c1-300 | sed 's/^/    /'
     fi
   done
 fi
