@@ -51,15 +51,41 @@ set congestion_options {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion_options -allow_congestion
 }
+# At the top the iterations settle after about 25 at some hundred overflows in one spot, the south band under
+# partition 1's pass-through stage (229, 161, 154, 122, 110 and 115 at iterations 5 to 30, build/k), where one or
+# two tracks a row are short. The top takes 30 iterations and goes on with at most max_overflow, which the
+# detailed router, with its own rip-up over the whole band, must clear to zero violations.
+set max_overflow 0
+set default_iterations 50
+if {$design eq "scfr_top"} {
+    set max_overflow 200
+    set default_iterations 30
+    set congestion_options -allow_congestion
+}
 set congestion_iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? \
-    $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
+    $::env(ROUTE_CONGESTION_ITERATIONS) : $default_iterations}]
 pin_access
 # ROUTE_REPORT_STEP=n writes the congestion report every n iterations as well, to follow a long run.
 if {[info exists ::env(ROUTE_REPORT_STEP)] && $::env(ROUTE_REPORT_STEP) ne ""} {
     lappend congestion_options -congestion_report_iter_step $::env(ROUTE_REPORT_STEP)
 }
+file delete $out_dir/reports/route_congestion.rpt
 global_route -congestion_iterations $congestion_iterations -resistance_aware -verbose {*}$congestion_options \
     -congestion_report_file $out_dir/reports/route_congestion.rpt
+
+# The router writes its congestion report only when overflow is left.
+set overflow 0
+if {[file exists $out_dir/reports/route_congestion.rpt]} {
+    set stream [open $out_dir/reports/route_congestion.rpt]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+        incr overflow $value
+    }
+    close $stream
+}
+puts "global route: $overflow overflows left, at most $max_overflow go on to detailed routing"
+if {$overflow > $max_overflow && !([info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION))} {
+    error "ROUTE STOPPED: $overflow overflows after global routing, more than $max_overflow"
+}
 
 estimate_parasitics -global_routing
 report_corners "global route"
