@@ -96,7 +96,10 @@ report_corners "global route"
 # 0 ps of setup read -24 ps after it), so up to three rounds run. Hold keeps the tree stage's margin (see cts.tcl).
 set hold_margin 5.0
 # ROUTE_REPAIR_ROUNDS=0 keeps the tree stage's repair, for a level whose cells can't take more buffers.
-set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
+# At the top, repair_design on global-route parasitics had not passed its first report after 30 minutes (build/k,
+# 25,721 nets), so the top leaves its repair to the ECO stage on extracted wires.
+set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : \
+    ($design eq "scfr_top" ? 0 : 3)}]
 if {$design eq "scfr_top"} {
     source flow/fences.tcl
     keep_passthrough 0
@@ -129,7 +132,10 @@ report_paths $out_dir/reports/grt_timing.txt
 # Detailed routing takes about half an hour, so a global route that misses setup by more than detailed routing
 # has been seen to recover (25 ps) stops here, before the database is written. ROUTE_STOP_PS sets another bound,
 # for a first pass that is to reach the layout however far it misses.
-set stop_ps [expr {[info exists ::env(ROUTE_STOP_PS)] ? $::env(ROUTE_STOP_PS) : -25.0}]
+# The top, which is not repaired here, goes on within 150 ps (-139.8 ps over 356 ps of TNS at SS on build/k's
+# first global route, a few long wires that the ECO stage buffers).
+set stop_ps [expr {[info exists ::env(ROUTE_STOP_PS)] ? $::env(ROUTE_STOP_PS) : \
+    ($design eq "scfr_top" ? -150.0 : -25.0)}]
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_worst < $stop_ps} {
     error "ROUTE STOPPED: setup misses by [format %.1f $setup_worst] ps at global route"
