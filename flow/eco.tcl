@@ -144,9 +144,21 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M6 0.15
+# The global route stage's settings (flow/global_route.tcl)
+if {$design eq "scfr_top"} {
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M6 0.05
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+} else {
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.40
+    set_global_routing_layer_adjustment M4-M6 0.15
+}
 global_route -start_incremental
 if {$setup_worst < 0.0} {
     repair_timing -setup -repair_tns 100 -verbose
