@@ -343,6 +343,28 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 301
      - not routed
      - 472.056 x 236.22 um
+   * - closure, sixth round
+     - 2026-12-23
+     - 6bf4833 (``build/trY``; ``build/trZ`` on its tree with the route settings of 75a3063)
+     - top, buffers in their fences, output register in the north band, plain clock nets
+     - global route, 15 to 35 congestion iterations
+     - -21.1 ps (tree, ``trY``)
+     - -40.0 ps (tree)
+     - +18.2 ps (SS), +3.4 ps (FF), tree
+     - 780 (``trZ``, it. 15)
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, sixth round
+     - 2026-12-23
+     - 73504f1 (``build/k``, make flow, 8 threads)
+     - top, and loads in two channels split at the band
+     - detailed route stopped in its first pass (DRT-0255 beside column 1's SRAM pair)
+     - -139.8 ps (global route)
+     - -356.4 ps (global route)
+     - +8.0 ps (SS), -6.7 ps (FF), global route
+     - 126
+     - not routed
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),
