@@ -38,23 +38,30 @@ and its SS and FF timing views are committed under `views/` (`make views`), and 
 partition's scripts only on paths that the top alone takes.
 
 The top is not signed off and has not been routed in detail. This round (`runs/closure.rst`,
-fifth round) gave the strips beside the SRAM pairs to their wires alone, kept each clock
-gate's flops together along the scan chains, built `tx_clk` from its root, and gave every
-unit its own copy of the rx reset flop with a tree group of its own. Hold buffers after the
-tree fell from 3,407 to 872 and setup after the tree from -128.7 to -25.7 ps at SS. The global
-route with its 50 congestion iterations now ends at 301 overflows (`build/trWi` on the tree
-stage of `build/g`, commit 66a9d5a), against 228 on the fourth round's row-shifted trial and
-more on its committed floorplan, all horizontal beside the east edge channel and beside
-column 0's SRAM pair. A route with no overflow is the open step before detailed routing.
-Its `signoff/pending` rows carry the frozen top's figures. The bench found that a reset pulse
-between two edges after a power-up from all ones dropped block 0; the distributor was fixed at
-commit 81e13fe, after this round's layout runs.
+sixth round; figures from `build/k`, the make flow at commit 73504f1 on the RTL of 81e13fe)
+kept the repair buffers of each fenced unit inside its fence, moved the output register to
+the end of the select chain in the north band with the `out_*` pins beside it (`doc/interface.rst`,
+Pin order), put the top's clock nets on plain tracks, kept 5% instead of 15% of M4 to M6 back,
+and split nets whose loads stand in two vertical channels at the band. The global route now
+settles at 126 overflows after its iterations, against 301 after the fifth round's 50
+(229 at the fifth iteration, against 1,310 then), all in the south band under partition 1's pass-through stage. The
+detailed route stopped in its first pass with DRT-0255 in every worker box along the strip
+beside column 1's SRAM pair; its cause is not proven (the record gives what was read and
+tried), and no routed top exists, so the top was not signed off, timed flat or given a clock
+report, and its `signoff/pending` rows keep the frozen top's figures.
+
+The layout below is the top placed on this round's floorplan, and beside it the overflow
+left after 25 congestion iterations:
+
+![placed top, sixth round: output register west of the last chain stage in the north band](runs/scfr_top_place_sixth.png)
+
+![global-route overflow after 25 iterations, south band under partition 1](runs/scfr_top_congestion_sixth.png)
 
 | target | limit | measured | source |
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); the top read -25.7 ps of setup and +16.9 ps (SS) and -24.7 ps (FF) of hold after its tree stage, placement parasitics (`build/g/scfr_top`, commit 66a9d5a); not routed | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -139.8 ps of setup (two scan-chain ends to `scan_out` in the functional mode, the rest within 20 ps) and +8.0 ps (SS) and -6.7 ps (FF) of hold at global route (`build/k`, commit 73504f1) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -67,11 +74,22 @@ commit 81e13fe, after this round's layout runs.
 
 ## Open items
 
-- The top has not been routed in detail. After the global route's 50 congestion
-  iterations 301 overflows remain, over partition 3's east edge beside the east edge
-  channel (output register, rotation queue, last column and `out_*` pins) and beside
-  column 0's SRAM pair (`runs/closure.rst`, fifth round). `pt_in` and `in_data` still take
-  hold buffers at FF.
+- The top has not been routed in detail. Its detailed route stops with DRT-0255 beside
+  column 1's SRAM pair (`runs/closure.rst`, sixth round); the global route leaves 126
+  overflows in the south band under partition 1. Every SRAM pin of the top stands 0.024 um
+  off the M4 tracks (DRT-0418), which moving the pairs 0.024 um up would mend.
+- The top's global-route stage no longer repairs timing (repair_design on global-route
+  parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
+  wires has to take -139.8 ps of setup and -6.7 ps of hold at FF; it has not run.
+- The partition's timing views leave out the partition's own derates on their setup and
+  hold values (`write_timing_model` ignores `set_timing_derate`), so on a clock-tree database
+  of the top they read 24 to 29 ps of hold too good at SS on the partition's inputs, and hid
+  a hold miss at FF. The fix is on the branch `views-derate` and not in the main line, since
+  new views re-run every stage of the top (`runs/closure.rst`, Partition views and their
+  derates).
+- `reset_pulses` fails on the RTL, a listed miss of `tests/run_bench.sh`: after a receive
+  reset pulse in an output burst the input buffer's assertion `read_two_cycles` fires, and
+  without assertions the last SYMERR read gives 14 against the model's 13, not traced.
 - The interface document does not say what happens to an AXI access whose handshake falls
   on the edge where a configuration reset pulse takes effect; the RTL drops it without a
   response (`runs/model.rst`, Mutants).
@@ -81,10 +99,6 @@ commit 81e13fe, after this round's layout runs.
 - The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
   output under inputs that the specification allows, which simulation over every bench case
   and 72 random runs of 30,000 cycles confirmed, and one needs 65,536 anchor events.
-- A receive-reset pulse that falls and rises between two clock edges fires the partition's
-  assertion `read_two_cycles` a few edges after reset, because its `$past` looks back across
-  the reset. No bench run makes such a pulse, and whether the outputs then match the model
-  was not checked.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
