@@ -153,7 +153,10 @@ if {$design eq "scfr_part"} {
     set sram_master_db [[lindex $srams 0] getMaster]
     set sram_width [ord::dbu_to_microns [$sram_master_db getWidth]]
     set sram_height [ord::dbu_to_microns [$sram_master_db getHeight]]
-    set pair_bottom [expr {floor(($channel + $part_height - 2 * $sram_height) / $track) * $track}]
+    # Mirrored about x, the pair's pins lie on the M4 tracks (0.012 um plus multiples of 0.048) only when its bottom
+    # edge sits half a track off the grid. On the grid, every pin was 0.024 um off its track (DRT-0418), and the
+    # detailed router found no way onto the pins beside column 1's pair (DRT-0255, build/k).
+    set pair_bottom [expr {floor(($channel + $part_height - 2 * $sram_height) / $track) * $track - $track / 2}]
     foreach inst $srams {
         set name [$inst getName]
         if {![regexp $part_key $name -> part lane]} {
