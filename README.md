@@ -47,7 +47,7 @@ settles at 126 overflows after its iterations, against 301 after the fifth round
 (229 at the fifth iteration, against 1,310 then), all in the south band under partition 1's pass-through stage. The
 detailed route stopped in its first pass with DRT-0255 in every worker box along the strip
 beside column 1's SRAM pair; its cause is not proven (the record gives what was read and
-tried), and no routed top exists, so the top was not signed off, timed flat or given a clock
+tried; the pairs have since moved 0.024 um down onto the M4 tracks), and no routed top exists, so the top was not signed off, timed flat or given a clock
 report, and its `signoff/pending` rows keep the frozen top's figures.
 
 The layout below is the top placed on this round's floorplan, and beside it the overflow
@@ -74,10 +74,11 @@ left after 25 congestion iterations:
 
 ## Open items
 
-- The top has not been routed in detail. Its detailed route stops with DRT-0255 beside
-  column 1's SRAM pair (`runs/closure.rst`, sixth round); the global route leaves 126
-  overflows in the south band under partition 1. Every SRAM pin of the top stands 0.024 um
-  off the M4 tracks (DRT-0418), which moving the pairs 0.024 um up would mend.
+- The top has not been routed in detail. Its detailed route stopped with DRT-0255 beside
+  column 1's SRAM pair (`runs/closure.rst`, sixth round), and the global route leaves 126
+  overflows in the south band under partition 1. Every SRAM pin of the top stood 0.024 um
+  off the M4 tracks (DRT-0418); the pairs now stand 0.024 um lower, which puts the pins on
+  the tracks, and no route has been run on that floorplan yet.
 - The top's global-route stage no longer repairs timing (repair_design on global-route
   parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
   wires has to take -139.8 ps of setup and -6.7 ps of hold at FF; it has not run.
