@@ -126,7 +126,7 @@ random values, the unit benches, the four-state reset check, the reset structure
 synthesized top, the partition's flow through placement with the flow's own checks, the
 floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
 with the partition's views taken from placement, and then the pin-order self-test.
-From a clean clone of commit 822060b, with an empty HOME, `.ci/run` passed in 17 minutes.
+From a clean clone of commit 8eb2694, with an empty HOME, `.ci/run` passed in 13 minutes; the later commits of this round change the top's flow scripts, records and documents, which CI does not build.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
