@@ -26,6 +26,9 @@ PART := $(BUILD)/scfr_part
 TOP := $(BUILD)/scfr_top
 PART_VIEWS := $(PART)/scfr_part.lef $(PART)/scfr_part_slow.lib $(PART)/scfr_part_typical.lib \
               $(PART)/scfr_part_fast.lib
+# The views that the top's stages read: the typical view serves the top's IR analysis alone, so that a stage of the
+# top reruns only when a view it reads changes.
+PART_STAGE_VIEWS := $(PART)/scfr_part.lef $(PART)/scfr_part_slow.lib $(PART)/scfr_part_fast.lib
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
@@ -214,7 +217,7 @@ $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.gds $(2)/f
 endef
 
 $(eval $(call level_stages,scfr_part,$(PART),,))
-$(eval $(call level_stages,scfr_top,$(TOP),$(PART_VIEWS) flow/fences.tcl,$(TOP_SCAN_CHAINS),bands))
+$(eval $(call level_stages,scfr_top,$(TOP),$(PART_STAGE_VIEWS) flow/fences.tcl,$(TOP_SCAN_CHAINS),bands))
 
 # PARTITION VIEWS
 # One session a corner, so that each view keeps its own clock-to-output. The routed database (final) gives the

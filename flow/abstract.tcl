@@ -51,4 +51,161 @@ file delete $out_dir/$design.bloated.lef
 if {[llength $corners] != 1} {
     error "write the timing views one corner a session (CORNERS=slow, then fast)"
 }
-write_timing_model -library_name ${design}_$corners -cell_name $design $out_dir/${design}_$corners.lib
+set lib_file $out_dir/${design}_$corners.lib
+write_timing_model -library_name ${design}_$corners -cell_name $design $lib_file.model
+file delete -force $lib_file
+
+# THE DERATES' SHARE OF EACH INPUT'S CHECKS
+# write_timing_model sets the SDC's derates aside, and the top's derates reach only the view's delay arcs, never
+# its setup and hold values: each input's checks would lack the partition's own derate on the data path from the
+# pin and on the capture clock's tree. Each input is timed here from the pin (input delay 0) to its registers with
+# the derates and again without them, and the difference of the worst slacks, rise and fall, is added to the
+# pin's setup_rising and hold_rising values. Without the derates each margin is computed as the model computes it
+# (data arrival plus the register's setup, less the capture clock's arrival; for hold the reverse), and it must
+# match the written value within 1 ps, or the stage stops. Reconvergence pessimism is left off, since no path from
+# an input shares the capture clock's tree.
+set check_tolerance 1.0
+# The written value of each pin's checks: pin -> {setup|hold} -> {rise|fall} -> ps
+proc model_checks {file} {
+    set checks [dict create]
+    set stream [open $file]
+    set pin ""
+    set type ""
+    set edge ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin $name
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+            # one clock a pin: the check values below are keyed by pin alone
+            if {[dict exists $::check_clocks $pin] && [dict get $::check_clocks $pin] ne $related} {
+                error "FLOW CHECK FAILED: $pin has checks against [dict get $::check_clocks $pin] and $related"
+            }
+            dict set ::check_clocks $pin $related
+        } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+            set type $kind
+        } elseif {[regexp {^\s*timing_type : } $line]} {
+            set type ""
+        } elseif {$type ne "" && [regexp {^\s*(rise|fall)_constraint\(([^)]*)\)} $line -> direction template]} {
+            if {$template ne "scalar"} {
+                error "FLOW CHECK FAILED: $pin $type $direction check is a table ($template), not a scalar"
+            }
+            set edge $direction
+        } elseif {$type ne "" && $edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+            dict set checks $pin $type $edge $value
+            set edge ""
+        }
+    }
+    close $stream
+    return $checks
+}
+# The worst check from a pin's rising or falling data: {slack margin} in ps, or {} where no clock check ends it
+proc worst_check {pin type direction} {
+    set worst {}
+    set port [get_ports -quiet $pin]
+    if {[llength $port] != 1} {
+        error "FLOW CHECK FAILED: the model's pin $pin is not one port of the partition"
+    }
+    set path_delay [expr {$type eq "setup" ? "max" : "min"}]
+    foreach pe [find_timing_paths -path_delay $path_delay -${direction}_from $port -group_path_count 1 \
+                    -endpoint_path_count 1] {
+        if {![$pe is_check] || [$pe is_path_delay]} continue
+        set slack [expr {[$pe slack] * 1e12}]
+        if {$type eq "setup"} {
+            set margin [expr {([$pe data_arrival_time] + [$pe margin] - [$pe target_clk_delay]) * 1e12}]
+        } else {
+            set margin [expr {([$pe target_clk_delay] + [$pe margin] - [$pe data_arrival_time]) * 1e12}]
+        }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $margin]
+        }
+    }
+    return $worst
+}
+set ::check_clocks [dict create]
+set checks [model_checks $lib_file.model]
+sta::set_crpr_enabled 0
+# The clock that a clock port defines
+proc port_clock {port_name} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port_name} {
+                return [get_name $clock]
+            }
+        }
+    }
+    error "FLOW CHECK FAILED: no clock is defined on $port_name, the related pin of a check"
+}
+foreach pin [dict keys $checks] {
+    set_input_delay 0 -clock [port_clock [dict get $::check_clocks $pin]] [get_ports $pin]
+}
+set derated [dict create]
+dict for {pin types} $checks {
+    dict for {type edges} $types {
+        foreach direction [dict keys $edges] {
+            dict set derated $pin $type $direction [worst_check $pin $type $direction]
+        }
+    }
+}
+unset_timing_derate
+set corrected [dict create]
+set untimed {}
+set shares {setup {} hold {}}
+dict for {pin types} $checks {
+    dict for {type edges} $types {
+        dict for {direction written} $edges {
+            set with [dict get $derated $pin $type $direction]
+            set without [worst_check $pin $type $direction]
+            if {$with eq "" || $without eq ""} {
+                # No clock check ends a path from this pin (scan_en, bounded by a path delay): left as written.
+                lappend untimed "$pin $type $direction"
+                dict set corrected $pin $type $direction $written
+                continue
+            }
+            lassign $without slack margin
+            if {abs($margin - $written) > $check_tolerance} {
+                error "FLOW CHECK FAILED: $pin $direction [expr {$type eq {setup} ? {max} : {min}}] times to\
+                       $margin ps without derates, against $written ps in the written model"
+            }
+            set share [expr {$slack - [lindex $with 0]}]
+            dict lappend shares $type $share
+            dict set corrected $pin $type $direction [format %.5f [expr {$written + $share}]]
+        }
+    }
+}
+foreach type {setup hold} {
+    set values [dict get $shares $type]
+    if {[llength $values]} {
+        puts [format "check derates: %d %s values raised by %.1f to %.1f ps" [llength $values] $type \
+                  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+if {[llength $untimed]} {
+    puts "check derates: left as written, no clock check from the pin: [join $untimed {, }]"
+}
+
+# The view with the corrected values, line for line as written otherwise
+set input [open $lib_file.model]
+set output [open $lib_file w]
+set pin ""
+set type ""
+set edge ""
+while {[gets $input line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+        set type ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+        set type $kind
+    } elseif {[regexp {^\s*timing_type : } $line]} {
+        set type ""
+    } elseif {$type ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> direction]} {
+        set edge $direction
+    } elseif {$type ne "" && $edge ne "" && [regexp {^(\s*values\(")[^"]+("\);.*)$} $line -> head tail]} {
+        set line "$head[dict get $corrected $pin $type $edge]$tail"
+        set edge ""
+    }
+    puts $output $line
+}
+close $input
+close $output
+file delete $lib_file.model
