@@ -34,18 +34,23 @@ if {$stage in {floorplan scan pdn gpl stitch place}} {
 # its own (flow/regions.tcl). The global router takes a block's obstruction on a layer as blocking the layer above
 # it too, so an M6 obstruction in the abstract, whole or drawn as the partition's wires, left the top no M7 over
 # the partitions, the only layer it may cross them on.
-write_abstract_lef -bloat_occupied_layers $out_dir/$design.bloated.lef
-set stream [open $out_dir/$design.bloated.lef]
-set text [read $stream]
-close $stream
-set start [string first "  OBS" $text]
-if {$start < 0 || ![regexp -start $start -indices {\n    LAYER M6 ;\n[^\n]*(?=\n)} $text range]} {
-    error "FLOW CHECK FAILED: the abstract has no single M6 obstruction to take out"
+# The top's own abstract, for the chip, keeps every obstruction that write_abstract_lef gives.
+if {$design ne "scfr_part"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+} else {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.bloated.lef
+    set stream [open $out_dir/$design.bloated.lef]
+    set text [read $stream]
+    close $stream
+    set start [string first "  OBS" $text]
+    if {$start < 0 || ![regexp -start $start -indices {\n    LAYER M6 ;\n[^\n]*(?=\n)} $text range]} {
+        error "FLOW CHECK FAILED: the abstract has no single M6 obstruction to take out"
+    }
+    set stream [open $out_dir/$design.lef w]
+    puts -nonewline $stream [string replace $text {*}$range]
+    close $stream
+    file delete $out_dir/$design.bloated.lef
 }
-set stream [open $out_dir/$design.lef w]
-puts -nonewline $stream [string replace $text {*}$range]
-close $stream
-file delete $out_dir/$design.bloated.lef
 # A view is written in a session of its own corner: with several loaded, the fast view takes the slow corner's
 # clock-to-output and hides hold misses at the top.
 if {[llength $corners] != 1} {

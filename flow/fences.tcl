@@ -383,3 +383,48 @@ proc split_by_channel {} {
     }
     puts "fences: $count channel buffers for nets whose loads stand in several vertical channels"
 }
+
+# The global placer fills a fence from the side its nets pull towards up to the placement density and leaves the
+# rest empty: the rotation unit's lanes took the upper 70 um of their 105 um fences, at up to 6,700 pins in 25 um
+# of an 11 um channel, and 458 of the 549 nets that overflowed at global route lay wholly within lane 0's channel
+# and went round over the partitions beside it (891 overflows after 30 iterations, build/t). Their cells are
+# spread upright over the whole fence, each keeping its order and its distance from the fence's top: y is mapped
+# linearly from the cells' span onto the fence's, and legalization follows.
+proc stretch_fence {region_name} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $region_name]
+    if {$region eq "NULL"} {
+        error "FLOW CHECK FAILED: no region $region_name to stretch"
+    }
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+        error "FLOW CHECK FAILED: region $region_name has [llength $boxes] boxes, not one"
+    }
+    set box [lindex $boxes 0]
+    set members {}
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            if {[$inst isFixed]} continue
+            lappend members $inst
+        }
+    }
+    if {![llength $members]} {
+        error "FLOW CHECK FAILED: region $region_name has no movable cells"
+    }
+    set low [tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
+    set high [tcl::mathfunc::max {*}[lmap inst $members {expr {[lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight]}}]]
+    set fence_low [$box yMin]
+    set fence_high [expr {min($high, [$box yMax])}]
+    if {$high - $low <= 0 || $fence_high - $fence_low <= $high - $low} {
+        puts "fences: $region_name already spans [expr {($high - $low) / 1000.0}] um of its fence"
+        return
+    }
+    set scale [expr {double($fence_high - $fence_low) / ($high - $low)}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set bottom [expr {$fence_high - round(($high - $y) * $scale)}]
+        $inst setLocation $x [expr {max($fence_low, $bottom)}]
+    }
+    puts [format "fences: %s, %d cells spread from %.1f-%.1f um to %.1f-%.1f um" $region_name [llength $members] \
+        [expr {$low / 1000.0}] [expr {$high / 1000.0}] [expr {$fence_low / 1000.0}] [expr {$fence_high / 1000.0}]]
+}

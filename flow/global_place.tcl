@@ -38,6 +38,8 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 if {$design eq "scfr_top"} {
     keep_passthrough 0
+    stretch_fence rotation_lane0
+    stretch_fence rotation_lane1
 }
 
 # The timing-driven pass keeps the buffers of its repair, which join the supply nets here.
