@@ -70,24 +70,28 @@ file delete -force $lib_file
 # match the written value within 1 ps, or the stage stops. Reconvergence pessimism is left off, since no path from
 # an input shares the capture clock's tree.
 set check_tolerance 1.0
-# The written value of each pin's checks: pin -> {setup|hold} -> {rise|fall} -> ps
+# The written value of each check: {pin related_pin} -> {setup|hold} -> {rise|fall} -> ps. The top's reset inputs
+# have checks against two clocks.
 proc model_checks {file} {
     set checks [dict create]
     set stream [open $file]
     set pin ""
+    set related ""
     set type ""
     set edge ""
     while {[gets $stream line] >= 0} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
             set pin $name
             set type ""
-        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
-            # one clock a pin: the check values below are keyed by pin alone
-            if {[dict exists $::check_clocks $pin] && [dict get $::check_clocks $pin] ne $related} {
-                error "FLOW CHECK FAILED: $pin has checks against [dict get $::check_clocks $pin] and $related"
-            }
-            dict set ::check_clocks $pin $related
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+            set related $name
         } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+            if {$related eq ""} {
+                error "FLOW CHECK FAILED: $pin has a $kind check without a related pin"
+            }
             set type $kind
         } elseif {[regexp {^\s*timing_type : } $line]} {
             set type ""
@@ -97,24 +101,38 @@ proc model_checks {file} {
             }
             set edge $direction
         } elseif {$type ne "" && $edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
-            dict set checks $pin $type $edge $value
+            dict set checks [list $pin $related] $type $edge $value
             set edge ""
         }
     }
     close $stream
     return $checks
 }
-# The worst check from a pin's rising or falling data: {slack margin} in ps, or {} where no clock check ends it
-proc worst_check {pin type direction} {
+# The clock that a clock port defines
+proc port_clock {port_name} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port_name} {
+                return [get_name $clock]
+            }
+        }
+    }
+    error "FLOW CHECK FAILED: no clock is defined on $port_name, the related pin of a check"
+}
+# The worst check of one clock from a pin's rising or falling data: {slack margin} in ps, or {} where no clock
+# check of that clock ends a path from the pin
+proc worst_check {pin clock type direction} {
     set worst {}
     set port [get_ports -quiet $pin]
     if {[llength $port] != 1} {
-        error "FLOW CHECK FAILED: the model's pin $pin is not one port of the partition"
+        error "FLOW CHECK FAILED: the model's pin $pin is not one port of the block"
     }
     set path_delay [expr {$type eq "setup" ? "max" : "min"}]
     foreach pe [find_timing_paths -path_delay $path_delay -${direction}_from $port -group_path_count 1 \
                     -endpoint_path_count 1] {
         if {![$pe is_check] || [$pe is_path_delay]} continue
+        set target [$pe target_clk]
+        if {$target eq "NULL" || [get_name $target] ne $clock} continue
         set slack [expr {[$pe slack] * 1e12}]
         if {$type eq "setup"} {
             set margin [expr {([$pe data_arrival_time] + [$pe margin] - [$pe target_clk_delay]) * 1e12}]
@@ -127,28 +145,23 @@ proc worst_check {pin type direction} {
     }
     return $worst
 }
-set ::check_clocks [dict create]
 set checks [model_checks $lib_file.model]
 sta::set_crpr_enabled 0
-# The clock that a clock port defines
-proc port_clock {port_name} {
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            if {[get_full_name $source] eq $port_name} {
-                return [get_name $clock]
-            }
-        }
-    }
-    error "FLOW CHECK FAILED: no clock is defined on $port_name, the related pin of a check"
-}
-foreach pin [dict keys $checks] {
-    set_input_delay 0 -clock [port_clock [dict get $::check_clocks $pin]] [get_ports $pin]
+set delayed {}
+foreach key [dict keys $checks] {
+    lassign $key pin related
+    set clock [port_clock $related]
+    dict set clock_of $key $clock
+    if {[dict exists $delayed $pin $clock]} continue
+    set_input_delay 0 -clock $clock {*}[expr {[dict exists $delayed $pin] ? "-add_delay" : ""}] [get_ports $pin]
+    dict set delayed $pin $clock 1
 }
 set derated [dict create]
-dict for {pin types} $checks {
+dict for {key types} $checks {
     dict for {type edges} $types {
         foreach direction [dict keys $edges] {
-            dict set derated $pin $type $direction [worst_check $pin $type $direction]
+            dict set derated $key $type $direction \
+                [worst_check [lindex $key 0] [dict get $clock_of $key] $type $direction]
         }
     }
 }
@@ -156,25 +169,26 @@ unset_timing_derate
 set corrected [dict create]
 set untimed {}
 set shares {setup {} hold {}}
-dict for {pin types} $checks {
+dict for {key types} $checks {
+    lassign $key pin related
     dict for {type edges} $types {
         dict for {direction written} $edges {
-            set with [dict get $derated $pin $type $direction]
-            set without [worst_check $pin $type $direction]
+            set with [dict get $derated $key $type $direction]
+            set without [worst_check $pin [dict get $clock_of $key] $type $direction]
             if {$with eq "" || $without eq ""} {
                 # No clock check ends a path from this pin (scan_en, bounded by a path delay): left as written.
-                lappend untimed "$pin $type $direction"
-                dict set corrected $pin $type $direction $written
+                lappend untimed "$pin ($related) $type $direction"
+                dict set corrected $key $type $direction $written
                 continue
             }
             lassign $without slack margin
             if {abs($margin - $written) > $check_tolerance} {
-                error "FLOW CHECK FAILED: $pin $direction [expr {$type eq {setup} ? {max} : {min}}] times to\
-                       $margin ps without derates, against $written ps in the written model"
+                error "FLOW CHECK FAILED: $pin ($related) $direction [expr {$type eq {setup} ? {max} : {min}}]\
+                       times to $margin ps without derates, against $written ps in the written model"
             }
             set share [expr {$slack - [lindex $with 0]}]
             dict lappend shares $type $share
-            dict set corrected $pin $type $direction [format %.5f [expr {$written + $share}]]
+            dict set corrected $key $type $direction [format %.5f [expr {$written + $share}]]
         }
     }
 }
@@ -193,12 +207,18 @@ if {[llength $untimed]} {
 set input [open $lib_file.model]
 set output [open $lib_file w]
 set pin ""
+set related ""
 set type ""
 set edge ""
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
         set pin $name
         set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+        set related $name
     } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
         set type $kind
     } elseif {[regexp {^\s*timing_type : } $line]} {
@@ -206,7 +226,7 @@ while {[gets $input line] >= 0} {
     } elseif {$type ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> direction]} {
         set edge $direction
     } elseif {$type ne "" && $edge ne "" && [regexp {^(\s*values\(")[^"]+("\);.*)$} $line -> head tail]} {
-        set line "$head[dict get $corrected $pin $type $edge]$tail"
+        set line "$head[dict get $corrected [list $pin $related] $type $edge]$tail"
         set edge ""
     }
     puts $output $line
