@@ -559,6 +559,22 @@ define handoff_entries
 --entry $(1).shift.sdc constraints/$(1).shift.sdc - constraints/$(1).shift.sdc
 endef
 
+# The derates' share in the views (flow/abstract.tcl) fails on a bad input: a copy of the script that keeps the
+# derates for its second pass must stop on the first pin, whose margin no longer matches the written model.
+.PHONY: abstract-selftest
+abstract-selftest: $(PART)/final.odb $(PART)/final.spef flow/abstract.tcl $(FLOW_COMMON) $(KIT_READY)
+	@dir=$(BUILD)/abstract_selftest; rm -rf $$dir; mkdir -p $$dir; \
+	ln -s $(abspath $(PART)/final.odb) $$dir/final.odb; ln -s $(abspath $(PART)/final.spef) $$dir/final.spef; \
+	grep -v '^unset_timing_derate$$' flow/abstract.tcl > $$dir/abstract_kept_derates.tcl; \
+	if cmp -s flow/abstract.tcl $$dir/abstract_kept_derates.tcl; then \
+		echo "selftest FAILED: flow/abstract.tcl has no unset_timing_derate line to take out"; exit 1; fi; \
+	status=0; DESIGN=scfr_part OUT_DIR=$$dir THREADS=1 CORNERS=slow ABSTRACT_STAGE=final \
+		$(OPENROAD) -no_init -no_splash -exit -log $$dir/kept.log $$dir/abstract_kept_derates.tcl \
+		> /dev/null 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "FLOW CHECK FAILED: .* without derates, against" $$dir/kept.log; then \
+		grep -m1 "FLOW CHECK FAILED" $$dir/kept.log; echo "abstract selftest passed: the bad copy stopped"; \
+	else echo "selftest FAILED: the copy that keeps the derates ran to its end (status $$status)"; exit 1; fi
+
 # COMMITTED VIEWS
 # The partition's abstract and its SS and FF timing views, as committed under views/ and compared with these by
 # sign-off's rebuilt check. Each takes a first line that names its generator.

@@ -93,7 +93,10 @@ proc channel_of {x y} {
 }
 
 # Sinks split by channel, then into runs of at most segment_um along the channel. A run of under four sinks
-# joins the nearest other run. Sinks that lie within segment_um of each other stay together.
+# joins the nearest other run of its own channel, or stays a run of its own where its channel has no other: a
+# reset copy in one vertical channel that joined the nearest run, a copy in the next channel, put their clock net
+# across the partition between them at mid-height, where the top has no horizontal track (181 of the 286
+# overflows left after global routing, build/t). Sinks that lie within segment_um of each other stay together.
 proc clusters_of {iterms} {
     set xs {}
     set ys {}
@@ -114,6 +117,7 @@ proc clusters_of {iterms} {
         dict lappend by_channel [lindex $channel 0] [list $position $iterm]
     }
     set clusters {}
+    set names {}
     dict for {name members} $by_channel {
         set runs {}
         set run {}
@@ -129,16 +133,23 @@ proc clusters_of {iterms} {
             lappend run $iterm
         }
         lappend runs $run
-        set clusters [concat $clusters $runs]
+        foreach run $runs {
+            lappend clusters $run
+            lappend names $name
+        }
     }
+    set alone {}
     while {[llength $clusters] > 1} {
         set index [lsearch -exact [lmap run $clusters {expr {[llength $run] < 4}}] 1]
         if {$index < 0} break
         set run [lindex $clusters $index]
+        set name [lindex $names $index]
         set clusters [lreplace $clusters $index $index]
+        set names [lreplace $names $index $index]
         lassign [centroid $run] x y
         set nearest ""
         for {set i 0} {$i < [llength $clusters]} {incr i} {
+            if {[lindex $names $i] ne $name} continue
             lassign [centroid [lindex $clusters $i]] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$nearest eq "" || $distance < $nearest_distance} {
@@ -146,9 +157,13 @@ proc clusters_of {iterms} {
                 set nearest_distance $distance
             }
         }
-        lset clusters $nearest [concat [lindex $clusters $nearest] $run]
+        if {$nearest eq ""} {
+            lappend alone $run
+        } else {
+            lset clusters $nearest [concat [lindex $clusters $nearest] $run]
+        }
     }
-    return $clusters
+    return [concat $clusters $alone]
 }
 
 proc centroid {iterms} {
