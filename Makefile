@@ -569,8 +569,8 @@ abstract-selftest: $(PART)/final.odb $(PART)/final.spef flow/abstract.tcl $(FLOW
 	if cmp -s flow/abstract.tcl $$dir/abstract_kept_derates.tcl; then \
 		echo "selftest FAILED: flow/abstract.tcl has no unset_timing_derate line to take out"; exit 1; fi; \
 	status=0; DESIGN=scfr_part OUT_DIR=$$dir THREADS=1 CORNERS=slow ABSTRACT_STAGE=final \
-		$(OPENROAD) -no_init -no_splash -exit -log $$dir/kept.log $$dir/abstract_kept_derates.tcl \
-		> /dev/null 2>&1 || status=$$?; \
+		$(OPENROAD) -no_init -no_splash -exit $$dir/abstract_kept_derates.tcl > $$dir/kept.log 2>&1 \
+		|| status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "FLOW CHECK FAILED: .* without derates, against" $$dir/kept.log; then \
 		grep -m1 "FLOW CHECK FAILED" $$dir/kept.log; echo "abstract selftest passed: the bad copy stopped"; \
 	else echo "selftest FAILED: the copy that keeps the derates ran to its end (status $$status)"; exit 1; fi

@@ -53,6 +53,71 @@ proc clock_buffer {master_name name x y source} {
     return $net
 }
 
+# SCAN OUTPUTS
+# The buffer that drives a scan output stands beside its port, and the stitch fed it from the chain's last flip-
+# flop, whose output is a functional net as well: repair then buffered that net along its own loads, and the
+# port's buffer hung at the far end of that tree, six buffers and about 300 um from the flip-flop (scan_out[49]
+# and scan_out[51] missed the functional mode's output budget by 304 and 132 ps after the tree, build/t). Each
+# port's buffer is fed from the flip-flop's own output net and stands beside the flip-flop, so that the long wire
+# to the port is the buffer's own net, which the tree stage's repair buffers for itself.
+proc scan_output_drivers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_out*} [$bterm getName]]} continue
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set input [$driver findITerm A]
+        # Back through buffers to the first cell that is not one: the chain's last flip-flop
+        set source [$input getNet]
+        set hops 0
+        while {1} {
+            set source_driver ""
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set source_driver $iterm
+                }
+            }
+            if {$source_driver eq ""} break
+            set cell [$source_driver getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set source [[$cell findITerm A] getNet]
+            incr hops
+        }
+        if {$source_driver eq "" || ![string match SDF* [[[$source_driver getInst] getMaster] getName]]} {
+            error "FLOW CHECK FAILED: [$bterm getName] is not fed from a scan flip-flop through buffers"
+        }
+        if {$hops == 0} continue
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $source
+        # A buffer of the functional tree left without loads goes.
+        set net $old_net
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            set only [lindex [$net getITerms] 0]
+            if {![$only isOutputSignal]} break
+            set cell [$only getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set next [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            set net $next
+        }
+        set box [[$source_driver getInst] getBBox]
+        $driver setLocation [$box xMin] [$box yMin]
+        $driver setPlacementStatus PLACED
+        puts "scan outputs: [$bterm getName] fed from [[$source_driver getInst] getName] past $hops buffers"
+        incr moved
+    }
+    puts "scan outputs: $moved port buffers moved beside their chain's last flip-flop"
+}
+scan_output_drivers
+
 # FLOORPLAN GEOMETRY
 # The partitions stand in one row. The channels are the bands below and above them and the upright channels
 # beside each one, the west and east edge channels included.
