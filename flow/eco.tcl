@@ -146,7 +146,7 @@ foreach net [$block getNets] {
 # REPAIR
 # The global route stage's settings (flow/global_route.tcl)
 if {$design eq "scfr_top"} {
-    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M2 0.20
     set_global_routing_layer_adjustment M3 0.30
     set_global_routing_layer_adjustment M4-M6 0.05
     foreach net [$block getNets] {

@@ -15,8 +15,11 @@ routing_settings
 # The top's cells stand in its bands and channels at a third to half of their rows, and every route across
 # the block has to pass there, so it keeps less of M2 and M3 back: at the partition's figures, 50 iterations
 # left several hundred overflows in the bands beside the SRAM pairs' mouths and along partition 1.
+# At 0.30 on M2 the south band under partition 1, where the pass-through stage's row meets the distributor's
+# registers, was short of horizontal tracks, and its short nets went round over the partition (about 100
+# overflows there after 20 iterations, build/t); at 0.20, 7 (build/t2, the same clock-tree database).
 if {$design eq "scfr_top"} {
-    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M2 0.20
     set_global_routing_layer_adjustment M3 0.30
 } else {
     set_global_routing_layer_adjustment M2 0.50
