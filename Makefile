@@ -576,11 +576,30 @@ abstract-selftest: $(PART)/final.odb $(PART)/final.spef flow/abstract.tcl $(FLOW
 	else echo "selftest FAILED: the copy that keeps the derates ran to its end (status $$status)"; exit 1; fi
 
 # COMMITTED VIEWS
-# The partition's abstract and its SS and FF timing views, as committed under views/ and compared with these by
-# sign-off's rebuilt check. Each takes a first line that names its generator.
+# Each level's abstract and its SS and FF timing views, as committed under views/ and compared with these by
+# sign-off's rebuilt check. Each takes a first line that names its generator. make views writes both levels';
+# views-part the partition's alone, which the partition's sign-off reads.
 VIEWS := $(BUILD)/views/scfr_part.lef $(BUILD)/views/scfr_part_ss.lib $(BUILD)/views/scfr_part_ff.lib
-.PHONY: views
-views: $(VIEWS)
+VIEWS_TOP := $(BUILD)/views/scfr_top.lef $(BUILD)/views/scfr_top_ss.lib $(BUILD)/views/scfr_top_ff.lib
+.PHONY: views views-part views-top
+views: $(VIEWS) $(VIEWS_TOP)
+views-part: $(VIEWS)
+views-top: $(VIEWS_TOP)
+
+$(BUILD)/views/scfr_top.lef: $(TOP)/scfr_top.lef
+	@mkdir -p $(@D)
+	{ echo "# Abstract of scfr_top from its routed database, written by flow/abstract.tcl (make views)"; \
+		cat $<; } > $@
+
+$(BUILD)/views/scfr_top_ss.lib: $(TOP)/scfr_top_slow.lib
+	@mkdir -p $(@D)
+	{ echo "/* Timing view of scfr_top at SS, 0.63 V, 100 C, written by flow/abstract.tcl (make views) */"; \
+		cat $<; } > $@
+
+$(BUILD)/views/scfr_top_ff.lib: $(TOP)/scfr_top_fast.lib
+	@mkdir -p $(@D)
+	{ echo "/* Timing view of scfr_top at FF, written by flow/abstract.tcl (make views) */"; \
+		cat $<; } > $@
 
 $(BUILD)/views/scfr_part.lef: $(PART)/scfr_part.lef
 	@mkdir -p $(@D)
@@ -720,7 +739,7 @@ buffer-latency:
 signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v $(VIEWS)
 	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS)
+signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS) $(VIEWS_TOP)
 	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 SIGNOFF_CHECKS := flat-timing liberty-vs-flat check-slvt check-floorplan-final check-withdrawn scan-sim-part \
