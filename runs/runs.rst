@@ -365,6 +365,50 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 126
      - not routed
      - 472.056 x 236.22 um
+   * - closure, seventh round
+     - 2026-12-23
+     - bbca3f8 (``build``, empty tree, make flow, 8 threads)
+     - partition, rebuilt; views with the derates' share
+     - sign-off, ``SIGNOFF PASS scfr_part: 29 passed`` (``--record``, figures unchanged)
+     - +13.8 ps
+     - 0.0 ps
+     - +12.5 ps (SS), +2.2 ps (FF)
+     - 0
+     - 0
+     - 103.032 x 212.22 um
+   * - closure, seventh round
+     - 2026-12-23
+     - 5f7b29f (``build/t``, committed views, 8 threads)
+     - top, sixth round's scripts on a new tree
+     - global route stopped (overflow)
+     - -304.3 ps (tree)
+     - -1,246.6 ps (tree)
+     - +16.1 ps (SS), +1.5 ps (FF), tree
+     - 891
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, seventh round
+     - 2026-12-23
+     - d6ee229 (``build/t``, 6 threads)
+     - top, rotation lanes spread over their fences
+     - global route stopped (overflow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 286
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, seventh round
+     - 2026-12-23
+     - abf2c83 (``build``, make flow, 8 threads)
+     - top, clock runs per channel, scan outputs beside their chains' ends, M2 at 0.20
+     - detailed route, 457 violations after 10 iterations, not ended at this record
+     - -207.1 ps (global route)
+     - -445.8 ps (global route)
+     - +13.3 ps (SS), -5.7 ps (FF), global route
+     - 12
+     - 457 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -29,39 +29,46 @@ the first block after a drop or a receive reset, and every reset synchronizer ha
 plain flops after its asynchronous stages. The partition's RTL and netlist are unchanged
 by them.
 
-The partition is signed off. It was built again from an empty tree (`BUILD=build/f`) with
-the committed scripts of commit 44aa344 on 2026-12-23, and both its whole `signoff` run and
-`signoff --release` ended `SIGNOFF PASS scfr_part: 30 passed`, with the figures of
-`runs/signoff.csv` unchanged (recorded earlier with `--record` on commit d1f8af4). Its abstract
-and its SS and FF timing views are committed under `views/` (`make views`), and sign-off's
-`rebuilt` check found them equal to the ones of that build. Later commits change the
-partition's scripts only on paths that the top alone takes.
+The partition is signed off. On 2026-12-23 it was built again from an empty tree (`build`,
+a new machine) by `make THREADS=8 part` with the committed scripts of commit bbca3f8, and its
+whole `signoff` run with `--record` ended `SIGNOFF PASS scfr_part: 29 passed` (the `record`
+item is not applicable in a recording run), with the figures of `runs/signoff.csv` unchanged.
+Its SS and FF timing views now carry the partition's derates on their setup and hold values
+(`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
+the abstract, which did not change; the `rebuilt` check of that run found them equal to the
+ones of that build. Later commits change the partition's scripts only on paths that the top
+alone takes, but they change the scripts' contents, so `make` builds the partition again
+from its global route on.
 
-The top is not signed off and has not been routed in detail. This round (`runs/closure.rst`,
-sixth round; figures from `build/k`, the make flow at commit 73504f1 on the RTL of 81e13fe)
-kept the repair buffers of each fenced unit inside its fence, moved the output register to
-the end of the select chain in the north band with the `out_*` pins beside it (`doc/interface.rst`,
-Pin order), put the top's clock nets on plain tracks, kept 5% instead of 15% of M4 to M6 back,
-and split nets whose loads stand in two vertical channels at the band. The global route now
-settles at 126 overflows after its iterations, against 301 after the fifth round's 50
-(229 at the fifth iteration, against 1,310 then), all in the south band under partition 1's pass-through stage. The
-detailed route stopped in its first pass with DRT-0255 in every worker box along the strip
-beside column 1's SRAM pair; its cause is not proven (the record gives what was read and
-tried; the pairs have since moved 0.024 um down onto the M4 tracks), and no routed top exists, so the top was not signed off, timed flat or given a clock
-report, and its `signoff/pending` rows keep the frozen top's figures.
+The top is not signed off and has not been routed in detail. The seventh round
+(`runs/closure.rst`; figures from `build`, the make flow on a new, empty tree, global route
+at commit abf2c83, partition views of this round) spread each rotation lane over its whole
+fence, kept the clock runs of the reset copies within their channels, fed each scan output's
+buffer from its chain's last flip-flop and stood it there, and kept 20% of M2 back at the
+top instead of 30%. The global route now leaves 12 overflows after its 30 iterations (126 in
+the sixth round; a trial of the sixth round's scripts on the new tree left 891), in the
+south band under partition 1. Its setup misses by 207.1 ps at SS on two clock-gate enables
+of the rotation unit fed from column 0 across three channels, the rest within 12.3 ps, and
+its hold reads +13.3 ps (SS) and -5.7 ps (FF); the ECO stage is to repair them on extracted
+wires. The detailed route passed its first iteration (no DRT-0255 this time, with the
+pairs on the M4 tracks) and was at 457 violations after its 10th iteration, most of them
+beside a pile of the pass-through stage's reset gates in the south band under partition 1,
+when this state was written. No routed top exists yet, so the top was not
+signed off, timed flat or given a clock report, and its `signoff/pending` rows keep the
+frozen top's figures.
 
 The layout below is the top placed on this round's floorplan, and beside it the overflow
-left after 25 congestion iterations:
+left after the global route's 30 congestion iterations:
 
-![placed top, sixth round: output register west of the last chain stage in the north band](runs/scfr_top_place_sixth.png)
+![placed top, seventh round: rotation lanes spread over the lower halves of the channels beside partition 2](runs/scfr_top_place_seventh.png)
 
-![global-route overflow after 25 iterations, south band under partition 1](runs/scfr_top_congestion_sixth.png)
+![global-route overflow after 30 iterations, 12 gcells in the south band under partition 1](runs/scfr_top_congestion_seventh.png)
 
 | target | limit | measured | source |
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -139.8 ps of setup (two scan-chain ends to `scan_out` in the functional mode, the rest within 20 ps) and +8.0 ps (SS) and -6.7 ps (FF) of hold at global route (`build/k`, commit 73504f1) | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -207.1 ps of setup (two rotation clock-gate enables fed from column 0, the rest within 12.3 ps) and +13.3 ps (SS) and -5.7 ps (FF) of hold at global route (`build`, commit abf2c83) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -74,20 +81,24 @@ left after 25 congestion iterations:
 
 ## Open items
 
-- The top has not been routed in detail. Its detailed route stopped with DRT-0255 beside
-  column 1's SRAM pair (`runs/closure.rst`, sixth round), and the global route leaves 126
-  overflows in the south band under partition 1. Every SRAM pin of the top stood 0.024 um
-  off the M4 tracks (DRT-0418); the pairs now stand 0.024 um lower, which puts the pins on
-  the tracks, and no route has been run on that floorplan yet.
-- The top's global-route stage no longer repairs timing (repair_design on global-route
+- The top has not been routed in detail: its detailed route was at 457 violations after 10
+  iterations, 363 of the 469 markers of that iteration's report beside the pass-through
+  stage's 320 reset gates, which are not fenced with their flip-flops and were placed in two
+  piles under partition 1 (`runs/closure.rst`, seventh round). The global route leaves 12 overflows in
+  the south band under partition 1 (zero is the aim before detailed routing).
+- The top's global-route stage does not repair timing (repair_design on global-route
   parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
-  wires has to take -139.8 ps of setup and -6.7 ps of hold at FF; it has not run.
-- The partition's timing views leave out the partition's own derates on their setup and
-  hold values (`write_timing_model` ignores `set_timing_derate`), so on a clock-tree database
-  of the top they read 24 to 29 ps of hold too good at SS on the partition's inputs, and hid
-  a hold miss at FF. The fix is on the branch `views-derate` and not in the main line, since
-  new views re-run every stage of the top (`runs/closure.rst`, Partition views and their
-  derates).
+  wires has to take -207.1 ps of setup on two rotation clock-gate enables and -5.7 ps of
+  hold at FF; it has not run on the top. Their cause is the gates' distance from column 0's
+  write control (about 460 um) against a gate clock 189 ps ahead of its launch flip-flop's.
+- The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
+  repair, -247.1 ps after them (`runs/closure.rst`, seventh round).
+- The partition's timing views now carry its derates on their setup and hold values
+  (`runs/closure.rst`, seventh round); on the sixth round's development top that brought
+  the views within 10 ps of flat timing on 28 of 48 slack groups at SS and 46 of 48 at FF.
+  Output setup stays 14 ps optimistic at SS (the view is written with an ideal clock slew)
+  and the `cfg_*` inputs' setup up to 62 ps optimistic at SS (scalar checks against the
+  data's slew); the comparison on a routed top (`make liberty-vs-flat`) has not been run.
 - `reset_pulses` fails on the RTL, a listed miss of `tests/run_bench.sh`: after a receive
   reset pulse in an output burst the input buffer's assertion `read_two_cycles` fires, and
   without assertions the last SYMERR read gives 14 against the model's 13, not traced.
@@ -126,7 +137,8 @@ random values, the unit benches, the four-state reset check, the reset structure
 synthesized top, the partition's flow through placement with the flow's own checks, the
 floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
 with the partition's views taken from placement, and then the pin-order self-test.
-From a clean clone of commit 8eb2694, with an empty HOME, `.ci/run` passed in 13 minutes; the later commits of this round change the top's flow scripts, records and documents, which CI does not build.
+From a clean clone of commit abf2c83 on a new machine, with an empty HOME, `.ci/run` passed in 24
+minutes; the later commits of this round change records and documents alone.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
