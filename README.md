@@ -83,8 +83,8 @@ left after the global route's 30 congestion iterations:
 
 - The top has not been routed in detail: its detailed route was at 457 violations after 10
   iterations, 363 of the 469 markers of that iteration's report beside the pass-through
-  stage's 320 reset gates, which are not fenced with their flip-flops and were placed in two
-  piles under partition 1 (`runs/closure.rst`, seventh round). The global route leaves 12 overflows in
+  stage's reset gates, which its fence (62% full) holds in two piles under partition 1
+  (`runs/closure.rst`, seventh round). The global route leaves 12 overflows in
   the south band under partition 1 (zero is the aim before detailed routing).
 - The top's global-route stage does not repair timing (repair_design on global-route
   parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
