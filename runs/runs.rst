@@ -402,12 +402,23 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-23
      - abf2c83 (``build``, make flow, 8 threads)
      - top, clock runs per channel, scan outputs beside their chains' ends, M2 at 0.20
-     - detailed route, 457 violations after 10 iterations, not ended at this record
+     - detailed route, stopped in its 18th iteration (220 to 240 violations after the 14th to 16th)
      - -207.1 ps (global route)
      - -445.8 ps (global route)
      - +13.3 ps (SS), -5.7 ps (FF), global route
      - 12
-     - 457 (router)
+     - 240 (router, 16th iteration)
+     - 472.056 x 236.22 um
+   * - closure, seventh round
+     - 2026-12-24
+     - c5076f3 (``build/t3``, make flow, 6 threads to global route, 8 for the detailed route)
+     - top, south pass-through fence 15 um past its pins
+     - global route; detailed route started, not ended at this record
+     - -3.3 ps (global route)
+     - -10.0 ps (global route)
+     - +3.7 ps (SS), -6.2 ps (FF), global route
+     - 0
+     - not routed
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's

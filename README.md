@@ -51,9 +51,12 @@ south band under partition 1. Its setup misses by 207.1 ps at SS on two clock-ga
 of the rotation unit fed from column 0 across three channels, the rest within 12.3 ps, and
 its hold reads +13.3 ps (SS) and -5.7 ps (FF); the ECO stage is to repair them on extracted
 wires. The detailed route passed its first iteration (no DRT-0255 this time, with the
-pairs on the M4 tracks) and was at 457 violations after its 10th iteration, most of them
-beside a pile of the pass-through stage's reset gates in the south band under partition 1,
-when this state was written. No routed top exists yet, so the top was not
+pairs on the M4 tracks) and came down to 220 to 240 violations after 14 to 16 iterations;
+after the 10th, 363 of its report's 469 markers lay where the pass-through stage's reset
+gates were piled in its fence in the south band under partition 1. It was stopped there. The south stage's fence now reaches 15 um past
+its pins at each end (commit c5076f3): a trial of the make flow with it (`build/t3`) ended
+its global route with no overflow, -3.3 ps of setup at SS and +3.7 ps (SS) and -6.2 ps (FF)
+of hold, and its detailed route had just started when this state was written. No routed top exists yet, so the top was not
 signed off, timed flat or given a clock report, and its `signoff/pending` rows keep the
 frozen top's figures.
 
@@ -68,7 +71,7 @@ left after the global route's 30 congestion iterations:
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -207.1 ps of setup (two rotation clock-gate enables fed from column 0, the rest within 12.3 ps) and +13.3 ps (SS) and -5.7 ps (FF) of hold at global route (`build`, commit abf2c83) | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route (`build/t3`, commit c5076f3; `build` before the fence change: -207.1 ps, two rotation clock-gate enables) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -81,16 +84,16 @@ left after the global route's 30 congestion iterations:
 
 ## Open items
 
-- The top has not been routed in detail: its detailed route was at 457 violations after 10
-  iterations, 363 of the 469 markers of that iteration's report beside the pass-through
-  stage's reset gates, which its fence (62% full) holds in two piles under partition 1
-  (`runs/closure.rst`, seventh round). The global route leaves 12 overflows in
-  the south band under partition 1 (zero is the aim before detailed routing).
+- The top has not been routed in detail. `build`'s detailed route was stopped at 220 to
+  240 violations (after 10 iterations, 363 of 469 markers lay beside the pass-through
+  stage's piled reset gates); the wider
+  south fence of commit c5076f3 routes globally with no overflow in the trial `build/t3`,
+  whose detailed route has not ended (`runs/closure.rst`, seventh round).
 - The top's global-route stage does not repair timing (repair_design on global-route
   parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
-  wires has to take -207.1 ps of setup on two rotation clock-gate enables and -5.7 ps of
-  hold at FF; it has not run on the top. Their cause is the gates' distance from column 0's
-  write control (about 460 um) against a gate clock 189 ps ahead of its launch flip-flop's.
+  wires has to take what is left: -3.3 ps of setup at SS and -6.2 ps of hold at FF at the
+  trial's global route (`build/t3`); `build`'s, before the fence change, missed by 207.1 ps
+  on two rotation clock-gate enables. The ECO has not run on the top.
 - The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
   repair, -247.1 ps after them (`runs/closure.rst`, seventh round).
 - The partition's timing views now carry its derates on their setup and hold values
