@@ -413,12 +413,12 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-24
      - c5076f3 (``build/t3``, make flow, 6 threads to global route, 8 for the detailed route)
      - top, south pass-through fence 15 um past its pins
-     - global route; detailed route started, not ended at this record
-     - -3.3 ps (global route)
-     - -10.0 ps (global route)
-     - +3.7 ps (SS), -6.2 ps (FF), global route
+     - detailed route ended with 2 violations (stage stopped)
+     - -106.7 ps (detailed route, extracted)
+     - -390.7 ps (detailed route)
+     - -20.4 ps (SS), -25.4 ps (FF), detailed route
      - 0
-     - not routed
+     - 2 (router)
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's

@@ -56,7 +56,9 @@ after the 10th, 363 of its report's 469 markers lay where the pass-through stage
 gates were piled in its fence in the south band under partition 1. It was stopped there. The south stage's fence now reaches 15 um past
 its pins at each end (commit c5076f3): a trial of the make flow with it (`build/t3`) ended
 its global route with no overflow, -3.3 ps of setup at SS and +3.7 ps (SS) and -6.2 ps (FF)
-of hold, and its detailed route had just started when this state was written. No routed top exists yet, so the top was not
+of hold; its detailed route ended with 2 violations on one net (an M6 short beside column
+1's SRAM pair) and read -106.7 ps of setup at SS and -25.4 ps of hold at FF on extracted
+wires, so the stage stopped. No routed top exists yet, so the top was not
 signed off, timed flat or given a clock report, and its `signoff/pending` rows keep the
 frozen top's figures.
 
@@ -88,7 +90,8 @@ left after the global route's 30 congestion iterations:
   240 violations (after 10 iterations, 363 of 469 markers lay beside the pass-through
   stage's piled reset gates); the wider
   south fence of commit c5076f3 routes globally with no overflow in the trial `build/t3`,
-  whose detailed route has not ended (`runs/closure.rst`, seventh round).
+  whose detailed route ended with 2 violations on one net, -106.7 ps of setup at SS and
+  -25.4 ps of hold at FF (`runs/closure.rst`, seventh round).
 - The top's global-route stage does not repair timing (repair_design on global-route
   parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
   wires has to take what is left: -3.3 ps of setup at SS and -6.2 ps of hold at FF at the
