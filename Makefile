@@ -575,6 +575,22 @@ abstract-selftest: $(PART)/final.odb $(PART)/final.spef flow/abstract.tcl $(FLOW
 		grep -m1 "FLOW CHECK FAILED" $$dir/kept.log; echo "abstract selftest passed: the bad copy stopped"; \
 	else echo "selftest FAILED: the copy that keeps the derates ran to its end (status $$status)"; exit 1; fi
 
+# The ECO stage's reading of the markers that the route stage passes on (flow/eco.tcl, MARKED NETS) fails on a bad
+# input: each planted report of tests/cases/eco_markers, put beside the partition's routed database, must stop the
+# stage with its own message before anything is changed.
+.PHONY: eco-markers-selftest
+eco-markers-selftest: $(PART)/route.odb flow/eco.tcl $(FLOW_BACKEND) $(KIT_READY)
+	@for case in no_signal_net:"names no signal net" unknown_net:"is not in the routed database"; do \
+		name=$${case%%:*}; expect=$${case#*:}; dir=$(BUILD)/eco_markers_selftest/$$name; \
+		rm -rf $$dir; mkdir -p $$dir/reports; ln -s $(abspath $(PART)/route.odb) $$dir/route.odb; \
+		cp tests/cases/eco_markers/$$name.rpt $$dir/reports/route_drc.rpt; \
+		status=0; DESIGN=scfr_part OUT_DIR=$$dir THREADS=1 \
+			$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$dir/eco.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "ECO FAILED: .*$$expect" $$dir/eco.log; then \
+			grep -m1 "ECO FAILED" $$dir/eco.log; \
+		else echo "selftest FAILED: the ECO stage did not stop on $$name.rpt (status $$status)"; exit 1; fi; \
+	done; echo "eco markers selftest passed: both planted reports stopped the stage"
+
 # COMMITTED VIEWS
 # Each level's abstract and its SS and FF timing views, as committed under views/ and compared with these by
 # sign-off's rebuilt check. Each takes a first line that names its generator. make views writes both levels';
@@ -744,7 +760,7 @@ signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PAR
 
 SIGNOFF_CHECKS := flat-timing liberty-vs-flat check-slvt check-floorplan-final check-withdrawn scan-sim-part \
 	scan-sim-top buffer-latency ir-top clock-report-part clock-report-top reset-xcheck reset-structure check-pin-order
-SIGNOFF_SELFTESTS := flat-timing-selftest liberty-vs-flat-selftest check-slvt-selftest check-floorplan-selftest \
+SIGNOFF_SELFTESTS := eco-markers-selftest flat-timing-selftest liberty-vs-flat-selftest check-slvt-selftest check-floorplan-selftest \
 	check-withdrawn-selftest ir-top-selftest clock-report-selftest scan-sim-selftest reset-structure-selftest \
 	check-pin-order-selftest check-pin-order-selftest-top
 

@@ -43,9 +43,17 @@ report_corners "detailed route"
 
 report_paths $out_dir/reports/route_timing.txt
 
+# A few markers that the router's last passes could not clear go to the ECO stage, which takes their nets' wires
+# away and routes them again on new guides (flow/eco.tcl, MARKED NETS); it fails unless it ends with none. The
+# top's route in the fence trial ended with 2 markers on one net after 64 passes, where a rerun of the whole stage
+# would have repeated them exactly.
+set carry_limit 25
 if {$violations > 0} {
     if {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] && $::env(ROUTE_ALLOW_VIOLATIONS)} {
         puts "FIRST PASS: detailed route left $violations violations, kept by ROUTE_ALLOW_VIOLATIONS"
+    } elseif {$violations <= $carry_limit} {
+        puts "detailed route: $violations violations carried to the ECO stage, which reroutes their nets\
+            (reports/route_drc.rpt)"
     } else {
         error "FLOW CHECK FAILED: detailed route left $violations violations"
     }

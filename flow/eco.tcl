@@ -6,13 +6,256 @@ routing_settings
 set block [ord::get_db_block]
 remove_fillers
 
+# MARKED NETS
+# The route stage passes on a few markers that its last passes could not clear (flow/detail_route.tcl). Each
+# signal net named by a marker gets new guides, loses its wires below and is routed again; a marker that names no
+# signal net cannot be mended so, and stops the stage. The ECO's own route gets one such round as well.
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set names {}
+    set markers 0
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^violation type:} $line]} {
+            incr markers
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set marker_has_net 0
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "ECO FAILED: marker net $name of reports/[file tail $report] is not in the routed database"
+                }
+                if {![$net isSpecial]} {
+                    dict set names $name 1
+                    set marker_has_net 1
+                }
+            }
+            if {!$marker_has_net} {
+                error "ECO FAILED: a marker of reports/[file tail $report] names no signal net: $sources"
+            }
+        }
+    }
+    close $stream
+    puts "eco: $markers markers in reports/[file tail $report] on [dict size $names] nets: [join [dict keys $names] {, }]"
+    return [dict keys $names]
+}
+# The incremental global route reroutes only nets whose pins changed, so one pin of each marked net is taken off
+# and put back, and the net gets new guides.
+proc reguide {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+}
+set marked_nets [marker_nets $out_dir/reports/route_drc.rpt]
+
+# BUFFER CHAINS
+# At the top a long net's repair buffers end up in an order that doubles back along the bands: a buffer that
+# repair placed over a partition is moved down or up to the band with its x kept, and a later legalization gives
+# the net a channel buffer at a channel's mouth, ahead of those already on it. In the fence trial (build/t3) the
+# enable of each rotation store's tail clock gate ran from channel 3 along the south band to x 236 um, back to
+# 296, to 236, to 320 and to 277 before it went up channel 2 to its gate, 599 um of wire for a 316 um way, and
+# repair could not mend the 106.7 ps that it missed at SS. A chain is a run of buffers joined by nets of one
+# load each; its cells keep their places, and only the order in which the signal passes them changes, to the one
+# with the least wire from the first driver to the last loads, where a partition is crossed only in a band.
+# Chains that shorten by more than chain_gain_um are rewired, and their nets routed again.
+# The wire between two points (dbu) that goes round the partitions: a leg crosses a partition only outside it.
+proc chain_distance {p q} {
+    lassign $p px py
+    lassign $q qx qy
+    set best ""
+    foreach yh [list $py $qy $::chain_south_y $::chain_north_y] {
+        set ok 1
+        foreach part $::chain_parts {
+            lassign $part x0 y0 x1 y1
+            if {$yh > $y0 && $yh < $y1 && max($px,$qx) > $x0 && min($px,$qx) < $x1} { set ok 0; break }
+            foreach {x ya yb} [list $px $py $yh $qx $yh $qy] {
+                if {$x > $x0 && $x < $x1 && max($ya,$yb) > $y0 && min($ya,$yb) < $y1} { set ok 0; break }
+            }
+            if {!$ok} break
+        }
+        if {!$ok} continue
+        set d [expr {abs($px - $qx) + abs($py - $yh) + abs($qy - $yh)}]
+        if {$best eq "" || $d < $best} { set best $d }
+    }
+    if {$best eq ""} { set best [expr {abs($px - $qx) + abs($py - $qy) + 1000000}] }
+    return $best
+}
+proc chain_centre {obj} {
+    set box [$obj getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc chain_is_link {inst} {
+    if {[$inst isFixed] || [$inst isDoNotTouch]} { return 0 }
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [regexp {^(clk|cts)} [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} { return 0 }
+    }
+    return 1
+}
+proc chain_pins {inst} {
+    set a ""; set y ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set a $iterm } elseif {[$iterm isOutputSignal]} { set y $iterm }
+    }
+    list $a $y
+}
+# Where the net's driver stands, or "" with none.
+proc chain_driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            return [chain_centre [expr {[[$inst getMaster] isBlock] ? $iterm : $inst}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [chain_centre $bterm] }
+    }
+    return ""
+}
+proc chain_loads_point {net} {
+    set xs {}; set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            lassign [chain_centre [expr {[[$inst getMaster] isBlock] ? $iterm : $inst}]] x y
+            lappend xs $x; lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lassign [chain_centre $bterm] x y; lappend xs $x; lappend ys $y }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+# Chains: the longest runs of buffers joined by nets with one driver and one load.
+proc find_chains {block} {
+    set next {}
+    set prev {}
+    foreach inst [$block getInsts] {
+        if {![chain_is_link $inst]} continue
+        lassign [chain_pins $inst] a y
+        if {$a eq "" || $y eq ""} continue
+        set net [$y getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {![chain_is_link $load]} continue
+        dict set next $inst $load
+        dict set prev $load $inst
+    }
+    set chains {}
+    dict for {inst load} $next {
+        if {[dict exists $prev $inst]} continue
+        set chain [list $inst]
+        set cur $inst
+        while {[dict exists $next $cur]} { set cur [dict get $next $cur]; lappend chain $cur }
+        lappend chains $chain
+    }
+    return $chains
+}
+proc chain_cost {start points end order} {
+    set cost 0
+    set p $start
+    foreach i $order { set q [lindex $points $i]; incr cost [chain_distance $p $q]; set p $q }
+    incr cost [chain_distance $p $end]
+    return $cost
+}
+# The shortest order of the points from start to end, exact over subsets, for up to 9 points.
+proc chain_best_order {start points end} {
+    set n [llength $points]
+    if {$n > 9} { return "" }
+    set full [expr {(1 << $n) - 1}]
+    for {set i 0} {$i < $n} {incr i} {
+        set cost([expr {1 << $i}],$i) [chain_distance $start [lindex $points $i]]
+        set from([expr {1 << $i}],$i) -1
+        for {set j 0} {$j < $n} {incr j} { set d($i,$j) [chain_distance [lindex $points $i] [lindex $points $j]] }
+    }
+    for {set mask 1} {$mask <= $full} {incr mask} {
+        for {set i 0} {$i < $n} {incr i} {
+            if {![info exists cost($mask,$i)]} continue
+            for {set j 0} {$j < $n} {incr j} {
+                if {$mask & (1 << $j)} continue
+                set m2 [expr {$mask | (1 << $j)}]
+                set c [expr {$cost($mask,$i) + $d($i,$j)}]
+                if {![info exists cost($m2,$j)] || $c < $cost($m2,$j)} { set cost($m2,$j) $c; set from($m2,$j) $i }
+            }
+        }
+    }
+    set bestc ""; set last -1
+    for {set i 0} {$i < $n} {incr i} {
+        set c [expr {$cost($full,$i) + [chain_distance [lindex $points $i] $end]}]
+        if {$bestc eq "" || $c < $bestc} { set bestc $c; set last $i }
+    }
+    set order {}
+    set mask $full
+    while {$last >= 0} { set order [linsert $order 0 $last]; set p $from($mask,$last); set mask [expr {$mask & ~(1 << $last)}]; set last $p }
+    return $order
+}
+set chain_gain_um 20.0
+set reorders {}
+if {$design eq "scfr_top"} {
+    set chain_parts {}
+    foreach inst [instances_of $partition_master] {
+        set box [$inst getBBox]
+        lappend chain_parts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set chain_south_y [expr {[lindex $chain_parts 0 1] / 2}]
+    set chain_north_y [expr {([lindex $chain_parts 0 3] + [[$block getCoreArea] yMax]) / 2}]
+    set chains [find_chains $block]
+    foreach chain $chains {
+        set head [lindex [chain_pins [lindex $chain 0]] 0]
+        set tail [lindex [chain_pins [lindex $chain end]] 1]
+        set start [chain_driver_point [$head getNet]]
+        set end [chain_loads_point [$tail getNet]]
+        if {$start eq "" || $end eq ""} continue
+        set points [lmap inst $chain {chain_centre $inst}]
+        set order [chain_best_order $start $points $end]
+        if {$order eq ""} {
+            puts "eco: chain from [[lindex $chain 0] getName] has [llength $chain] buffers, more than are ordered"
+            continue
+        }
+        set now [chain_cost $start $points $end [lsearch -all $chain *]]
+        set best [chain_cost $start $points $end $order]
+        if {$now - $best > [ord::microns_to_dbu $chain_gain_um]} {
+            lappend reorders [list $chain [lmap i $order {lindex $chain $i}] $now $best]
+        }
+    }
+    puts "eco: [llength $reorders] of [llength $chains] buffer chains shorten by more than $chain_gain_um um"
+}
+proc rewire_chain {old new} {
+    set first [lindex [chain_pins [lindex $old 0]] 0]
+    set input [$first getNet]
+    set nets [lmap inst $old {[lindex [chain_pins $inst] 1] getNet}]
+    foreach inst $old {
+        foreach iterm [chain_pins $inst] {
+            $iterm disconnect
+        }
+    }
+    foreach inst $new net $nets {
+        lassign [chain_pins $inst] a y
+        $a connect $input
+        $y connect $net
+        set input $net
+    }
+}
+
 # PARASITICS
-# The same extraction as the finish stage and sign-off, which share the kit's one rule set at every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out_dir/eco_route.spef
+# The route stage's extraction of this database, the same as the finish stage's and sign-off's, which share the
+# kit's one rule set at every corner. It is read, not made again here: extraction rewrites the wires of the
+# session's database and drops the router's patches, and the top's first ECO that rerouted on such a database
+# started from 1.2 million violations and stopped on broken nets (checkConnectivity, build/t3).
 foreach corner $corners {
-    read_spef -corner $corner $out_dir/eco_route.spef
+    read_spef -corner $corner $out_dir/route.spef
 }
 
 # CONSTRAINTS
@@ -101,9 +344,8 @@ foreach corner $corners {
 set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner setup}]]
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner hold}]]
 set summary $out_dir/reports/eco_summary.txt
-if {$setup_worst >= 0.0 && $hold_worst >= $route_floor} {
-    # Extraction dropped the router's patches from this session's database, so the swaps go onto a fresh copy of
-    # the routed one.
+if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders]} {
+    # The swaps go onto a fresh copy of the routed database, as the route stage wrote it.
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $out_dir/route.odb
     set routed_block [[$routed getChip] getBlock]
@@ -159,7 +401,33 @@ if {$design eq "scfr_top"} {
     set_global_routing_layer_adjustment M3 0.40
     set_global_routing_layer_adjustment M4-M6 0.15
 }
+# The router left its last markers where a net drops from M7 over a partition to M6 beside it: an M6 jog under
+# the partition's edge, into its obstruction or its M6 supply pin (net6766 at x = 242.2 to 242.8 um in the route
+# stage and again once rerouted here, and two nets rerouted by the first ECO at partition 0's edges, build/t3).
+# Its guides stacked M4 to M7 in the first gcell inside the partition. M3 to M6 get no capacity within 1 um either
+# side of each partition's upright edges, so that a rerouted net changes layer 1 um or more inside its channel.
+if {$design eq "scfr_top"} {
+    set edge_um 1.0
+    foreach inst [instances_of $partition_master] {
+        set box [$inst getBBox]
+        foreach x [list [$box xMin] [$box xMax]] {
+            set area [list [expr {[ord::dbu_to_microns $x] - $edge_um}] [ord::dbu_to_microns [$box yMin]] \
+                [expr {[ord::dbu_to_microns $x] + $edge_um}] [ord::dbu_to_microns [$box yMax]]]
+            foreach layer {M3 M4 M5 M6} {
+                set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+            }
+        }
+    }
+}
 global_route -start_incremental
+reguide $marked_nets
+foreach item $reorders {
+    lassign $item old new
+    rewire_chain $old $new
+}
+if {[llength $reorders]} {
+    report_corners "eco after reordered chains"
+}
 if {$setup_worst < 0.0} {
     repair_timing -setup -repair_tns 100 -verbose
 }
@@ -232,6 +500,9 @@ foreach net [$block getNets] {
         dict set touched_nets $name 1
     }
 }
+foreach name $marked_nets {
+    dict set touched_nets $name 1
+}
 proc destroy_wires {names} {
     foreach name $names {
         set wire [[[ord::get_db_block] findNet $name] getWire]
@@ -254,33 +525,51 @@ if {$design eq "scfr_top"} {
     lappend route_options -no_pin_access
 }
 set unreachable {}
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1 {*}$route_options} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
-    if {$attempt == 3 || ![llength $pins]} {
-        error "ECO FAILED: detailed route stopped: $message"
-    }
-    set names {}
-    foreach pin $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$split < 0 || $inst eq "NULL"} {
-            set net [[$block findBTerm $pin] getNet]
-        } else {
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+proc route_eco {} {
+    global out_dir route_options unreachable
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1 {*}$route_options} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+        if {$attempt == 3 || ![llength $pins]} {
+            error "ECO FAILED: detailed route stopped: $message"
         }
-        lappend names [$net getName]
+        set names {}
+        foreach pin $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$split < 0 || $inst eq "NULL"} {
+                set net [[$block findBTerm $pin] getNet]
+            } else {
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            }
+            lappend names [$net getName]
+        }
+        puts "eco: no access point on [join $pins {, }]; their nets are rerouted and the router runs again"
+        set names [lsort -unique $names]
+        destroy_wires $names
+        lappend unreachable {*}$names
     }
-    puts "eco: no access point on [join $pins {, }]; their nets are rerouted and the router runs again"
-    set names [lsort -unique $names]
-    destroy_wires $names
-    lappend unreachable {*}$names
+    return [detailed_route_num_drvs]
 }
-set violations [detailed_route_num_drvs]
+set violations [route_eco]
 puts "eco detailed route: $violations violations"
+# One round for the markers that the ECO's route leaves: their nets get new guides and are routed again.
+set marker_rounds {}
+if {$violations > 0} {
+    file copy -force $out_dir/reports/eco_drc.rpt $out_dir/reports/eco_drc_first.rpt
+    set names [marker_nets $out_dir/reports/eco_drc.rpt]
+    global_route -start_incremental
+    reguide $names
+    destroy_wires $names
+    global_route -end_incremental -resistance_aware
+    lappend marker_rounds [list $violations $names]
+    set violations [route_eco]
+    puts "eco detailed route, marker round: $violations violations"
+}
 
 set antenna_nets [check_antennas -report_file $out_dir/reports/eco_antennas.txt]
 
@@ -296,11 +585,21 @@ puts $stream "# removed"
 foreach name [lsort $removed] { puts $stream $name }
 puts $stream "# rerouted nets"
 foreach name [lsort [dict keys $touched_nets]] { puts $stream $name }
+puts $stream "# buffer chains in their new order: wire before and after (um), buffers from the first driver on"
+foreach item $reorders {
+    lassign $item old new now best
+    puts $stream [format "%.1f %.1f %s" [ord::dbu_to_microns $now] [ord::dbu_to_microns $best] \
+        [join [lmap inst $new {$inst getName}] " "]]
+}
+puts $stream "# marker round: the first route's violations and the nets given new guides"
+foreach item $marker_rounds { puts $stream [join [concat [lindex $item 0] [lindex $item 1]] " "] }
 puts $stream "# nets rerouted for a pin without an access point"
 foreach name [lsort -unique $unreachable] { puts $stream $name }
 close $stream
 
 if {$violations > 0} {
+    # Kept for reading the markers on the layout; no later stage reads it.
+    write_db $out_dir/eco_unclean.odb
     error "ECO FAILED: detailed route left $violations violations"
 }
 if {$antenna_nets > 0} {
@@ -311,6 +610,7 @@ if {$antenna_nets > 0} {
 write_db $out_dir/eco.odb
 
 # TIMING AFTER
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 foreach corner $corners {
