@@ -420,6 +420,17 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 2 (router)
      - 472.056 x 236.22 um
+   * - closure, eighth round
+     - 2026-12-24
+     - 48f28c5 (``build/t3``, make flow, 8 threads)
+     - top, route stage rerun with the carried markers, then ECOs 3 and 4 (chains reordered, the route stage's SPEF read)
+     - ECO detailed route ended with 7 (ECO 3) and 3 (ECO 4) violations, all at partitions' upright edges (stage failed)
+     - -106.7 ps (route stage, extracted); +2.1 ps after ECO repair (estimates)
+     - -390.7 ps (route stage)
+     - -20.4 ps (SS), -25.4 ps (FF), route stage; +3.0 ps after ECO repair (estimates)
+     - 0
+     - 3 (router, ECO 4)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -37,32 +37,28 @@ Its SS and FF timing views now carry the partition's derates on their setup and 
 (`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
 the abstract, which did not change; the `rebuilt` check of that run found them equal to the
 ones of that build. Later commits change the partition's scripts only on paths that the top
-alone takes, but they change the scripts' contents, so `make` builds the partition again
-from its global route on.
+alone takes or that a clean route does not take, but they change the scripts' contents:
+its global route was built again on 2026-12-24 and gave the same placement, instance by
+instance, and `make` builds it again from its detailed route on.
 
-The top is not signed off and has not been routed in detail. The seventh round
-(`runs/closure.rst`; figures from `build`, the make flow on a new, empty tree, global route
-at commit abf2c83, partition views of this round) spread each rotation lane over its whole
-fence, kept the clock runs of the reset copies within their channels, fed each scan output's
-buffer from its chain's last flip-flop and stood it there, and kept 20% of M2 back at the
-top instead of 30%. The global route now leaves 12 overflows after its 30 iterations (126 in
-the sixth round; a trial of the sixth round's scripts on the new tree left 891), in the
-south band under partition 1. Its setup misses by 207.1 ps at SS on two clock-gate enables
-of the rotation unit fed from column 0 across three channels, the rest within 12.3 ps, and
-its hold reads +13.3 ps (SS) and -5.7 ps (FF); the ECO stage is to repair them on extracted
-wires. The detailed route passed its first iteration (no DRT-0255 this time, with the
-pairs on the M4 tracks) and came down to 220 to 240 violations after 14 to 16 iterations;
-after the 10th, 363 of its report's 469 markers lay where the pass-through stage's reset
-gates were piled in its fence in the south band under partition 1. It was stopped there. The south stage's fence now reaches 15 um past
-its pins at each end (commit c5076f3): a trial of the make flow with it (`build/t3`) ended
-its global route with no overflow, -3.3 ps of setup at SS and +3.7 ps (SS) and -6.2 ps (FF)
-of hold; its detailed route ended with 2 violations on one net (an M6 short beside column
-1's SRAM pair) and read -106.7 ps of setup at SS and -25.4 ps of hold at FF on extracted
-wires, so the stage stopped. No routed top exists yet, so the top was not
-signed off, timed flat or given a clock report, and its `signoff/pending` rows keep the
-frozen top's figures.
+The top is not signed off, and no ECO of its routed layout has ended clean. In the eighth
+round (`runs/closure.rst`, figures from `build/t3`, the make flow at commit 48f28c5 and the
+ECO scripts of the commit after it) the top's detailed route was run again with a rule
+that passes up to 25 router markers to the ECO stage: it repeated the seventh round's trial
+exactly, 2 markers on one net (`net6766`, an M6 short into partition 2's edge), setup
+-106.7 ps at SS and hold -20.4 ps (SS) and -25.4 ps (FF) on extracted wires. The worst
+setup paths were the rotation stores' tail clock-gate enables, whose buffer chains doubled
+back along the south band (599 um of wire for a 316 um way); the ECO stage now reorders
+such chains (20 of 326), after which its repair read +2.1 ps of setup and +3.0 ps of hold
+on estimates, with 70 hold buffers. The ECO now reads the route stage's SPEF, since
+extracting in its own session left its router 1.2 million violations and broken nets. Its
+detailed route then ended with 7 and, with the guides of its rerouted nets kept off the
+partitions' edges, 3 markers, all where a net drops from M7 over a partition to M6 at its
+upright edge; `net6766` kept its guides, which stack M4 to M7 inside partition 2. An ECO
+that moves the marked nets' guides out of the partitions below M7 was running when this
+was written. The top's `signoff/pending` rows keep the frozen top's figures.
 
-The layout below is the top placed on this round's floorplan, and beside it the overflow
+The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
 left after the global route's 30 congestion iterations:
 
 ![placed top, seventh round: rotation lanes spread over the lower halves of the channels beside partition 2](runs/scfr_top_place_seventh.png)
@@ -73,7 +69,7 @@ left after the global route's 30 congestion iterations:
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not timed on a routed layout (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); this round's top read -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route (`build/t3`, commit c5076f3; `build` before the fence change: -207.1 ps, two rotation clock-gate enables) | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not signed off (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); `build/t3` (commit 48f28c5): -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route, -106.7 ps of setup at SS and -20.4 ps (SS) and -25.4 ps (FF) of hold after the detailed route on extracted wires; the ECO's repair read +2.1 ps and +3.0 ps on estimates, and its route did not end clean | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -86,17 +82,15 @@ left after the global route's 30 congestion iterations:
 
 ## Open items
 
-- The top has not been routed in detail. `build`'s detailed route was stopped at 220 to
-  240 violations (after 10 iterations, 363 of 469 markers lay beside the pass-through
-  stage's piled reset gates); the wider
-  south fence of commit c5076f3 routes globally with no overflow in the trial `build/t3`,
-  whose detailed route ended with 2 violations on one net, -106.7 ps of setup at SS and
-  -25.4 ps of hold at FF (`runs/closure.rst`, seventh round).
-- The top's global-route stage does not repair timing (repair_design on global-route
-  parasitics did not finish its first pass in 30 minutes), so the ECO stage on extracted
-  wires has to take what is left: -3.3 ps of setup at SS and -6.2 ps of hold at FF at the
-  trial's global route (`build/t3`); `build`'s, before the fence change, missed by 207.1 ps
-  on two rotation clock-gate enables. The ECO has not run on the top.
+- The top's ECO has not ended clean (`runs/closure.rst`, eighth round): 3 router markers
+  after its detailed route in `build/t3`, at partitions' upright edges. The causes lie
+  earlier in the flow and were not changed there: the bands' pass leaves repair buffers in
+  an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
+  partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
+  reroutes.
+- The partition's stages from its route on were not run again on this round's scripts,
+  whose contents changed on paths that a clean partition route does not take; `make` builds
+  them again.
 - The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
   repair, -247.1 ps after them (`runs/closure.rst`, seventh round).
 - The partition's timing views now carry its derates on their setup and hold values
