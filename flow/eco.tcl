@@ -400,6 +400,14 @@ report_corners "eco after swaps"
 # nets are routed again. Those cells are repaired to the swap margin.
 set route_floor 1.0
 set hold_margin $swap_margin
+# At the top the repair works on estimates for the nets that it and the reordered chains change: the first ECO
+# that routed clean read +2.1 ps of setup and +3.0 ps of hold on them, and -4.3 ps (SS) and -0.2 ps (FF) on the
+# extracted wires (build/t3). The top's repair keeps 10 ps of setup and 6 ps of hold in hand.
+set setup_margin 0.0
+if {$design eq "scfr_top"} {
+    set setup_margin 10.0
+    set hold_margin 6.0
+}
 set after {}
 foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -494,7 +502,7 @@ if {[llength $reorders]} {
     report_corners "eco after reordered chains"
 }
 if {$setup_worst < 0.0} {
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
 }
 repair_hold $hold_margin
 
@@ -677,8 +685,10 @@ if {$antenna_nets > 0} {
     error "ECO FAILED: $antenna_nets nets break the antenna rules"
 }
 
-# The database is written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's patches. A copy that no make target names
+# stays when the timing below fails the stage.
 write_db $out_dir/eco.odb
+file copy -force $out_dir/eco.odb $out_dir/eco_candidate.odb
 
 # TIMING AFTER
 define_process_corner -ext_model_index 0 X
