@@ -431,6 +431,17 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 3 (router, ECO 4)
      - 472.056 x 236.22 um
+   * - closure, eighth round
+     - 2026-12-24
+     - de1e732 (``build/t3``, make flow, 8 threads)
+     - top, ECOs 6 and 7: marked nets' guides off the partitions below M7; repair margins 10 ps setup and 6 ps hold (ECO 7)
+     - ECO routed clean (0 router and antenna violations), stage failed on setup
+     - -4.3 ps (ECO 6), -32.0 ps (ECO 7), extracted
+     - -9.1 ps (ECO 6), -193.3 ps (ECO 7)
+     - -0.2 ps (FF, ECO 6); +12.0 ps (SS), +2.1 ps (FF), ECO 7
+     - 0
+     - 0 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

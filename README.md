@@ -57,8 +57,10 @@ partitions' edges, 3 markers, all where a net drops from M7 over a partition to 
 upright edge; `net6766` kept its guides, which stack M4 to M7 inside partition 2. An ECO
 that moves the marked nets' guides out of the partitions below M7 then routed clean (no
 router or antenna violation, 70 hold buffers), but read -4.3 ps of setup at SS and -0.2 ps
-of hold at FF on extracted wires, so the stage failed; the top's repair now keeps 10 ps of
-setup and 6 ps of hold in hand, and that ECO was running when this was written. The top's `signoff/pending` rows keep the frozen top's figures.
+of hold at FF on extracted wires, so the stage failed; with 10 ps of setup and 6 ps of hold kept
+in hand by its repair (commit de1e732) the top's ECO again routed clean and met hold at both
+corners (+12.0 ps SS, +2.1 ps FF), and missed setup at SS by 32.0 ps on the distributor's
+`block_dropped` to the read sequencer's `queue_dropped` paths. The top's `signoff/pending` rows keep the frozen top's figures.
 
 The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
 left after the global route's 30 congestion iterations:
@@ -71,7 +73,7 @@ left after the global route's 30 congestion iterations:
 |---|---|---|---|
 | payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
 | latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not signed off (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); `build/t3` (commit 48f28c5): -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route, -106.7 ps of setup at SS and -20.4 ps (SS) and -25.4 ps (FF) of hold after the detailed route on extracted wires; after the ECO (routed clean) -4.3 ps of setup at SS and -0.2 ps of hold at FF, extracted | `runs/closure.rst` |
+| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not signed off (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); `build/t3` (commit 48f28c5): -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route, -106.7 ps of setup at SS and -20.4 ps (SS) and -25.4 ps (FF) of hold after the detailed route on extracted wires; after the ECO (routed clean, commit de1e732) -32.0 ps of setup at SS and +12.0 ps (SS) and +2.1 ps (FF) of hold, extracted (the ECO before it: -4.3 ps and -0.2 ps at FF) | `runs/closure.rst` |
 | SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
 | outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
 | static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
@@ -84,8 +86,9 @@ left after the global route's 30 congestion iterations:
 
 ## Open items
 
-- The top's ECO has not ended clean (`runs/closure.rst`, eighth round): its last finished
-  run in `build/t3` routed clean but missed setup by 4.3 ps at SS and hold by 0.2 ps at FF. The causes lie
+- The top's ECO has not ended clean (`runs/closure.rst`, eighth round): its last run in
+  `build/t3` (commit de1e732) routed clean, met hold, and missed setup at SS by 32.0 ps on
+  `block_dropped` to `queue_dropped` (the run before it: -4.3 ps setup, -0.2 ps hold at FF). The causes lie
   earlier in the flow and were not changed there: the bands' pass leaves repair buffers in
   an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
   partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
