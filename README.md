@@ -60,7 +60,8 @@ router or antenna violation, 70 hold buffers), but read -4.3 ps of setup at SS a
 of hold at FF on extracted wires, so the stage failed; with 10 ps of setup and 6 ps of hold kept
 in hand by its repair (commit de1e732) the top's ECO again routed clean and met hold at both
 corners (+12.0 ps SS, +2.1 ps FF), and missed setup at SS by 32.0 ps on the distributor's
-`block_dropped` to the read sequencer's `queue_dropped` paths. The top's `signoff/pending` rows keep the frozen top's figures.
+`block_dropped` to the read sequencer's `queue_dropped` paths, where a reordered chain
+leaves a BUFx3 driving its longest hop (the reordering keeps each buffer's size). The top's `signoff/pending` rows keep the frozen top's figures.
 
 The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
 left after the global route's 30 congestion iterations:
