@@ -200,11 +200,14 @@ $(2)/route.odb: $(2)/stamps/route.sha
 
 # ECO on the routed database: setup and hold against extracted wires at both corners, the new and resized cells
 # legalized around the locked rest, and their nets routed again. With nothing to repair, eco.odb is route.odb.
-$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl $(FLOW_BACKEND) constraints/$(1).func.sdc $(3) FORCE
+# A round that routes clean but misses on its extracted wires hands its database to the next, up to three rounds
+# (flow/eco_rounds.sh).
+$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_rounds.sh $(FLOW_BACKEND) constraints/$(1).func.sdc \
+		$(3) FORCE
 	$$(call write_stamp)
 
 $(2)/eco.odb: $(2)/stamps/eco.sha
-	$$(call openroad,$(1),eco,eco)
+	OPENROAD=$(OPENROAD) flow/eco_rounds.sh $(1) $(BUILD)/$(1) $(PART)
 
 # Fill, the hand-off netlist, DEF and SPEF, the GDS and its picture. The top's GDS takes in the partition's.
 $(2)/stamps/final.sha: $(2)/eco.odb flow/finish.tcl flow/layout_image.py $(FLOW_BACKEND) \

@@ -1,7 +1,18 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-read_db $out_dir/route.odb
+# Round 1 starts from the route stage's database, extraction and router report; a later round starts from the
+# last round's routed database and extraction (flow/eco_rounds.sh).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_input route
+    set eco_markers route_drc.rpt
+} else {
+    set eco_input eco_in
+    set eco_markers eco_in_drc.rpt
+}
+puts "eco: round $eco_round from $eco_input.odb"
+read_db $out_dir/$eco_input.odb
 routing_settings
 set block [ord::get_db_block]
 remove_fillers
@@ -119,7 +130,7 @@ proc guides_off_partitions {names} {
     }
     puts "eco: $changed guide boxes of [llength $names] marked nets kept off the partitions below $top_layer"
 }
-set marked_nets [marker_nets $out_dir/reports/route_drc.rpt]
+set marked_nets [marker_nets $out_dir/reports/$eco_markers]
 
 # BUFFER CHAINS
 # At the top a long net's repair buffers end up in an order that doubles back along the bands: a buffer that
@@ -129,8 +140,8 @@ set marked_nets [marker_nets $out_dir/reports/route_drc.rpt]
 # 296, to 236, to 320 and to 277 before it went up channel 2 to its gate, 599 um of wire for a 316 um way, and
 # repair could not mend the 106.7 ps that it missed at SS. A chain is a run of buffers joined by nets of one
 # load each; its cells keep their places, and only the order in which the signal passes them changes, to the one
-# with the least wire from the first driver to the last loads, where a partition is crossed only in a band.
-# Chains that shorten by more than chain_gain_um are rewired, and their nets routed again.
+# with the least delay from the first driver to the last loads (timed below), where a partition is crossed only
+# in a band. The chains so rewired have their nets routed again.
 # The wire between two points (dbu) that goes round the partitions: a leg crosses a partition only outside it.
 proc chain_distance {p q} {
     lassign $p px py
@@ -228,6 +239,7 @@ proc find_chains {block} {
     }
     return $chains
 }
+# Wire (dbu) along the chain in the given order of its points.
 proc chain_cost {start points end order} {
     set cost 0
     set p $start
@@ -235,15 +247,49 @@ proc chain_cost {start points end order} {
     incr cost [chain_distance $p $end]
     return $cost
 }
-# The shortest order of the points from start to end, exact over subsets, for up to 9 points.
-proc chain_best_order {start points end} {
+# Each hop of a chain is timed as its driver's resistance and the wire's Elmore delay: rd * c * L + r * c * L^2 / 2
+# (ps, with rd in kohm, L in um). The order with the least wire put a BUFx3 on the longest hop of the rotation
+# stores' tail-gate enables (40 fF and 234.9 ps on extracted wires in the seventh ECO, build/t3), since the cells
+# keep their sizes; timed so, the strong buffers of a chain take its long hops. The wire is the platform's M4 to
+# M6 (0.017 kohm/um, 0.17 fF/um, setRC.tcl), and a buffer's resistance scales from the BUFx3's 2.1 kohm at SS
+# (slope of its rise delay over load, 23 to 46 fF) by its drive strength; a driver that is not a buffer or an
+# inverter is counted as a BUFx3.
+set chain_wire_r 0.017
+set chain_wire_c 0.17
+set chain_rd_x1 6.4
+proc chain_drive {inst} {
+    if {[regexp {^(?:BUF|INV|HB)x(\d+)} [[$inst getMaster] getName] -> strength]} {
+        return [expr {$::chain_rd_x1 / $strength}]
+    }
+    expr {$::chain_rd_x1 / 3.0}
+}
+proc chain_hop {p q rd} {
+    set length [ord::dbu_to_microns [chain_distance $p $q]]
+    expr {$rd * $::chain_wire_c * $length + $::chain_wire_r * $::chain_wire_c * $length * $length / 2.0}
+}
+proc chain_delay {start start_rd points rds end order} {
+    set delay 0.0
+    set p $start
+    set rd $start_rd
+    foreach i $order {
+        set q [lindex $points $i]
+        set delay [expr {$delay + [chain_hop $p $q $rd]}]
+        set p $q
+        set rd [lindex $rds $i]
+    }
+    expr {$delay + [chain_hop $p $end $rd]}
+}
+# The order of the points from start to end with the least delay, exact over subsets, for up to 9 points.
+proc chain_best_order {start start_rd points rds end} {
     set n [llength $points]
     if {$n > 9} { return "" }
     set full [expr {(1 << $n) - 1}]
     for {set i 0} {$i < $n} {incr i} {
-        set cost([expr {1 << $i}],$i) [chain_distance $start [lindex $points $i]]
+        set cost([expr {1 << $i}],$i) [chain_hop $start [lindex $points $i] $start_rd]
         set from([expr {1 << $i}],$i) -1
-        for {set j 0} {$j < $n} {incr j} { set d($i,$j) [chain_distance [lindex $points $i] [lindex $points $j]] }
+        for {set j 0} {$j < $n} {incr j} {
+            set d($i,$j) [chain_hop [lindex $points $i] [lindex $points $j] [lindex $rds $i]]
+        }
     }
     for {set mask 1} {$mask <= $full} {incr mask} {
         for {set i 0} {$i < $n} {incr i} {
@@ -258,7 +304,7 @@ proc chain_best_order {start points end} {
     }
     set bestc ""; set last -1
     for {set i 0} {$i < $n} {incr i} {
-        set c [expr {$cost($full,$i) + [chain_distance [lindex $points $i] $end]}]
+        set c [expr {$cost($full,$i) + [chain_hop [lindex $points $i] $end [lindex $rds $i]]}]
         if {$bestc eq "" || $c < $bestc} { set bestc $c; set last $i }
     }
     set order {}
@@ -266,7 +312,8 @@ proc chain_best_order {start points end} {
     while {$last >= 0} { set order [linsert $order 0 $last]; set p $from($mask,$last); set mask [expr {$mask & ~(1 << $last)}]; set last $p }
     return $order
 }
-set chain_gain_um 20.0
+# A chain is rewired when its timed delay falls by more than chain_gain_ps.
+set chain_gain_ps 10.0
 set reorders {}
 if {$design eq "scfr_top"} {
     set chain_parts {}
@@ -283,19 +330,26 @@ if {$design eq "scfr_top"} {
         set start [chain_driver_point [$head getNet]]
         set end [chain_loads_point [$tail getNet]]
         if {$start eq "" || $end eq ""} continue
+        set start_rd [expr {$chain_rd_x1 / 3.0}]
+        foreach iterm [[$head getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set start_rd [chain_drive [$iterm getInst]] }
+        }
         set points [lmap inst $chain {chain_centre $inst}]
-        set order [chain_best_order $start $points $end]
+        set rds [lmap inst $chain {chain_drive $inst}]
+        set order [chain_best_order $start $start_rd $points $rds $end]
         if {$order eq ""} {
             puts "eco: chain from [[lindex $chain 0] getName] has [llength $chain] buffers, more than are ordered"
             continue
         }
-        set now [chain_cost $start $points $end [lsearch -all $chain *]]
-        set best [chain_cost $start $points $end $order]
-        if {$now - $best > [ord::microns_to_dbu $chain_gain_um]} {
-            lappend reorders [list $chain [lmap i $order {lindex $chain $i}] $now $best]
+        set same [lsearch -all $chain *]
+        set delay_now [chain_delay $start $start_rd $points $rds $end $same]
+        set delay_best [chain_delay $start $start_rd $points $rds $end $order]
+        if {$delay_now - $delay_best > $chain_gain_ps} {
+            lappend reorders [list $chain [lmap i $order {lindex $chain $i}] \
+                [chain_cost $start $points $end $same] [chain_cost $start $points $end $order] $delay_now $delay_best]
         }
     }
-    puts "eco: [llength $reorders] of [llength $chains] buffer chains shorten by more than $chain_gain_um um"
+    puts "eco: [llength $reorders] of [llength $chains] buffer chains gain more than $chain_gain_ps ps on their timed wire"
 }
 proc rewire_chain {old new} {
     set first [lindex [chain_pins [lindex $old 0]] 0]
@@ -320,7 +374,7 @@ proc rewire_chain {old new} {
 # session's database and drops the router's patches, and the top's first ECO that rerouted on such a database
 # started from 1.2 million violations and stopped on broken nets (checkConnectivity, build/t3).
 foreach corner $corners {
-    read_spef -corner $corner $out_dir/route.spef
+    read_spef -corner $corner $out_dir/$eco_input.spef
 }
 
 # CONSTRAINTS
@@ -400,13 +454,20 @@ report_corners "eco after swaps"
 # nets are routed again. Those cells are repaired to the swap margin.
 set route_floor 1.0
 set hold_margin $swap_margin
-# At the top the repair works on estimates for the nets that it and the reordered chains change: the first ECO
-# that routed clean read +2.1 ps of setup and +3.0 ps of hold on them, and -4.3 ps (SS) and -0.2 ps (FF) on the
-# extracted wires (build/t3). The top's repair keeps 10 ps of setup and 6 ps of hold in hand.
+# The nets that the reordered chains and the repair change lose their extracted parasitics with their pins, and
+# the repair sees them without wire (2.2 fF on the reordered tail-gate enable hop that extraction put at 40 fF,
+# build/t3): the first ECO that routed clean read +2.1 ps of setup and +3.0 ps of hold on them, and -4.3 ps (SS)
+# and -0.2 ps (FF) on the extracted wires. The top's repair keeps 10 ps of setup and 6 ps of hold in hand, and a
+# round that still misses hands its routed database to the next (flow/eco_rounds.sh).
 set setup_margin 0.0
 if {$design eq "scfr_top"} {
     set setup_margin 10.0
     set hold_margin 6.0
+}
+# A later round reads the extracted wires of the nets that the last round changed, and repairs hold to the swap
+# margin.
+if {$eco_round > 1} {
+    set hold_margin $swap_margin
 }
 set after {}
 foreach corner $corners {
@@ -418,9 +479,9 @@ set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $c
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner hold}]]
 set summary $out_dir/reports/eco_summary.txt
 if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders]} {
-    # The swaps go onto a fresh copy of the routed database, as the route stage wrote it.
+    # The swaps go onto a fresh copy of the routed database, as the route stage (or the last round) wrote it.
     set routed [odb::dbDatabase_create]
-    odb::read_db $routed $out_dir/route.odb
+    odb::read_db $routed $out_dir/$eco_input.odb
     set routed_block [[$routed getChip] getBlock]
     foreach item $swaps {
         lassign $item name old new
@@ -664,11 +725,12 @@ puts $stream "# removed"
 foreach name [lsort $removed] { puts $stream $name }
 puts $stream "# rerouted nets"
 foreach name [lsort [dict keys $touched_nets]] { puts $stream $name }
-puts $stream "# buffer chains in their new order: wire before and after (um), buffers from the first driver on"
+puts $stream "# buffer chains in their new order: wire before and after (um), timed delay before and after (ps),"
+puts $stream "# buffers from the first driver on"
 foreach item $reorders {
-    lassign $item old new now best
-    puts $stream [format "%.1f %.1f %s" [ord::dbu_to_microns $now] [ord::dbu_to_microns $best] \
-        [join [lmap inst $new {$inst getName}] " "]]
+    lassign $item old new now best delay_now delay_best
+    puts $stream [format "%.1f %.1f %.1f %.1f %s" [ord::dbu_to_microns $now] [ord::dbu_to_microns $best] \
+        $delay_now $delay_best [join [lmap inst $new {$inst getName}] " "]]
 }
 puts $stream "# marker round: the first route's violations and the nets given new guides"
 foreach item $marker_rounds { puts $stream [join [concat [lindex $item 0] [lindex $item 1]] " "] }

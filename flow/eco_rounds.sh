@@ -1,0 +1,54 @@
+#!/bin/bash
+# ECO rounds on the routed database (flow/eco.tcl), each in an OpenROAD session of its own.
+# Usage: flow/eco_rounds.sh LEVEL FOLDER PARTITION_FOLDER
+#
+# Round 1 starts from the route stage's database, its extracted wires (route.spef) and its router report. The
+# repair of a round works on estimated wires for the nets that it changes, and a round whose route ends clean but
+# whose extracted timing still misses keeps its database (eco_candidate.odb) and extraction (eco.spef). The next
+# round starts from those, so that its repair reads the extracted wires of every net that the last round changed.
+# A round that fails for any other cause (router, antenna, a marker without a net, a crash) stops the stage, as
+# does a miss in the last round. Each round keeps its log (logs/eco_N.log) and its summary
+# (reports/eco_summary_N.txt).
+set -u
+level=$1
+folder=$2
+part=$3
+rounds=${ECO_ROUNDS:-3}
+openroad=${OPENROAD:-openroad}
+mkdir -p "$folder/logs" "$folder/reports"
+rm -f "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt" "$folder"/reports/eco_summary_*.txt
+for ((round = 1; round <= rounds; round++)); do
+    log=$folder/logs/eco_$round.log
+    rm -f "$folder/eco_candidate.odb" "$folder/reports/eco_summary.txt"
+    timer=()
+    if [ -x /usr/bin/time ]; then
+        timer=(/usr/bin/time -f "%e s elapsed, %M KB peak" -o "$folder/logs/eco_$round.time")
+    fi
+    status=0
+    DESIGN=$level OUT_DIR=$folder PART_DIR=$part ECO_ROUND=$round \
+        "${timer[@]}" "$openroad" -no_init -no_splash -exit -log "$log" flow/eco.tcl || status=$?
+    if [ -f "$folder/reports/eco_summary.txt" ]; then
+        cp "$folder/reports/eco_summary.txt" "$folder/reports/eco_summary_$round.txt"
+    fi
+    if [ $status -eq 0 ]; then
+        if [ ! -f "$folder/eco.odb" ]; then
+            echo "eco rounds: round $round ended without eco.odb" >&2
+            exit 1
+        fi
+        echo "eco rounds: round $round met timing"
+        exit 0
+    fi
+    if ! grep -q "ECO FAILED: negative slack" "$log" || [ ! -f "$folder/eco_candidate.odb" ]; then
+        echo "eco rounds: round $round failed (logs/eco_$round.log)" >&2
+        exit $status
+    fi
+    if [ $round -eq $rounds ]; then
+        echo "eco rounds: timing still misses after $rounds rounds (logs/eco_$round.log)" >&2
+        exit $status
+    fi
+    echo "eco rounds: round $round routed clean and missed timing; round $((round + 1)) starts from its database"
+    mv "$folder/eco_candidate.odb" "$folder/eco_in.odb"
+    cp "$folder/eco.spef" "$folder/eco_in.spef"
+    cp "$folder/reports/eco_drc.rpt" "$folder/reports/eco_in_drc.rpt"
+    rm -f "$folder/eco.odb"
+done
