@@ -6,8 +6,9 @@
 # repair of a round works on estimated wires for the nets that it changes, and a round whose route ends clean but
 # whose extracted timing still misses keeps its database (eco_candidate.odb) and extraction (eco.spef). The next
 # round starts from those, so that its repair reads the extracted wires of every net that the last round changed.
-# A round that fails for any other cause (router, antenna, a marker without a net, a crash) stops the stage, as
-# does a miss in the last round. Each round keeps its log (logs/eco_N.log) and its summary
+# A round whose route ends with violations keeps its database (eco_unclean.odb) and extraction the same way, and
+# the next round gives the nets of its markers new guides and routes them again. A round that fails for any other
+# cause (antenna, a marker without a net, a crash) stops the stage, as does a miss in the last round. Each round keeps its log (logs/eco_N.log) and its summary
 # (reports/eco_summary_N.txt).
 set -u
 level=$1
@@ -19,7 +20,7 @@ mkdir -p "$folder/logs" "$folder/reports"
 rm -f "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt" "$folder"/reports/eco_summary_*.txt
 for ((round = 1; round <= rounds; round++)); do
     log=$folder/logs/eco_$round.log
-    rm -f "$folder/eco_candidate.odb" "$folder/reports/eco_summary.txt"
+    rm -f "$folder/eco_candidate.odb" "$folder/eco_unclean.odb" "$folder/reports/eco_summary.txt"
     timer=()
     if [ -x /usr/bin/time ]; then
         timer=(/usr/bin/time -f "%e s elapsed, %M KB peak" -o "$folder/logs/eco_$round.time")
@@ -38,16 +39,22 @@ for ((round = 1; round <= rounds; round++)); do
         echo "eco rounds: round $round met timing"
         exit 0
     fi
-    if ! grep -q "ECO FAILED: negative slack" "$log" || [ ! -f "$folder/eco_candidate.odb" ]; then
+    if grep -q "ECO FAILED: negative slack" "$log" && [ -f "$folder/eco_candidate.odb" ]; then
+        kept=eco_candidate.odb
+        why="routed clean and missed timing"
+    elif grep -q "ECO FAILED: detailed route left" "$log" && [ -f "$folder/eco_unclean.odb" ]; then
+        kept=eco_unclean.odb
+        why="left router violations"
+    else
         echo "eco rounds: round $round failed (logs/eco_$round.log)" >&2
         exit $status
     fi
     if [ $round -eq $rounds ]; then
-        echo "eco rounds: timing still misses after $rounds rounds (logs/eco_$round.log)" >&2
+        echo "eco rounds: round $round $why, the last of $rounds (logs/eco_$round.log)" >&2
         exit $status
     fi
-    echo "eco rounds: round $round routed clean and missed timing; round $((round + 1)) starts from its database"
-    mv "$folder/eco_candidate.odb" "$folder/eco_in.odb"
+    echo "eco rounds: round $round $why; round $((round + 1)) starts from its database"
+    cp "$folder/$kept" "$folder/eco_in.odb"
     cp "$folder/eco.spef" "$folder/eco_in.spef"
     cp "$folder/reports/eco_drc.rpt" "$folder/reports/eco_in_drc.rpt"
     rm -f "$folder/eco.odb"
