@@ -442,6 +442,17 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 0 (router)
      - 472.056 x 236.22 um
+   * - closure, ninth round
+     - 2026-12-24
+     - 29e81a9 (``build/p2``, copied to ``build``, make flow, 8 threads)
+     - partition, detailed route to abstract on this round's scripts, then ``signoff --record``
+     - SIGNOFF PASS (29 passed); views, netlist and DEF the same as the signed-off build's
+     - +13.8 ps (SS, sign-off)
+     - 0
+     - +12.5 ps (SS), +2.2 ps (FF)
+     - 0
+     - 0
+     - 103.032 x 212.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -36,10 +36,11 @@ item is not applicable in a recording run), with the figures of `runs/signoff.cs
 Its SS and FF timing views now carry the partition's derates on their setup and hold values
 (`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
 the abstract, which did not change; the `rebuilt` check of that run found them equal to the
-ones of that build. Later commits change the partition's scripts only on paths that the top
-alone takes or that a clean route does not take, but they change the scripts' contents:
-its global route was built again on 2026-12-24 and gave the same placement, instance by
-instance, and `make` builds it again from its detailed route on.
+ones of that build. On 2026-12-24 its stages from the detailed route on were built again on
+the scripts of commit 29e81a9, and its ECO stage again on those of edd7811, which wrote the
+same database: its abstract, Liberty views, final netlist and DEF came out the same as that
+build's, byte for byte, and a whole `signoff run --record` on them ended
+`SIGNOFF PASS scfr_part: 29 passed` again, figures unchanged (`runs/closure.rst`, ninth round).
 
 The top is not signed off, and no ECO of its routed layout has ended clean. In the eighth
 round (`runs/closure.rst`, figures from `build/t3`, the make flow at commit 48f28c5 and the
@@ -94,9 +95,6 @@ left after the global route's 30 congestion iterations:
   an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
   partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
   reroutes.
-- The partition's stages from its route on were not run again on this round's scripts,
-  whose contents changed on paths that a clean partition route does not take; `make` builds
-  them again.
 - The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
   repair, -247.1 ps after them (`runs/closure.rst`, seventh round).
 - The partition's timing views now carry its derates on their setup and hold values
