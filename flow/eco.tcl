@@ -69,10 +69,9 @@ proc reguide {names} {
 # partition 2 and land there again, where the partition's obstruction and M6 supply pin leave the router no room.
 # Below M7, a marked net's guide boxes that reach into a partition are cut back to its edge, or moved to the
 # first gcell column outside it when nothing is left; an M7 box within two columns of the edge is widened to
-# that column, so that the net changes layer in its channel. A one- or two-column M7 run there is moved to that
-# column instead: in the top's ninth ECO three nets of the channel east of partition 0 came down from M7 on the
-# first track over its edge (x = 115.032 um), their M6 and M4 line ends 0.029 um from its obstruction, and the
-# marker round with widened M7 boxes left the same 7 violations (build/t3).
+# that column, so that the net changes layer in its channel. Moving a one- or two-column M7 run to that column
+# instead left net6766's guides unconnected (DRT-0218) in the top's ninth ECO (build/t3): its lower boxes in the
+# bands keep their column.
 proc guides_off_partitions {names} {
     set block [ord::get_db_block]
     set top_layer [lindex [split $::signal_layers -] 1]
@@ -98,16 +97,7 @@ proc guides_off_partitions {names} {
                 set west [expr {($px0 / $gcell) * $gcell}]
                 set east [expr {(($px1 + $gcell - 1) / $gcell) * $gcell}]
                 set to_west [expr {abs(($x0 + $x1) / 2 - $px0) <= abs(($x0 + $x1) / 2 - $px1)}]
-                if {$layer eq $top_layer && $x1 - $x0 <= 2 * $gcell} {
-                    # An upright M7 run within two columns of the edge moves to the first column outside.
-                    if {$to_west && $x0 < $west + 2 * $gcell} {
-                        set x0 [expr {$west - $gcell}]
-                        set x1 $west
-                    } elseif {!$to_west && $x1 > $east - 2 * $gcell} {
-                        set x0 $east
-                        set x1 [expr {$east + $gcell}]
-                    }
-                } elseif {$layer eq $top_layer} {
+                if {$layer eq $top_layer} {
                     if {$to_west && $x0 < $west + 2 * $gcell} {
                         set x0 [expr {min($x0, $west - $gcell)}]
                     } elseif {!$to_west && $x1 > $east - 2 * $gcell} {
@@ -758,6 +748,11 @@ if {$violations > 0} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef $out_dir/eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out_dir/eco.spef
+    }
+    report_corners "eco after, route not clean"
+    report_paths $out_dir/reports/eco_timing.txt
     error "ECO FAILED: detailed route left $violations violations"
 }
 if {$antenna_nets > 0} {
