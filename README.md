@@ -37,7 +37,7 @@ Its SS and FF timing views now carry the partition's derates on their setup and 
 (`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
 the abstract, which did not change; the `rebuilt` check of that run found them equal to the
 ones of that build. On 2026-12-24 its stages from the detailed route on were built again on
-the scripts of commit 29e81a9, and its ECO stage again on those of edd7811, which wrote the
+the scripts of commit 29e81a9, and its ECO stage again on those of ef2c450, which wrote the
 same database: its abstract, Liberty views, final netlist and DEF came out the same as that
 build's, byte for byte, and a whole `signoff run --record` on them ended
 `SIGNOFF PASS scfr_part: 29 passed` again, figures unchanged (`runs/closure.rst`, ninth round).
@@ -62,7 +62,14 @@ of hold at FF on extracted wires, so the stage failed; with 10 ps of setup and 6
 in hand by its repair (commit de1e732) the top's ECO again routed clean and met hold at both
 corners (+12.0 ps SS, +2.1 ps FF), and missed setup at SS by 32.0 ps on the distributor's
 `block_dropped` to the read sequencer's `queue_dropped` paths, where a reordered chain
-leaves a BUFx3 driving its longest hop (the reordering keeps each buffer's size). The top's `signoff/pending` rows keep the frozen top's figures.
+leaves a BUFx3 driving its longest hop (the reordering keeps each buffer's size). In the
+ninth round (`runs/closure.rst`) the cause of that miss was read: a rewired net loses its
+extracted parasitics, so the repair timed it as bare pins (2.2 fF against 40 fF extracted).
+The ECO stage now runs in rounds (`flow/eco_rounds.sh`), each starting from the last
+round's routed database and extraction, and orders buffer chains by timed delay; its first
+run on those scripts ended its route with 7 violations at partition 0's east edge, and the
+second stopped on an edit of the marked nets' guides that is now undone (commit ef2c450).
+The top's `signoff/pending` rows keep the frozen top's figures.
 
 The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
 left after the global route's 30 congestion iterations:
@@ -88,9 +95,12 @@ left after the global route's 30 congestion iterations:
 
 ## Open items
 
-- The top's ECO has not ended clean (`runs/closure.rst`, eighth round): its last run in
-  `build/t3` (commit de1e732) routed clean, met hold, and missed setup at SS by 32.0 ps on
-  `block_dropped` to `queue_dropped` (the run before it: -4.3 ps setup, -0.2 ps hold at FF). The causes lie
+- The top's ECO has not ended clean (`runs/closure.rst`, eighth and ninth rounds): the last
+  run that routed clean in `build/t3` (commit de1e732) met hold and missed setup at SS by
+  32.0 ps on `block_dropped` to `queue_dropped` (the run before it: -4.3 ps setup, -0.2 ps
+  hold at FF); the first run of the ECO rounds (commit 29e81a9) left 7 router violations at
+  partition 0's east edge, where nets come down from M7 on the first track over the
+  partition, and no round has yet repaired on a previous round's extraction. The causes lie
   earlier in the flow and were not changed there: the bands' pass leaves repair buffers in
   an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
   partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
