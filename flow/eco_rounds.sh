@@ -25,9 +25,12 @@ for ((round = 1; round <= rounds; round++)); do
     if [ -x /usr/bin/time ]; then
         timer=(/usr/bin/time -f "%e s elapsed, %M KB peak" -o "$folder/logs/eco_$round.time")
     fi
+    # The session's own log leaves out the message of the error that ends it, so its output is kept as well.
+    output=$folder/logs/eco_$round.out
     status=0
     DESIGN=$level OUT_DIR=$folder PART_DIR=$part ECO_ROUND=$round \
-        "${timer[@]}" "$openroad" -no_init -no_splash -exit -log "$log" flow/eco.tcl || status=$?
+        "${timer[@]}" "$openroad" -no_init -no_splash -exit -log "$log" flow/eco.tcl > "$output" 2>&1 || status=$?
+    grep -v "STA-1111" "$output" | tail -n 20
     if [ -f "$folder/reports/eco_summary.txt" ]; then
         cp "$folder/reports/eco_summary.txt" "$folder/reports/eco_summary_$round.txt"
     fi
@@ -39,10 +42,10 @@ for ((round = 1; round <= rounds; round++)); do
         echo "eco rounds: round $round met timing"
         exit 0
     fi
-    if grep -q "ECO FAILED: negative slack" "$log" && [ -f "$folder/eco_candidate.odb" ]; then
+    if grep -q "ECO FAILED: negative slack" "$output" && [ -f "$folder/eco_candidate.odb" ]; then
         kept=eco_candidate.odb
         why="routed clean and missed timing"
-    elif grep -q "ECO FAILED: detailed route left" "$log" && [ -f "$folder/eco_unclean.odb" ]; then
+    elif grep -q "ECO FAILED: detailed route left" "$output" && [ -f "$folder/eco_unclean.odb" ]; then
         kept=eco_unclean.odb
         why="left router violations"
     else

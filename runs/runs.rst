@@ -453,6 +453,17 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 0
      - 103.032 x 212.22 um
+   * - closure, ninth round
+     - 2026-12-24
+     - ef2c450 (``build/t3``, make flow, 8 threads)
+     - top, ECO round 1 (chains ordered by timed delay, 35 of 326)
+     - ECO detailed route ended with 7 violations at partition 0's east edge (stage stopped)
+     - -6.5 ps (extracted, route not clean)
+     - -6.5 ps
+     - +12.1 ps (SS), +1.9 ps (FF)
+     - 0
+     - 7 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -66,9 +66,12 @@ leaves a BUFx3 driving its longest hop (the reordering keeps each buffer's size)
 ninth round (`runs/closure.rst`) the cause of that miss was read: a rewired net loses its
 extracted parasitics, so the repair timed it as bare pins (2.2 fF against 40 fF extracted).
 The ECO stage now runs in rounds (`flow/eco_rounds.sh`), each starting from the last
-round's routed database and extraction, and orders buffer chains by timed delay; its first
-run on those scripts ended its route with 7 violations at partition 0's east edge, and the
-second stopped on an edit of the marked nets' guides that is now undone (commit ef2c450).
+round's routed database and extraction, and orders buffer chains by timed delay. Its
+runs on those scripts end their route with 7 violations at partition 0's east edge; on the
+extracted wires of the last one (commit ef2c450) setup misses by 6.5 ps at SS on one path
+(`compare_partition[1]` to `match_q[57]`; the `block_dropped` paths are mended) and hold
+passes (+12.1 ps SS, +1.9 ps FF). Its second round did not start, because the rounds script
+looked for the error message in the wrong log (fixed after ef2c450).
 The top's `signoff/pending` rows keep the frozen top's figures.
 
 The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
@@ -98,9 +101,10 @@ left after the global route's 30 congestion iterations:
 - The top's ECO has not ended clean (`runs/closure.rst`, eighth and ninth rounds): the last
   run that routed clean in `build/t3` (commit de1e732) met hold and missed setup at SS by
   32.0 ps on `block_dropped` to `queue_dropped` (the run before it: -4.3 ps setup, -0.2 ps
-  hold at FF); the first run of the ECO rounds (commit 29e81a9) left 7 router violations at
-  partition 0's east edge, where nets come down from M7 on the first track over the
-  partition, and no round has yet repaired on a previous round's extraction. The causes lie
+  hold at FF); the runs of the ECO rounds (commits 29e81a9 and ef2c450) left 7 router
+  violations at partition 0's east edge, where nets come down from M7 on the first track
+  over the partition, and -6.5 ps of setup at SS on one path; no round has yet started from
+  a previous round's database. The causes lie
   earlier in the flow and were not changed there: the bands' pass leaves repair buffers in
   an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
   partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
