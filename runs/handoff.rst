@@ -3,7 +3,7 @@ Hand-off analyses
 
 The analyses of the hand-off, from the signed-off builds. The partition's come from the
 build of 2026-12-24 in ``build`` (its stages from the detailed route on made by the make flow
-on the scripts of commit 29e81a9, its ECO stage again on ef2c450 with the same database;
+on the scripts of commit 29e81a9, its ECO stage again on 4d771d1 with the same database;
 ``runs/closure.rst``, ninth round) and from the whole sign-off run made on it with
 ``signoff run signoff/scfr_part.toml -D build=build --record -j 4``, which ended
 ``SIGNOFF PASS scfr_part: 29 passed``. The top is not signed off; its analyses are not made

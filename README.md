@@ -37,7 +37,7 @@ Its SS and FF timing views now carry the partition's derates on their setup and 
 (`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
 the abstract, which did not change; the `rebuilt` check of that run found them equal to the
 ones of that build. On 2026-12-24 its stages from the detailed route on were built again on
-the scripts of commit 29e81a9, and its ECO stage again on those of ef2c450, which wrote the
+the scripts of commit 29e81a9, and its ECO stage again on those of 4d771d1, which wrote the
 same database: its abstract, Liberty views, final netlist and DEF came out the same as that
 build's, byte for byte, and a whole `signoff run --record` on them ended
 `SIGNOFF PASS scfr_part: 29 passed` again, figures unchanged (`runs/closure.rst`, ninth round).
