@@ -15,10 +15,22 @@ level=$1
 folder=$2
 part=$3
 rounds=${ECO_ROUNDS:-3}
+# ECO_FIRST_ROUND=N (N > 1) resumes at round N from the database, extraction and router report that round N-1 handed
+# over (eco_in.odb, eco_in.spef, reports/eco_in_drc.rpt), for a run stopped between rounds. make never sets it.
+first=${ECO_FIRST_ROUND:-1}
 openroad=${OPENROAD:-openroad}
 mkdir -p "$folder/logs" "$folder/reports"
-rm -f "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt" "$folder"/reports/eco_summary_*.txt
-for ((round = 1; round <= rounds; round++)); do
+if [ "$first" -eq 1 ]; then
+    rm -f "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt" "$folder"/reports/eco_summary_*.txt
+else
+    for handed in "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt"; do
+        if [ ! -s "$handed" ]; then
+            echo "eco rounds: round $first cannot start without $handed" >&2
+            exit 1
+        fi
+    done
+fi
+for ((round = first; round <= rounds; round++)); do
     log=$folder/logs/eco_$round.log
     rm -f "$folder/eco_candidate.odb" "$folder/eco_unclean.odb" "$folder/reports/eco_summary.txt"
     timer=()
