@@ -480,7 +480,18 @@ foreach corner $corners {
 set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner setup}]]
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner hold}]]
 set summary $out_dir/reports/eco_summary.txt
-if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders]} {
+# ELECTRICAL
+# At the top, a round that starts from a routed database without router markers (a later round, where every
+# net's wires are extracted) mends slew, capacitance, port clock skew and far clock sinks (flow/eco_electrical.tcl).
+source flow/eco_electrical.tcl
+set electrical_before {}
+set eco_electrical [expr {$design eq "scfr_top" && $eco_round > 1 && ![llength $marked_nets]}]
+if {$eco_electrical} {
+    set electrical_before [electrical_misses $corners rx_clk]
+    puts "eco electrical before: [expr {[llength $electrical_before] ? [join $electrical_before {; }] : {none}}]"
+}
+if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders] \
+        && ![llength $electrical_before]} {
     # The swaps go onto a fresh copy of the routed database, as the route stage (or the last round) wrote it.
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $out_dir/$eco_input.odb
@@ -563,6 +574,13 @@ foreach item $reorders {
 }
 if {[llength $reorders]} {
     report_corners "eco after reordered chains"
+}
+if {[llength $electrical_before]} {
+    electrical_port_skew rx_clk slow
+    electrical_clock_sinks
+    electrical_repair $corners
+    report_corners "eco after electrical repair"
+    set setup_worst [worst_setup]
 }
 if {$setup_worst < 0.0} {
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
@@ -803,4 +821,19 @@ puts [exec cat $summary]
 
 if {[llength $misses]} {
     error "ECO FAILED: negative slack after the ECO at [join $misses {, }]"
+}
+# At the top, what sign-off's electrical and clock checks would find on the extracted wires hands the database to
+# a later round; in the last round it is written down and left to sign-off.
+if {$design eq "scfr_top"} {
+    set electrical_after [electrical_misses $corners rx_clk]
+    set stream [open $summary a]
+    puts $stream "electrical after: [expr {[llength $electrical_after] ? [join $electrical_after {; }] : {none}}]"
+    close $stream
+    if {[llength $electrical_after]} {
+        set last [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : $eco_round}]
+        if {$eco_round < $last} {
+            error "ECO FAILED: electrical: [join $electrical_after {; }]"
+        }
+        puts "eco: the last round leaves electrical misses to sign-off: [join $electrical_after {; }]"
+    }
 }

@@ -7,14 +7,17 @@
 # whose extracted timing still misses keeps its database (eco_candidate.odb) and extraction (eco.spef). The next
 # round starts from those, so that its repair reads the extracted wires of every net that the last round changed.
 # A round whose route ends with violations keeps its database (eco_unclean.odb) and extraction the same way, and
-# the next round gives the nets of its markers new guides and routes them again. A round that fails for any other
-# cause (antenna, a marker without a net, a crash) stops the stage, as does a miss in the last round. Each round keeps its log (logs/eco_N.log) and its summary
-# (reports/eco_summary_N.txt).
+# the next round gives the nets of its markers new guides and routes them again. At the top, a round that routes
+# clean and meets timing but leaves pins over their slew or capacitance limits, or port registers beyond the clock
+# skew limit, hands on its database as well (flow/eco_electrical.tcl); the last round leaves those to sign-off.
+# A round that fails for any other cause (antenna, a marker without a net, a crash) stops the stage, as does a
+# timing miss in the last round. Each round keeps its log (logs/eco_N.log) and its summary
+# (reports/eco_summary_N.txt). Up to four rounds run (ECO_ROUNDS).
 set -u
 level=$1
 folder=$2
 part=$3
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-4}
 # ECO_FIRST_ROUND=N (N > 1) resumes at round N from the database, extraction and router report that round N-1 handed
 # over (eco_in.odb, eco_in.spef, reports/eco_in_drc.rpt), for a run stopped between rounds. make never sets it.
 first=${ECO_FIRST_ROUND:-1}
@@ -40,7 +43,7 @@ for ((round = first; round <= rounds; round++)); do
     # The session's own log leaves out the message of the error that ends it, so its output is kept as well.
     output=$folder/logs/eco_$round.out
     status=0
-    DESIGN=$level OUT_DIR=$folder PART_DIR=$part ECO_ROUND=$round \
+    DESIGN=$level OUT_DIR=$folder PART_DIR=$part ECO_ROUND=$round ECO_LAST_ROUND=$rounds \
         "${timer[@]}" "$openroad" -no_init -no_splash -exit -log "$log" flow/eco.tcl > "$output" 2>&1 || status=$?
     grep -v "STA-1111" "$output" | tail -n 20
     if [ -f "$folder/reports/eco_summary.txt" ]; then
@@ -57,6 +60,9 @@ for ((round = first; round <= rounds; round++)); do
     if grep -q "ECO FAILED: negative slack" "$output" && [ -f "$folder/eco_candidate.odb" ]; then
         kept=eco_candidate.odb
         why="routed clean and missed timing"
+    elif grep -q "ECO FAILED: electrical" "$output" && [ -f "$folder/eco_candidate.odb" ]; then
+        kept=eco_candidate.odb
+        why="routed clean and met timing, with pins over their electrical limits or port registers beyond the skew limit"
     elif grep -q "ECO FAILED: detailed route left" "$output" && [ -f "$folder/eco_unclean.odb" ]; then
         kept=eco_unclean.odb
         why="left router violations"
