@@ -26,12 +26,17 @@ mkdir -p "$folder/logs" "$folder/reports"
 if [ "$first" -eq 1 ]; then
     rm -f "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt" "$folder"/reports/eco_summary_*.txt
 else
-    for handed in "$folder/eco_in.odb" "$folder/eco_in.spef" "$folder/reports/eco_in_drc.rpt"; do
+    # The router's report of a clean route is empty; the database and extraction never are.
+    for handed in "$folder/eco_in.odb" "$folder/eco_in.spef"; do
         if [ ! -s "$handed" ]; then
             echo "eco rounds: round $first cannot start without $handed" >&2
             exit 1
         fi
     done
+    if [ ! -f "$folder/reports/eco_in_drc.rpt" ]; then
+        echo "eco rounds: round $first cannot start without $folder/reports/eco_in_drc.rpt" >&2
+        exit 1
+    fi
 fi
 for ((round = first; round <= rounds; round++)); do
     log=$folder/logs/eco_$round.log
