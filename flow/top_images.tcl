@@ -1,5 +1,6 @@
-# Generates the top's pictures for runs/: runs/scfr_top_bands.png from the placed database (IMAGE=bands) and
-# runs/scfr_top_congestion.png from the globally routed one (IMAGE=congestion), in the GUI without a display,
+# Generates the top's pictures for runs/: runs/scfr_top_bands.png from the placed database (IMAGE=bands; DB=final
+# takes the finished database instead) and runs/scfr_top_congestion.png from the globally routed one
+# (IMAGE=congestion), in the GUI without a display,
 # with a stage's environment (KIT, THREADS, PART_DIR as the Makefile sets them):
 #   QT_QPA_PLATFORM=offscreen DESIGN=scfr_top OUT_DIR=build/scfr_top IMAGE=bands PNG=runs/scfr_top_bands.png \
 #       openroad -gui -no_init -no_splash -exit flow/top_images.tcl
@@ -16,12 +17,13 @@ if {$image eq "bands"} {
     # below a pixel at this width, so every one is highlighted: each fence's members in a colour of their own
     # (the select chain's stages, the rotation unit, the output register, the pass-through stages, the distributor's
     # front end and cutter, the collector columns and the read sequencer) and the unfenced cells in one more.
-    read_db $out_dir/place.odb
+    read_db $out_dir/[expr {[info exists ::env(DB)] ? $::env(DB) : "place"}].odb
     set block [ord::get_db_block]
     set colours {select_chain 0 rotation 1 collector_output 2 passthrough 3 distributor 4 collector_column 5 read_sequencer 5}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
         set colour 6
         set group [$inst getGroup]
         if {$group ne "NULL"} {
