@@ -21,14 +21,19 @@ proc electrical_violators {corner} {
             set kind slew
         } elseif {[regexp {^max capacitance} $line]} {
             set kind capacitance
-        } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            if {$kind eq ""} {
-                error "ECO FAILED: electrical report line before its heading: $line"
+        } elseif {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit value]} {
+            if {$kind eq "" || ![string is double -strict $limit] || ![string is double -strict $value] || $limit <= 0} {
+                error "ECO FAILED: electrical report line not understood: $line"
             }
-            dict set found [list $pin $kind] 1
+            set ratio [expr {$value / $limit}]
+            set key [list $pin $kind]
+            if {![dict exists $found $key] || [dict get $found $key] < $ratio} {
+                dict set found $key $ratio
+            }
         }
     }
-    return [dict keys $found]
+    # Each item: pin, kind, and its value over its limit.
+    return [lmap {key ratio} $found {concat $key [list $ratio]}]
 }
 
 # The database's ITerm of a pin that the checker's report names, and STA's pin and net of the database's objects.
@@ -91,8 +96,55 @@ proc electrical_buffer_loads {cell net loads x y} {
     return $inst
 }
 
+# A strong buffer beside a net's driver takes every load of the net, output ports included.
+proc electrical_buffer_driver {net} {
+    set driver [electrical_driver $net]
+    lassign [electrical_point $driver] x y
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    lappend loads {*}[lmap bterm [$net getBTerms] {if {[$bterm getIoType] eq "OUTPUT"} {set bterm} else continue}]
+    electrical_buffer_loads $::electrical_driver_buffer $net $loads $x $y
+}
+
+# The drive of a cell, from its name (x1, x4, x12f, xp5 for a half, xp33 for a third).
+proc electrical_drive {name} {
+    if {![regexp {^(.*)x(p?)(\d+)f?_ASAP7_75t_([A-Z]+)$} $name -> base fraction digits vt]} {
+        return ""
+    }
+    set value [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+    return [list $base $vt $value]
+}
+# The weakest cell of an instance's family (same name before the size, same Vt, same pins) whose drive is at least
+# the given multiple of the instance's, or "" if there is none.
+proc electrical_stronger {inst multiple} {
+    set master [$inst getMaster]
+    set own [electrical_drive [$master getName]]
+    if {$own eq ""} {
+        return ""
+    }
+    lassign $own base vt drive
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set theirs [electrical_drive [$candidate getName]]
+            if {$theirs eq ""} continue
+            lassign $theirs their_base their_vt their_drive
+            if {$their_base ne $base || $their_vt ne $vt || $their_drive < $drive * $multiple} continue
+            if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+            if {[$candidate getHeight] != [$master getHeight]} continue
+            if {$best eq "" || $their_drive < $best_drive} {
+                set best $candidate
+                set best_drive $their_drive
+            }
+        }
+    }
+    return $best
+}
+
 # Slew and capacitance. A net whose driver is over its capacitance limit, or whose driver's own output slew is
-# over, gets a strong buffer beside the driver, which then drives the whole wire. A net whose driver is within its
+# over, gets a stronger cell of the driver's family (below), or where there is none a strong buffer beside the
+# driver, which then drives the whole wire. A net whose driver is within its
 # limits but whose far loads see a slow edge (a long resistive wire) gets a buffer at the centre of each group of
 # such loads within electrical_cluster_um of each other, which drives that group. Clock nets are left to
 # electrical_clock_sinks.
@@ -104,7 +156,7 @@ proc electrical_repair {corners} {
     set by_net {}
     foreach corner $corners {
         foreach item [electrical_violators $corner] {
-            lassign $item pin kind
+            lassign $item pin kind ratio
             set iterm [electrical_iterm $pin]
             if {$iterm eq "" || $iterm eq "NULL"} {
                 error "ECO FAILED: electrical violator $pin is not in the database"
@@ -120,19 +172,30 @@ proc electrical_repair {corners} {
             } else {
                 dict set by_net $name loads [$iterm getId] $iterm
             }
+            if {![dict exists $by_net $name ratio] || [dict get $by_net $name ratio] < $ratio} {
+                dict set by_net $name ratio $ratio
+            }
         }
     }
     set after_driver 0
     set before_loads 0
+    set upsized {}
     set cluster [ord::microns_to_dbu $::electrical_cluster_um]
     dict for {name item} $by_net {
         set net [$block findNet $name]
         set driver [electrical_driver $net]
         if {[dict exists $item driver]} {
-            lassign [electrical_point $driver] x y
-            set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-            lappend loads {*}[lmap bterm [$net getBTerms] {if {[$bterm getIoType] eq "OUTPUT"} {set bterm} else continue}]
-            electrical_buffer_loads $::electrical_driver_buffer $net $loads $x $y
+            # A stronger cell of the driver's own family, where one drives the net within 85% of the limits
+            # (drive taken as the size in its name), takes far less room than a buffer beside it: the first
+            # trial put 415 BUFx16f beside their drivers, 320 of them among the pass-through's south stages, and
+            # its route stalled near 1,960 violations (build/t3; where they lay was not read).
+            set stronger [electrical_stronger [$driver getInst] [expr {[dict get $item ratio] / 0.85}]]
+            if {$stronger ne ""} {
+                dict set upsized $name [[$driver getInst] getMaster]
+                [$driver getInst] swapMaster $stronger
+                continue
+            }
+            electrical_buffer_driver $net
             incr after_driver
             continue
         }
@@ -171,9 +234,30 @@ proc electrical_repair {corners} {
             incr before_loads
         }
     }
-    puts "eco electrical: [dict size $by_net] nets over a limit; $after_driver buffers beside a driver,\
-        $before_loads before groups of slow loads"
-    return [expr {$after_driver + $before_loads}]
+    # An upsized driver's net keeps its extracted wire, so the timing graph reads it as it is: where a pin of it is
+    # still over a limit (a long M7 run from a south stage of the pass-through kept 47 of them over with SDFHx4 in a
+    # trial session, build/t3), the driver gets its own cell back and a buffer beside it.
+    set still {}
+    foreach corner $corners {
+        foreach item [electrical_violators $corner] {
+            set iterm [electrical_iterm [lindex $item 0]]
+            if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+            if {[dict exists $upsized $name]} {
+                dict set still $name 1
+            }
+        }
+    }
+    foreach name [dict keys $still] {
+        set net [$block findNet $name]
+        [[electrical_driver $net] getInst] swapMaster [dict get $upsized $name]
+        dict unset upsized $name
+        electrical_buffer_driver $net
+        incr after_driver
+    }
+    puts "eco electrical: [dict size $by_net] nets over a limit; [dict size $upsized] drivers upsized,\
+        $after_driver buffers beside a driver, $before_loads before groups of slow loads"
+    return [expr {[dict size $upsized] + $after_driver + $before_loads}]
 }
 
 # Input and output port registers of a clock, as scripts/clock_report.tcl finds them: a data port is an output,
