@@ -29,106 +29,84 @@ the first block after a drop or a receive reset, and every reset synchronizer ha
 plain flops after its asynchronous stages. The partition's RTL and netlist are unchanged
 by them.
 
-The partition is signed off. On 2026-12-23 it was built again from an empty tree (`build`,
-a new machine) by `make THREADS=8 part` with the committed scripts of commit bbca3f8, and its
-whole `signoff` run with `--record` ended `SIGNOFF PASS scfr_part: 29 passed` (the `record`
-item is not applicable in a recording run), with the figures of `runs/signoff.csv` unchanged.
-Its SS and FF timing views now carry the partition's derates on their setup and hold values
-(`runs/closure.rst`, seventh round) and are committed under `views/` (`make views-part`) with
-the abstract, which did not change; the `rebuilt` check of that run found them equal to the
-ones of that build. On 2026-12-24 its stages from the detailed route on were built again on
-the scripts of commit 29e81a9, and its ECO stage again on those of 4d771d1, which wrote the
-same database: its abstract, Liberty views, final netlist and DEF came out the same as that
-build's, byte for byte, and a whole `signoff run --record` on them ended
-`SIGNOFF PASS scfr_part: 29 passed` again, figures unchanged (`runs/closure.rst`, ninth round).
+**Partition: signed off.** Built from an empty tree (`build`) by `make THREADS=8 part` on the
+scripts of commit bbca3f8, and its stages from the detailed route on again on those of
+29e81a9 (ECO on 4d771d1), with the same abstract, Liberty views, netlist and DEF byte for
+byte. `signoff run signoff/scfr_part.toml --record` ended `SIGNOFF PASS scfr_part: 29
+passed`; its figures are in `runs/signoff.csv`. The committed views under `views/` are
+those of that build (sign-off `rebuilt`).
 
-The top is not signed off, and no ECO of its routed layout has ended clean. In the eighth
-round (`runs/closure.rst`, figures from `build/t3`, the make flow at commit 48f28c5 and the
-ECO scripts of the commit after it) the top's detailed route was run again with a rule
-that passes up to 25 router markers to the ECO stage: it repeated the seventh round's trial
-exactly, 2 markers on one net (`net6766`, an M6 short into partition 2's edge), setup
--106.7 ps at SS and hold -20.4 ps (SS) and -25.4 ps (FF) on extracted wires. The worst
-setup paths were the rotation stores' tail clock-gate enables, whose buffer chains doubled
-back along the south band (599 um of wire for a 316 um way); the ECO stage now reorders
-such chains (20 of 326), after which its repair read +2.1 ps of setup and +3.0 ps of hold
-on estimates, with 70 hold buffers. The ECO now reads the route stage's SPEF, since
-extracting in its own session left its router 1.2 million violations and broken nets. Its
-detailed route then ended with 7 and, with the guides of its rerouted nets kept off the
-partitions' edges, 3 markers, all where a net drops from M7 over a partition to M6 at its
-upright edge; `net6766` kept its guides, which stack M4 to M7 inside partition 2. An ECO
-that moves the marked nets' guides out of the partitions below M7 then routed clean (no
-router or antenna violation, 70 hold buffers), but read -4.3 ps of setup at SS and -0.2 ps
-of hold at FF on extracted wires, so the stage failed; with 10 ps of setup and 6 ps of hold kept
-in hand by its repair (commit de1e732) the top's ECO again routed clean and met hold at both
-corners (+12.0 ps SS, +2.1 ps FF), and missed setup at SS by 32.0 ps on the distributor's
-`block_dropped` to the read sequencer's `queue_dropped` paths, where a reordered chain
-leaves a BUFx3 driving its longest hop (the reordering keeps each buffer's size). In the
-ninth round (`runs/closure.rst`) the cause of that miss was read: a rewired net loses its
-extracted parasitics, so the repair timed it as bare pins (2.2 fF against 40 fF extracted).
-The ECO stage now runs in rounds (`flow/eco_rounds.sh`), each starting from the last
-round's routed database and extraction, and orders buffer chains by timed delay. Its
-runs on those scripts end their route with 7 violations at partition 0's east edge; on the
-extracted wires of the last one (commit ef2c450) setup misses by 6.5 ps at SS on one path
-(`compare_partition[1]` to `match_q[57]`; the `block_dropped` paths are mended) and hold
-passes (+12.1 ps SS, +1.9 ps FF). Its second round did not start, because the rounds script
-looked for the error message in the wrong log (fixed after ef2c450).
-The top's `signoff/pending` rows keep the frozen top's figures.
+**Top: routed clean, not signed off.** The top of `build/t3` (stages through the detailed
+route by the make flow at commit 48f28c5, whose scripts for those stages are unchanged
+since; ECO rounds on the scripts of 4d771d1, the second resumed with 39a6f31; finish on
+39a6f31) routed with no router violation after its second ECO round, and its sign-off run
+(`runs/signoff_top_eco2.txt`, figures of the top's rows in `runs/signoff.csv`) passed 21
+checks, among them slack, routing, DRC, LVS, IR, gate-level simulation, bench, power and
+the outline goal. It ended `SIGNOFF FAIL`, for three open checks: `electrical` (1,650 pins
+over the slew limit, 129 over capacitance, mostly the pass-through's long M7 runs),
+`clocks` (port skew 65.7 ps against 45.45 on the west-edge `in_data` registers, and 4
+clock pins at 80.8 ps of slew at TT against 60), and `mutants` (the control draw at 13 of
+20, 14 needed); the other failures were pending rows of the frozen top that nothing held
+any more, now removed. The ECO stage now repairs the first two classes in a later round
+(`flow/eco_electrical.tcl`, `runs/closure.rst`, tenth round); that round had not ended
+when these figures were written.
 
-The layout below is the top placed on the seventh round's floorplan, and beside it the overflow
-left after the global route's 30 congestion iterations:
+![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
 
-![placed top, seventh round: rotation lanes spread over the lower halves of the channels beside partition 2](runs/scfr_top_place_seventh.png)
-
-![global-route overflow after 30 iterations, 12 gcells in the south band under partition 1](runs/scfr_top_congestion_seventh.png)
+![routed partition, lane-0 and lane-1 SRAM columns on the west and east edges](runs/scfr_part_final.png)
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | bench run `workload`, sign-off `bench` at both levels |
-| latency, every symbol | at most 600 cycles | 466 (`workload`), 556 (`overflow`), 560 (`drop_turn`), 347 (`halfrate`) | bench on the RTL of this commit |
-| receive clock 1.1 GHz at SS | setup and hold slack >= 0, extracted, 5% OCV | partition (sign-off, `build`): setup +13.8 ps (SS), hold +12.5 ps (SS), +2.2 ps (FF); top not signed off (frozen top: setup -288.6 ps, hold -134.0 ps at SS, -207.8 ps at FF); `build/t3` (commit 48f28c5): -3.3 ps of setup and +3.7 ps (SS) and -6.2 ps (FF) of hold at global route, -106.7 ps of setup at SS and -20.4 ps (SS) and -25.4 ps (FF) of hold after the detailed route on extracted wires; after the ECO (routed clean, commit de1e732) -32.0 ps of setup at SS and +12.0 ps (SS) and +2.1 ps (FF) of hold, extracted (the ECO before it: -4.3 ps and -0.2 ps at FF) | `runs/closure.rst` |
-| SLVT share | at most 28% of cells | partition 19.9% (`build/s4`); top 2.0% (frozen build) | `scripts/slvt_share.py` |
-| outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), widest channel 12.000 um on the frozen top; partition 21,865 um2 against its goal of 21,866 (sign-off `goals`, `build/s4`); the block's outline is unchanged, 111,509 um2 against 111,510, and its goal was not judged in this round | `make check-floorplan-final`, sign-off `goals` |
-| static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.645% (sign-off, `build/s4`); top: sign-off VDD 1.42%, VSS 1.09% with the new grid put onto the frozen routed top (a database for the drop alone), against 2.25% and 2.35% on the frozen grid | sign-off `ir`, `runs/ir_top_floorplan.rst` |
-| withdrawn SRAM shape | in no netlist | none in the synthesized and final partition netlists (`build/s4`) and the new top's synthesized netlist | `scripts/check_withdrawn.py` |
+| payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | sign-off `bench` at both levels (runs above) |
+| latency, every symbol | at most 600 cycles | 466 (`workload`), 347 to 560 over the bench runs | sign-off `bench` at both levels (runs above) |
+| receive clock 1.1 GHz | setup and hold slack >= 0, extracted, 5% OCV | partition: setup +13.8 ps (SS), hold +2.2 ps (FF); top: setup +11.8 ps (SS), hold +2.9 ps (FF), +11.6 ps (SS) | sign-off `slack`, runs above |
+| flat timing of the whole block | slack >= 0 | functional mode at SS: setup +11.8 ps, hold +10.1 ps (`build/t3` after ECO round 2); the shift mode and the TT and FF corners were not run on it | `make flat-timing` |
+| electrical | no slew or capacitance violation | partition: none; top: 1,650 pins over slew, 129 over capacitance (open) | sign-off `electrical` |
+| clocks | port skew within 5% of the period, clock slew within limit | partition: pass; top: port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against 60 (open) | sign-off `clocks` |
+| SLVT share | at most 28% of cells | partition 19.9% of 79,174; top 3.3% of 24,862 (`build/t3`, finish stage) | `scripts/slvt_share.py`, finish stage |
+| outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), 111,509 um2 against the goal of 111,510; partition 21,865 um2 against 21,866 | sign-off `goals` at both levels |
+| static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.601% VDD, 0.645% VSS; top 1.459% VDD, 1.090% VSS at the bump points | sign-off `ir` (these figures count; the bump model of `make ir-top` is the project's own estimate) |
+| power at the workload | reported | partition 111.7 mW; block 541.6 mW (519.5 mW of it in the macros, partitions and SRAMs, as sign-off counts them) | sign-off `power` |
+| withdrawn SRAM shape | in no netlist | none in the synthesized and final netlists of both levels (`build/t3` top, `build` partition) | `scripts/check_withdrawn.py` |
 | partition size | about 28,000 cells (estimate) | 71,736 synthesized cells, 79,174 placed and routed at FIR_TAPS = 2 | sign-off `size` and `placement` |
-| testbench coverage | 90% of lines and branches | partition 100% and 97.1%, top 100% and 97.8% | sign-off `coverage` (`--only` at the top) |
+| testbench coverage | 90% of lines and branches | partition 100% and 97.1%, top 100% and 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | partition 29 and 16, top 27 of 30 and 13 of 20 (open) | sign-off `mutants` |
-| scan | chains of one clock, at most 1,000 flops, shift at 200 MHz | partition 12 chains of 584 at most; the shift simulation passes through every chain of the fresh partition's final netlist (`build/s4`), and passed through all 56 chains of the frozen top with its partitions | `make scan-sim-part`, `make scan-sim-top` |
+| scan | chains of one clock, at most 1,000 flops, shift at 200 MHz | partition 12 chains of 584 at most, top 56 chains; the shift simulation passes through every chain of the partition's final netlist and passed through all 56 chains of the frozen top | `make scan-sim-part`, `make scan-sim-top` |
 | buffer read latency | the 256x128 shape's | 2 cycles, address sampled to data registered, on every read | `make buffer-latency` |
+
+## Deliverables
+
+`make handoff` writes, for each level, the GDS, the LEF abstract, Liberty views at SS and
+FF, the gate-level netlist, SPEF, the SDC of both modes and a pin table, with a manifest of
+sizes, SHA-256 and the run and commits behind each file (`doc/integration.rst`, Hand-off
+views). The partition's abstract and Liberty views are committed under `views/`; the top's
+follow its sign-off. `doc/integration.rst` is written for the engineer who places the four
+blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top's ECO has not ended clean (`runs/closure.rst`, eighth and ninth rounds): the last
-  run that routed clean in `build/t3` (commit de1e732) met hold and missed setup at SS by
-  32.0 ps on `block_dropped` to `queue_dropped` (the run before it: -4.3 ps setup, -0.2 ps
-  hold at FF); the runs of the ECO rounds (commits 29e81a9 and ef2c450) left 7 router
-  violations at partition 0's east edge, where nets come down from M7 on the first track
-  over the partition, and -6.5 ps of setup at SS on one path; no round has yet started from
-  a previous round's database. The causes lie
-  earlier in the flow and were not changed there: the bands' pass leaves repair buffers in
-  an order that doubles back (`flow/fences.tcl`), and the global route stacks vias inside a
-  partition's edge gcells (`flow/global_route.tcl`); the ECO mends both on the nets it
-  reroutes.
+- The top is not signed off: `electrical`, `clocks` and the control mutants are open
+  (`signoff/pending`, above). The ECO round that repairs the first two was started on
+  commit bc2531c in `build/t3` and had not ended when this README was written; flat timing
+  in the shift mode and at TT and FF, the clock report, `make liberty-vs-flat`, the top's
+  views and `make handoff` wait for the top's final layout.
+- The top's control-mutant bar: the seven survivors change no output under inputs that the
+  specification allows, which simulation over every bench case and 72 random runs of
+  30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
+- The router's own report of the ninth round's first ECO round named 7 markers where the
+  database that it wrote has no shape (`runs/closure.rst`, tenth round); a fresh session
+  routed the same nets clean. The cause inside the router was not found.
 - The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
-  repair, -247.1 ps after them (`runs/closure.rst`, seventh round).
-- The partition's timing views now carry its derates on their setup and hold values
-  (`runs/closure.rst`, seventh round); on the sixth round's development top that brought
-  the views within 10 ps of flat timing on 28 of 48 slack groups at SS and 46 of 48 at FF.
-  Output setup stays 14 ps optimistic at SS (the view is written with an ideal clock slew)
-  and the `cfg_*` inputs' setup up to 62 ps optimistic at SS (scalar checks against the
-  data's slew); the comparison on a routed top (`make liberty-vs-flat`) has not been run.
+  repair, -247.1 ps after them (`runs/closure.rst`, seventh round); the ECO repairs it.
+- The partition's timing views carry its derates; output setup stays 14 ps optimistic at
+  SS and the `cfg_*` inputs' setup up to 62 ps optimistic at SS on the sixth round's
+  development top; `make liberty-vs-flat` has not been run on a routed top.
 - `reset_pulses` fails on the RTL, a listed miss of `tests/run_bench.sh`: after a receive
   reset pulse in an output burst the input buffer's assertion `read_two_cycles` fires, and
   without assertions the last SYMERR read gives 14 against the model's 13, not traced.
 - The interface document does not say what happens to an AXI access whose handshake falls
   on the edge where a configuration reset pulse takes effect; the RTL drops it without a
   response (`runs/model.rst`, Mutants).
-- The top's sign-off, flat timing of the whole block, the comparison of the partition's
-  Liberty views with flat timing and the clock report on a routed top wait for a top that
-  routes.
-- The top's control-mutant bar is open (`signoff/pending`): the seven survivors change no
-  output under inputs that the specification allows, which simulation over every bench case
-  and 72 random runs of 30,000 cycles confirmed, and one needs 65,536 anchor events.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
@@ -170,14 +148,9 @@ latency, the top's IR with the bump model, the four-state reset check, the reset
 structure check and the pin order against `doc/interface.rst`, each with a self-test on a
 bad input. `make eco-part` and `make eco-top` run the ECO stage between routing and the
 finish stage.
-`make help` lists the stage targets. Without further settings the top stops in its
-global route stage, since it misses setup by more than 25 ps there and does not route
-(Open items). The first pass reached its GDS with
-
-    ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=0 ROUTE_REPAIR_ROUNDS=0 \
-    ROUTE_STOP_PS=-500 ROUTE_END_ITER=1 ROUTE_ALLOW_VIOLATIONS=1 make final-top
-
-(see `flow/global_route.tcl` and `flow/detail_route.tcl`). `make views` writes the
+`make help` lists the stage targets. The top's ECO stage runs in rounds
+(`flow/eco_rounds.sh`, up to four, each an OpenROAD session of its own); a run stopped
+between rounds resumes with `ECO_FIRST_ROUND`, which make never sets. `make views` writes the
 partition's abstract and timing views that are committed under `views/`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA,
