@@ -6,8 +6,8 @@ build of 2026-12-24 in ``build`` (its stages from the detailed route on made by 
 on the scripts of commit 29e81a9, its ECO stage again on 4d771d1 with the same database;
 ``runs/closure.rst``, ninth round) and from the whole sign-off run made on it with
 ``signoff run signoff/scfr_part.toml -D build=build --record -j 4``, which ended
-``SIGNOFF PASS scfr_part: 29 passed``. The top is not signed off; its analyses are not made
-(see Open below).
+``SIGNOFF PASS scfr_part: 29 passed``. The top is not signed off; its section gives the
+figures of its first routed layout (see Open below).
 
 The partition, ``scfr_part``
 ----------------------------
@@ -45,8 +45,49 @@ SS in mode ``func`` (``u_lookahead.previous_ratio1[20]`` to ``u_pair0.imag_low_1
 hold +2.2 ps at FF, +13.2 ps at SS (``scan_in[5]`` to a scan input); mode ``shift`` setup
 +2.12 ns at SS.
 
+The top, ``scfr_top`` (not signed off)
+--------------------------------------
+
+From the top of ``build/t3`` after its second ECO round (``runs/closure.rst``, tenth
+round) and the whole sign-off run made on it with ``signoff run signoff/scfr_top.toml -D
+build=build/t3 --record -j 8`` (``runs/signoff_top_eco2.txt``), which ended ``SIGNOFF
+FAIL`` on ``electrical``, ``clocks`` and ``mutants``. These figures describe that layout;
+the round that repairs the open checks changes it.
+
+Static IR (sign-off's ``ir`` check, at the 3,672 VDD and 4,554 VSS points of the bump model
+in ``signoff/scfr_top.bumps.toml``, limit 2.25% per rail):
+
+=====  =======  =======  =============================================================
+rail   drop     mV       worst point
+=====  =======  =======  =============================================================
+VDD    1.459%   10.2     collector SRAM of column 3, lane 1 (467.834, 207.24 um)
+VSS    1.090%   7.63     ``u_part3`` (408.54, 118.353 um)
+=====  =======  =======  =============================================================
+
+Added to the partition's own drop, VDD reaches 2.060% and VSS 1.735%, against 3% in all.
+
+Vt mix of the final netlist (``scripts/slvt_share.py build/t3/scfr_top/final.v``): 24,862
+cells, 13,539 RVT (54.5%), 10,491 LVT (42.2%), 832 SLVT (3.3%). Over the block, with the
+four partitions' final netlists: 341,558 cells, 63,732 SLVT (18.7%).
+
+Power at the workload (sign-off's ``power`` check, the same run and corner as the
+partition's, each partition counted with its own run's 111.7 mW): 541.6 mW in all, of
+which the macros (partitions and SRAMs) 519.5 mW, internal 59.3 mW, switching 10.2 mW,
+clock 9.0 mW and leakage 1.1 mW; 1,910 nJ over the workload's 3,526.9 ns.
+
+Latency and throughput (sign-off's ``bench`` check): the same figures as the partition's,
+466 cycles on ``workload`` and 347 to 560 over the runs, 7,750 symbols per 1,000 cycles.
+
+Gate-level simulation (sign-off's ``gatesim`` check): 24 of 24 items passed, the
+synthesized and the final netlist of the top with the partitions' netlists.
+
+Timing (sign-off's ``slack`` check): setup +11.8 ps at SS (``compare_partition[1]`` to the
+rotation's ``match_q[57]``), hold +2.9 ps at FF and +11.6 ps at SS; mode ``shift`` setup
++2.40 ns at SS. Flat timing of the whole block in the functional mode at SS
+(``make flat-timing``): setup +11.8 ps, hold +10.1 ps.
+
 Open
 ----
 
-- The top has no signed-off layout, so its IR, Vt mix, power and gate-level simulation on a
-  final netlist, and the block's totals (four partitions and the top), are not given here.
+- The top has no signed-off layout: the figures of its section above are those of the
+  layout after ECO round 2, which sign-off did not pass.
