@@ -7,12 +7,15 @@ hard block, ``scfr_top``, with its four partitions (``scfr_part``, instances ``u
 ``u_part3``) and 40 SRAMs inside. It is built on ASAP7 with the memory release that
 withdraws ``fakeram_256x128``.
 
-The design is not signed off yet. The figures below come from the frozen build, which
-took the RTL of commit c058721 (RTL freeze) to GDS at both levels with the flow of commits
-53cb1f2 to dfe7a08 (``BUILD=build/freeze``, recorded in ``runs/backend_first.rst``). The
-top of that build does not route, so its timing, routing and IR figures stand for a
-layout that will change. Every figure that the final build will replace is marked
-*(frozen build)* and is to be filled in from the final build's runs, named the same way.
+The partition is signed off; the top is not. The partition's figures come from its
+signed-off build in ``build`` (*(partition build)*: stages to the route on the scripts of
+commit bbca3f8, from the route on 29e81a9, ECO on 4d771d1), whose whole sign-off run ended
+``SIGNOFF PASS``. The top's come from ``build/t3`` after its second ECO round (*(top
+build)*: stages to the route on the scripts of 48f28c5, ECO rounds on 4d771d1 and
+39a6f31, finish on 39a6f31; ``runs/closure.rst``, tenth round), routed clean, whose
+sign-off run passed timing, routing, DRC, LVS and IR and left ``electrical``, ``clocks``
+and the control mutants open (``runs/signoff_top_eco2.txt``). A later ECO round that
+repairs the open checks changes the top's cells and clock figures.
 
 
 Outline and placement
@@ -26,12 +29,12 @@ item                    value                                            run
 ======================  ===============================================  ==============================================
 block outline           472.056 x 236.22 um, 111,509 um2 (1.998:1)       locked goal; ``make check-floorplan-final`` (frozen build)
 partition outline       103.032 x 212.22 um                              locked goal
-partition origins       x = 12, 127.008, 242.016 and 357.024 um, y = 12  frozen top's final DEF
+partition origins       x = 12, 127.008, 242.016 and 357.024 um, y = 12  top build's final DEF
                         um, all R0
 channels                12.000 um, the widest                            ``make check-floorplan-final`` (frozen build)
-top cells               26,186, 4,029.3 um2                              finish stage (frozen build)
-partition cells         79,174, 10,735.2 um2 each                        finish stage (frozen build)
-cells over all levels   289,753                                          frozen top's sign-off run (frozen build)
+top cells               24,862, 4,057.4 um2                              finish stage (top build)
+partition cells         79,174, 10,735.2 um2 each                        finish stage (partition build)
+cells over all levels   289,837                                          top's sign-off run, ``placement`` (top build)
 ======================  ===============================================  ==============================================
 
 The partitions stand in one row, west to east in rotation order. The collector SRAMs of
@@ -50,9 +53,10 @@ Hand-off views
 view is written in an OpenROAD session of its own corner, from the functional SDC without
 its driving cell. With both corners loaded in one session, the fast view would take the
 slow clock-to-output and hide hold misses at the chip level, and the driving cell would
-add its delay to every arc. NAME below is ``scfr_top`` or ``scfr_part``. In the frozen build, ``out_valid`` leaves the top 1,032.7 ps
+add its delay to every arc. NAME below is ``scfr_top`` or ``scfr_part``. In the frozen build, ``out_valid`` left the top 1,032.7 ps
 after ``rx_clk`` in the slow view and 691.9 ps in the fast one (smallest load), and the
-partition's ``col_valid`` 379.8 ps and 229.3 ps, so each view has its own corner.
+partition's ``col_valid`` 379.8 ps and 229.3 ps, so each view has its own corner. The top's
+views of the final layout are written once it signs off.
 
 =============================================  ==============================================================
 file                                           view
@@ -104,7 +108,7 @@ The partition's abstract and its Liberty views at SS and FF are committed under 
 by ``make views`` from the routed partition with a first line that names the generator. The
 partition's sign-off configuration has one ``[[rebuilt]]`` entry for each, so that every
 sign-off run shows that the committed views are those of the layout it judges. The top's
-views follow once the top is routed and signed off. The partition's abstract obstructs M1
+views follow once the top signs off. The partition's abstract obstructs M1
 to M5 over its whole area and leaves M6 open: the top covers each partition with an M6
 routing obstruction of its own, because the global router takes a block's M6 obstruction as
 blocking M7 too (``runs/closure.rst``, third round). A level that places the partition must
@@ -119,27 +123,28 @@ The samples enter on the west edge, the equalized symbols leave on the east edge
 AXI4-Lite port is on the north edge, and the pass-through enters on the south edge and
 leaves on the north edge. The order and the edges of every pin group, both levels, are
 given in the SCFR interface, section Pin order, and ``make check-pin-order`` holds each
-level's final DEF to them. ``runs/pins_scfr_top.csv`` and ``runs/pins_scfr_part.csv`` list
-every pin of the frozen build.
+level's final DEF to them; it passes on the final DEFs of the top build and the partition
+build. ``runs/pins_scfr_top.csv`` and ``runs/pins_scfr_part.csv`` list every pin of the
+frozen build (``make pin-tables``).
 
-The spans below are those of the frozen build's final DEF (frozen build).
+The spans below are those of the top build's final DEF (``scripts/pin_table.py``; top
+build). Pins are 0.024 um wide on M5 and 0.192 um long on M4.
 
 =========================================  =====  ===============================================
 group                                      edge   span
 =========================================  =====  ===============================================
 ``in_data[0]`` to ``in_valid``             west   y = 94.908 to 140.988 um, 0.192 um pitch, M4
-``rx_clk``, ``rx_rst_n``                   west   y = 94.716 and 94.812 um, M4
-``pt_in[0]`` to ``pt_in[319]``             south  x = 205.308 to 266.556 um, 0.192 um pitch, M5
+``rx_clk``, ``rx_rst_n``                   west   y = 94.812 and 84.924 um, M4
+``pt_in[0]`` to ``pt_in[319]``             south  x = 147.804 to 209.052 um, 0.192 um pitch, M5
 ``pt_out[0]`` to ``pt_out[319]``           north  the x of ``pt_in``, M5
-``out_*``                                  east   y = 122.556 to 156.444 um, M4
-``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``    north  x = 110.556 to 203.292 um, M5
+``out_*``                                  east   y = 224.844 to 232.912 um, M4 and M6
+``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``    north  x = 116.988 to 145.788 um, M5
 ``scan_*``, ``tx_clk``, ``tx_rst_n``       south  x = 12.060 to 440.988 um, M5
 =========================================  =====  ===============================================
 
 The chip should keep the pass-through bus in the same bit order on both sides, because
-the block carries it straight across on M7. The frozen build has no ``out_phase_restart``
-pin yet. It joins the ``out_*`` group, so the east span is to be filled from the final
-build.
+the block carries it straight across on M7. ``out_phase_restart`` is in the ``out_*``
+group at y = 231.084 um.
 
 Every input goes into a flop next to its pin and every output comes from a flop.
 ``s_axi_bready`` and ``s_axi_rready`` are the exception. They also reach the response
@@ -173,26 +178,31 @@ clock        period    source
 
 The chip divides ``cfg_clk`` from ``rx_clk`` and must deliver both to the block's pins
 with their rising edges aligned. The block times every path between them as synchronous,
-within its 30 ps of setup and 10 ps of hold uncertainty, and builds both trees to the same
-register arrival, so any skew between the two pins comes straight off those paths'
-margin. The block's constraints leave no other allowance for it. ``tx_clk`` shares no
+within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
+comes straight off those paths' margin. The block's constraints leave no other allowance
+for it. In the top build the ``cfg_clk`` registers are clocked 54.7 ps (SS) and 60.0 ps
+(FF) before the mean ``rx_clk`` register, and sign-off's ``slack`` check, which times the
+paths between the two clocks with that offset, passes at every corner. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
 200 MHz.
 
 ==================================================  ===================  ===================  ==========================
 figure                                              slow (SS)            fast (FF)            run
 ==================================================  ===================  ===================  ==========================
-``rx_clk``, pin to the top's registers (mean)       735.1 ps             469.9 ps             finish stage (frozen build)
-``cfg_clk``, pin to its registers (mean)            766.7 ps             439.7 ps             finish stage (frozen build)
-``tx_clk``, pin to its registers (mean)             163.8 ps             98.6 ps              finish stage (frozen build)
-``rx_clk`` spread over the top's registers          601.5 to 1,061.3 ps  381.0 to 770.3 ps    ``make clock-report-top`` (frozen build)
-``rx_clk``, partition pin to its registers (view)   258.6 to 316.1 ps    165.7 to 206.0 ps    partition views (frozen build)
+``rx_clk``, pin to the top's registers (mean)       637.6 ps             407.4 ps             top's sign-off run (top build)
+``cfg_clk``, pin to its registers (mean)            582.8 ps             347.4 ps             top's sign-off run (top build)
+``tx_clk``, pin to its registers (mean)             318.8 ps             198.8 ps             top's sign-off run (top build)
+``rx_clk`` spread over the top's registers          546.7 to 767.7 ps    344.4 to 478.2 ps    ``make clock-report-top`` (top build)
+``rx_clk``, partition pin                           295.9 to 306.1 ps    205.9 to 214.5 ps    ``make clock-report-top`` (top build)
+``rx_clk``, partition pin to its registers (view)   258.6 to 316.1 ps    165.7 to 206.0 ps    partition views (partition build)
+``rx_clk``, port registers from the mean            -37.4 to +65.7 ps    -30.4 to +32.5 ps    ``make clock-report-top`` (top build)
 ==================================================  ===================  ===================  ==========================
 
 The skew that the chip may spend between the ``rx_clk`` and ``cfg_clk`` pins is the
-worst slack of the paths between the two clocks, at each corner. It is to be filled from
-the final build's sign-off run, because the frozen top misses hold by 134.0 ps (SS) and
-207.8 ps (FF) on its own scan paths and leaves no such margin.
+worst slack of the paths between the two clocks, at each corner. It has not been read out
+of the top build's timing; the block's worst hold slack over all paths, 2.9 ps at FF,
+bounds it from below. The ``in_data`` registers on the west edge arrive up to 65.7 ps after
+the mean at SS, beyond sign-off's port skew limit of 45.45 ps (open, ``signoff/pending``).
 
 
 Resets
@@ -221,22 +231,23 @@ takes its test enable from ``scan_en``.
 ==========  ===========  =====  ===============  ========================================
 chains      clock        count  flops            run
 ==========  ===========  =====  ===============  ========================================
-0 to 47     ``rx_clk``   48     583 or 584 each  partitions' stitch stage (frozen build)
-48 to 53    ``rx_clk``   6      837 or 838 each  top's stitch stage (frozen build)
-54          ``cfg_clk``  1      157              top's stitch stage (frozen build)
-55          ``tx_clk``   1      640              top's stitch stage (frozen build)
+0 to 47     ``rx_clk``   48     583 or 584 each  partitions' stitch stage (partition build)
+48 to 53    ``rx_clk``   6      841 or 842 each  top's stitch stage (top build)
+54          ``cfg_clk``  1      159              top's stitch stage (top build)
+55          ``tx_clk``   1      642              top's stitch stage (top build)
 ==========  ===========  =====  ===============  ========================================
 
-A shift therefore takes 838 cycles, at 200 MHz 4.19 us. The shift simulation passes
-through all 56 chains of the frozen build (33,825 flops, ``make scan-sim-top``).
+A shift therefore takes 842 cycles, at 200 MHz 4.21 us. The shift simulation passed
+through all 56 chains of the frozen build (33,825 flops, ``make scan-sim-top``); it has
+not been run on the top build.
 
 
 Power
 -----
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, 59 straps each, 1.6 um wide, 8 um
-apart, the two nets interleaved 4 um apart and running north to south over the whole
-height (frozen build, final DEF, ``runs/pins_scfr_top.csv``). The partitions use M1 to M6
+The block's supply pins are ``VDD`` and ``VSS`` on M9, 94 straps each, 1.5 um wide, 5 um
+apart, the two nets interleaved 2.5 um apart and running north to south over the whole
+height (top build, final DEF, ``scripts/pin_table.py``). The partitions use M1 to M6
 with their supply pins on M6, and the top adds M7 straps down to them with M8 and M9
 across the block.
 
@@ -265,23 +276,24 @@ load                            power              basis
 ==============================  =================  ===============================================
 SRAM                            3 mW each          estimate for IR analysis, the locked limits' value
 SRAMs, whole block              120 mW             40 SRAMs
-one partition                   111.8 mW           sign-off power, sustained workload (frozen build)
-whole block                     539.0 mW           sign-off power of the top (frozen build)
+one partition                   111.7 mW           sign-off power, sustained workload (partition build)
+whole block                     541.6 mW           sign-off power of the top (top build)
 ==============================  =================  ===============================================
 
 At the sign-off's power corner (TT, 0.7 V) the whole block draws about 0.77 A from each
-rail (frozen build).
+rail (541.6 mW at 0.7 V; top build).
 
 ========================================  ==============  ==============  ================================================
 analysis                                  VDD             VSS             run
 ========================================  ==============  ==============  ================================================
-partition, at its pins                    at most 0.645%  at most 0.645%  partition's sign-off run (frozen build)
-top, sign-off at the bump points          within 2.25%    2.35%           top's sign-off run (frozen build), open
+partition, at its pins                    0.601%          0.645%          partition's sign-off run (partition build)
+top, sign-off at the bump points          1.459%          1.090%          top's sign-off run (top build)
 top, pad model of ``flow/ir_top.tcl``     0.83%           0.86%           ``make ir-top`` (frozen build)
 ========================================  ==============  ==============  ================================================
 
-The top's figures rest on a layout whose routing has not closed, and on the SRAMs'
-estimate of 3 mW. They are to be filled from the final build.
+Sign-off's figures are the ones that count; the pad model is the project's own estimate
+and was not run on the top build. The top's figures rest on the SRAMs' estimate of 3 mW.
+With the partition's own drop added, VDD reaches 2.060% and VSS 1.735% of the 3%.
 
 
 Vt mix
@@ -293,8 +305,9 @@ clock buffers.
 =============  =====  =====  =====  =====================================
 level          LVT    RVT    SLVT   run
 =============  =====  =====  =====  =====================================
-``scfr_part``  20.5%  59.6%  19.9%  ``make check-slvt`` (frozen build)
-``scfr_top``   38.8%  59.3%  2.0%   ``make check-slvt`` (frozen build)
+``scfr_part``  20.5%  59.6%  19.9%  ``scripts/slvt_share.py`` (partition build)
+``scfr_top``   42.2%  54.5%  3.3%   ``scripts/slvt_share.py`` (top build)
+block          \-     \-     18.7%  both levels, four partitions (341,558 cells)
 =============  =====  =====  =====  =====================================
 
 
@@ -335,19 +348,15 @@ restarts. What the demapper must handle:
 Open items
 ----------
 
-- The top does not route. Its global route leaves about 84,000 overflows over the
-  partitions, so its timing, clock, IR, DRC and LVS figures above stand for a layout that
-  will change (``runs/backend_first.rst``).
-- The frozen top misses setup by 288.6 ps and hold by 134.0 ps (SS) and 207.8 ps (FF),
-  and its ``rx_clk`` registers spread over 460 ps on the routed wires.
-- The partition misses hold by 0.8 ps on one scan input (``signoff/pending``).
-- The top's VSS drop at the bump points is 2.35% against its 2.25%.
+- The top is not signed off: sign-off's ``electrical`` (1,650 pins over the slew limit and
+  129 over capacitance at SS, mostly the pass-through's south stages driving their M7 runs
+  directly), ``clocks`` (port skew 65.7 ps against 45.45 ps, clock slew 80.8 ps at TT
+  against 60 ps on 4 pins) and the control mutants (13 of 20, 14 needed) are open
+  (``signoff/pending``). The ECO round that repairs the first two changes the top's cells.
 - The skew allowance between ``rx_clk`` and ``cfg_clk`` at the pins is not stated yet
   (section Clocks).
-- ``out_phase_restart`` is not in the frozen build. Its pin position, the port
-  registers' figures and the views with it come from the final build.
+- The top's views, its hand-off package and the comparison of the partition's views with
+  flat timing (``make liberty-vs-flat``) wait for the top's sign-off.
 - The flow's SPEF takes the via resistance of the technology LEF, which has none, while
   sign-off's extraction sets its own. The views and the SPEF of the hand-off therefore
   carry slightly less resistance than sign-off times with.
-- The views are not yet committed, so the ``[[rebuilt]]`` entries of section View names
-  in the sign-off configuration are not in place.

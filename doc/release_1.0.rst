@@ -1,0 +1,90 @@
+SCFR release 1.0
+================
+
+Release 1.0 is the hand-off of the SCFR block on ASAP7 with the memory release that
+withdraws ``fakeram_256x128``: the partition ``scfr_part`` (placed four times) and the top
+``scfr_top``. This note says what is delivered, from which commit and build, what the
+sign-off command found at each level, and what stays open.
+
+Commit and builds
+-----------------
+
+The scripts, RTL and documents are those of the commit that carries this note. The views
+and figures come from these builds:
+
+=============  ==============================================================  ==========================================
+level          build                                                           scripts
+=============  ==============================================================  ==========================================
+``scfr_part``  ``build``, from an empty tree, 2026-12-23 and 2026-12-24        bbca3f8 to the route, 29e81a9 from it,
+                                                                               ECO on 4d771d1 (the same database)
+``scfr_top``   ``build/t3``, 2026-12-24, with the partition of ``build``       48f28c5 to the route, ECO rounds 1 and 2 on
+                                                                               4d771d1 (round 2 resumed with 39a6f31),
+                                                                               finish on 39a6f31
+=============  ==============================================================  ==========================================
+
+The make flow's scripts for every stage up to the detailed route are unchanged since
+48f28c5, and ``make`` from an empty ``build`` runs the same stages; the top's ECO stage on
+the present scripts runs a third round, which repairs slew, capacitance and port clock
+skew (``flow/eco_electrical.tcl``).
+
+Sign-off verdicts
+-----------------
+
+``scfr_part``: ``signoff run signoff/scfr_part.toml --record`` ended ``SIGNOFF PASS
+scfr_part: 29 passed``. The release run is given in section Release runs.
+
+``scfr_top``: ``signoff run signoff/scfr_top.toml -D build=build/t3 --record`` on the top
+after ECO round 2 ended ``SIGNOFF FAIL``: 21 checks passed, among them ``slack``,
+``routing``, ``drc``, ``lvs``, ``ir``, ``gatesim``, ``bench``, ``power`` and ``goals``;
+``electrical``, ``clocks`` and ``mutants`` are open (``runs/signoff_top_eco2.txt``).
+
+Release runs
+------------
+
+To be filled from ``signoff run --release`` at each level.
+
+Delivered
+---------
+
+- RTL (``rtl/``), constraints of both modes (``constraints/``), the flow (``flow/``,
+  ``Makefile``) and the sign-off configuration (``signoff/``).
+- The partition's abstract and Liberty views at SS and FF, committed under ``views/`` and
+  compared with the build at every sign-off run (``[[rebuilt]]``).
+- ``make handoff``: GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC and pin table of
+  each level with a manifest (``doc/integration.rst``, Hand-off views). GDS, netlists and
+  SPEF are not committed; the manifest gives each file's SHA-256 and the command that makes
+  it.
+- ``doc/integration.rst`` for the chip's integration, ``doc/interface.rst`` for the ports,
+  registers and pin order, ``runs/handoff.rst`` for the hand-off analyses.
+
+Pending rows
+------------
+
+``signoff/pending`` holds the items that sign-off may find open, each with its reason:
+
+- ``scfr_top:mutants:control``: 13 of 20 control mutants caught, 14 needed. Six survivors
+  change no output under inputs that the specification allows (registers that every receive
+  reset clears or flushes before an output reads them, a write enable that the two-cycle
+  symbol runs never reach idle, an interim anchor always overwritten), and one needs 65,536
+  anchor events, about 8.4 million cycles, against the 730,000 that a mutant run's CPU limit
+  allows.
+- ``scfr_top:electrical``: slew and capacitance on the top after ECO round 2, mostly the
+  pass-through's south stages driving their M7 runs directly.
+- ``scfr_top:clocks``: port skew of the west-edge ``in_data`` registers and the slew of
+  four clock pins far from their last buffer.
+
+Known limits
+------------
+
+- The carried field runs free along each block from samples rounded to 10 bits, so its
+  error grows along the block. Without dispersion at an SNR of 30 dB the bit-exact model's
+  payload EVM grows from 8.5% in the first eighth of the payload to 25.3% in the last
+  (18.14% over the payload), while a floating-point model of the same algorithm on the exact
+  field stays at 6.27% (``runs/model.rst``, EVM and widths).
+- With FIR_TAPS = 2 the FIR cancels only the post-cursor neighbour, and the pre-cursor
+  stays: with neighbour taps of 0.1j on both sides the bit-exact payload EVM is 24.43%
+  noise-free and 26.30% at 30 dB, against 14.56% and 18.76% with three taps, and the
+  bench's ``dispersion`` run counts 1,650 decision errors against 502 (SCFR block
+  specification, section FIR; ``runs/model.rst``).
+- The partition holds about 79,000 cells, about 2.6 times the plan's estimate.
+- ``reset_pulses`` is a listed miss of the bench on the RTL (README, Open items).
