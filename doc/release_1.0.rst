@@ -41,7 +41,15 @@ after ECO round 2 ended ``SIGNOFF FAIL``: 21 checks passed, among them ``slack``
 Release runs
 ------------
 
-To be filled from ``signoff run --release`` at each level.
+``scfr_part``: ``signoff run signoff/scfr_part.toml -j 4 --release`` on the partition build,
+started on commit fe9ed94 (whose partition configuration, limits and pending rows this
+commit keeps), ended ``SIGNOFF PASS scfr_part: 30 passed; not applicable: frozen, antenna,
+levels, faults``, with ``rebuilt`` finding the committed views equal to the build's
+(``runs/signoff_part_release.txt``).
+
+``scfr_top``: the release run waits for the layout of the ECO round that repairs its open
+checks; with ``electrical``, ``clocks`` and the control mutants open it cannot pass a
+release.
 
 Delivered
 ---------
