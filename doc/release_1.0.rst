@@ -42,7 +42,7 @@ Release runs
 ------------
 
 ``scfr_part``: ``signoff run signoff/scfr_part.toml -j 4 --release`` on the partition build,
-started on commit fe9ed94 (whose partition configuration, limits and pending rows this
+started on commit a5d4107 (whose partition configuration, limits and pending rows this
 commit keeps), ended ``SIGNOFF PASS scfr_part: 30 passed; not applicable: frozen, antenna,
 levels, faults``, with ``rebuilt`` finding the committed views equal to the build's
 (``runs/signoff_part_release.txt``).
