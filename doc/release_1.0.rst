@@ -25,7 +25,9 @@ level          build                                                           s
 The make flow's scripts for every stage up to the detailed route are unchanged since
 48f28c5, and ``make`` from an empty ``build`` runs the same stages; the top's ECO stage on
 the present scripts runs a third round, which repairs slew, capacitance and port clock
-skew (``flow/eco_electrical.tcl``).
+skew (``flow/eco_electrical.tcl``). That round's run on ``build/t3`` was stopped by the
+kernel for memory (49.0 GB at 8 threads) in its router's first guide-tile iteration, at 69
+violations, and wrote no database (``runs/closure.rst``, tenth round).
 
 Sign-off verdicts
 -----------------
@@ -47,9 +49,9 @@ commit keeps), ended ``SIGNOFF PASS scfr_part: 30 passed; not applicable: frozen
 levels, faults``, with ``rebuilt`` finding the committed views equal to the build's
 (``runs/signoff_part_release.txt``).
 
-``scfr_top``: the release run waits for the layout of the ECO round that repairs its open
-checks; with ``electrical``, ``clocks`` and the control mutants open it cannot pass a
-release.
+``scfr_top``: not run. With ``electrical``, ``clocks`` and the control mutants open on the
+only routed layout, a release run cannot pass; it waits for the layout of the ECO round
+that repairs the first two. Release 1.0 is therefore not complete at the top.
 
 Delivered
 ---------

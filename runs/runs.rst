@@ -464,6 +464,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 7 (router)
      - 472.056 x 236.22 um
+   * - closure, tenth round
+     - 2026-12-24
+     - 4d771d1 scripts, resumed with 39a6f31 (``build/t3``, 8 threads)
+     - top, ECO round 2 from round 1's database
+     - routed clean, finish stage, sign-off (SIGNOFF FAIL: electrical, clocks, mutants open)
+     - +11.8 ps (SS, sign-off)
+     - 0
+     - +2.9 ps (FF), +11.6 ps (SS), sign-off
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 472.056 x 236.22 um
+   * - closure, tenth round
+     - 2026-12-24
+     - e06f9cb (``build/t3``, 8 threads)
+     - top, ECO round 3 (electrical repair, 415 buffers beside drivers)
+     - detailed route stopped by hand near 1,960 violations
+     - -26.7 ps (before repair, estimated)
+     - \-
+     - \-
+     - 0
+     - about 1,960 (router)
+     - 472.056 x 236.22 um
+   * - closure, tenth round
+     - 2026-12-24
+     - bc2531c (``build/t3``, 8 threads)
+     - top, ECO round 3 (197 drivers upsized, 218 buffers beside drivers)
+     - detailed route at 69 violations, stopped by the kernel for memory (49.0 GB)
+     - -26.7 ps (before repair, estimated)
+     - \-
+     - \-
+     - 0
+     - 69 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

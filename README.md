@@ -48,8 +48,8 @@ over the slew limit, 129 over capacitance, mostly the pass-through's long M7 run
 clock pins at 80.8 ps of slew at TT against 60), and `mutants` (the control draw at 13 of
 20, 14 needed); the other failures were pending rows of the frozen top that nothing held
 any more, now removed. The ECO stage now repairs the first two classes in a later round
-(`flow/eco_electrical.tcl`, `runs/closure.rst`, tenth round); that round had not ended
-when these figures were written.
+(`flow/eco_electrical.tcl`, `runs/closure.rst`, tenth round); its run was stopped by the
+kernel for memory before its route ended (Open items).
 
 ![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
 
@@ -86,10 +86,13 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 ## Open items
 
 - The top is not signed off: `electrical`, `clocks` and the control mutants are open
-  (`signoff/pending`, above). The ECO round that repairs the first two was started on
-  commit bc2531c in `build/t3` and had not ended when this README was written; flat timing
-  in the shift mode and at TT and FF, the clock report, `make liberty-vs-flat`, the top's
-  views and `make handoff` wait for the top's final layout.
+  (`signoff/pending`, above). The ECO round that repairs the first two (round 3, commit
+  bc2531c, `build/t3`) routed down to 69 violations and was then stopped by the kernel for
+  memory (49.0 GB) in the router's first guide-tile iteration; it wrote no database, and its
+  input (round 2's database and extraction) is kept to resume it with `ECO_FIRST_ROUND=3`.
+  A fresh `make eco-top` on these scripts would meet the same stop at 8 threads. Flat timing
+  in the shift mode and at TT and FF, `make liberty-vs-flat`, the top's views and
+  `make handoff` wait for the top's final layout.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
