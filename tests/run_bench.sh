@@ -22,7 +22,6 @@ all_runs=(workload rx_reset cfg_reset tx_reset pauses overflow drop_turn commit 
 # its stated signature; it then counts as MISS and leaves the status alone. A listed run that passes, or fails in
 # another way, fails the script, so the list is kept true.
 declare -A listed_misses=(
-  [reset_pulses]="Assertion failed.*read_two_cycles"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -41,16 +41,20 @@ module scfr_distributor #(
   end
 
   // BUSY FLAGS
-  // Top side of the partitions' dist_busy ports
+  // Top side of the partitions' dist_busy ports, cleared with the cutter: the partitions
+  // leave reset two edges after the top, so until then their ports still carry the flags
+  // of the stream before the reset.
   logic [3:0] busy;
 
   always_ff @(posedge clk) begin
-    busy <= part_busy;
+    if (!rst_n) begin
+      busy <= 4'd0;
+    end else begin
+      busy <= part_busy;
+    end
   end
 
-  // A partition counts as busy only once it has been sent a block since reset. The flags
-  // are a flop behind the partitions, which leave reset two edges after the top, so after a
-  // short reset pulse they still held the flags from before it and block 0 was dropped.
+  // A partition counts as busy only once it has been sent a block since reset.
   logic [3:0] served;
 
   // BLOCK CUTTER

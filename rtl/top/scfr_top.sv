@@ -252,15 +252,23 @@ module scfr_top (
   assign scan_out[55:48] = 8'd0;
 
   // STATUS EVENTS
-  // Top side of the partitions' sts_* ports
+  // Top side of the partitions' sts_* ports, cleared with the counters: the partitions
+  // leave reset two edges after the counters, so until then their ports still carry the
+  // events of the stream before the reset.
   logic [7:0] symerr_events;
   logic [7:0] sat_events;
   logic [3:0] anchor_events;
 
   always_ff @(posedge rx_clk) begin
-    symerr_events <= sts_symerr;
-    sat_events <= sts_sat;
-    anchor_events <= sts_anchor;
+    if (!counters_rst_n) begin
+      symerr_events <= 8'd0;
+      sat_events <= 8'd0;
+      anchor_events <= 4'd0;
+    end else begin
+      symerr_events <= sts_symerr;
+      sat_events <= sts_sat;
+      anchor_events <= sts_anchor;
+    end
   end
 
   // COLLECTOR

@@ -14,13 +14,19 @@ module scfr_write_control (
 );
 
   // PARTITION OUTPUT REGISTER
-  // Plain flops, since the partition holds col_valid low while it is in reset
+  // Cleared with the column: the partition leaves reset two edges after the column, so
+  // until then its col_valid still carries the stream before the reset.
   logic symbol_valid;
   logic symbol_first;
 
   always_ff @(posedge clk) begin
-    symbol_valid <= col_valid;
-    symbol_first <= col_first;
+    if (!rst_n) begin
+      symbol_valid <= 1'b0;
+      symbol_first <= 1'b0;
+    end else begin
+      symbol_valid <= col_valid;
+      symbol_first <= col_first;
+    end
   end
 
   // SYMBOL POSITION
