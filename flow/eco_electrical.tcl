@@ -1,13 +1,10 @@
-# ELECTRICAL AND PORT CLOCK REPAIR of the ECO stage (sourced by flow/eco.tcl)
+# ELECTRICAL AND PORT CLOCK REPAIR of the top (sourced by flow/global_route.tcl and flow/eco.tcl)
 #
-# The top leaves slew and capacitance repair to the ECO on extracted wires (flow/global_route.tcl). In the top's
-# ECO rounds of build/t3 the second round routed clean and met setup and hold, and sign-off then found 1,650 pins
-# over the slew limit and 129 over capacitance at SS (the pass-through's south stages driving their M7 runs to the
-# north band straight from SDFHx1 outputs, 67.8 fF against 46.1; scan-enable and distributor nets), the input
-# port registers of rx_clk up to 65.7 ps after the clock's mean register arrival (the limit is 5% of the period,
-# 45.45 ps), and four clock pins over the clock slew limit at TT (80.8 ps against 60, on clock nets that run
-# 70 to 105 um from their last buffer). The procedures below mend each class at its cause. They run in a round
-# that starts from a routed database without router markers, where every net's wires are extracted.
+# Slew and capacitance misses (the pass-through's south stages drive their M7 runs to the north band straight from
+# SDFHx1 outputs), input port registers of rx_clk late against the clock's mean register arrival (the limit is 5%
+# of the period, 45.45 ps), and clock pins far from their last buffer (the clock slew limit at TT is 60 ps). The
+# global route stage runs the repair on estimated wires; an ECO round that starts from a routed database without
+# router markers runs it again on extracted wires for what is left.
 
 # Pins over a limit at a corner, read from the checker's report: a list of {pin kind}.
 proc electrical_violators {corner} {

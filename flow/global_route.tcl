@@ -128,6 +128,39 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     estimate_parasitics -global_routing
     report_corners "global route after repair round $round"
 }
+# ELECTRICAL AND PORT CLOCK REPAIR
+# At the top the ECO's repair of slew, capacitance, port clock skew and far clock sinks (flow/eco_electrical.tcl)
+# runs here first, on the global route's wires, so that the detailed router routes its few hundred buffers with
+# everything else instead of an ECO rerouting their nets through a routed top. What the estimate misses is left to
+# the ECO's later rounds on extracted wires.
+if {$design eq "scfr_top"} {
+    source flow/eco_electrical.tcl
+    set electrical_before [electrical_misses $corners rx_clk]
+    puts "global route electrical before: [expr {[llength $electrical_before] ? [join $electrical_before {; }] : {none}}]"
+    if {[llength $electrical_before]} {
+        file delete $out_dir/reports/route_congestion_electrical.rpt
+        global_route -start_incremental
+        electrical_port_skew rx_clk slow
+        electrical_clock_sinks
+        electrical_repair $corners
+        legalize_top
+        global_route -end_incremental -resistance_aware {*}$congestion_options \
+            -congestion_report_file $out_dir/reports/route_congestion_electrical.rpt
+        set overflow 0
+        if {[file exists $out_dir/reports/route_congestion_electrical.rpt]} {
+            set stream [open $out_dir/reports/route_congestion_electrical.rpt]
+            foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+                incr overflow $value
+            }
+            close $stream
+        }
+        puts "global route: $overflow overflows left after the electrical repair"
+        estimate_parasitics -global_routing
+        report_corners "global route after electrical repair"
+        set electrical_after [electrical_misses $corners rx_clk]
+        puts "global route electrical after: [expr {[llength $electrical_after] ? [join $electrical_after {; }] : {none}}]"
+    }
+}
 global_connect
 
 report_paths $out_dir/reports/grt_timing.txt
