@@ -185,8 +185,10 @@ $(2)/stamps/cts.sha: $(2)/place.odb flow/cts.tcl $(if $(3),flow/cts_top.tcl) $(F
 $(2)/cts.odb: $(2)/stamps/cts.sha
 	$$(call openroad,$(1),cts,cts)
 
-# Global route with repair rounds; it stops when setup misses by more than detailed routing recovers.
-$(2)/stamps/grt.sha: $(2)/cts.odb flow/global_route.tcl $(FLOW_BACKEND) constraints/$(1).func.sdc $(3) FORCE
+# Global route with repair rounds; it stops when setup misses by more than detailed routing recovers. The top
+# repairs slew, capacitance and its port clock skew there as well (flow/eco_electrical.tcl).
+$(2)/stamps/grt.sha: $(2)/cts.odb flow/global_route.tcl $(if $(3),flow/eco_electrical.tcl) $(FLOW_BACKEND) \
+		constraints/$(1).func.sdc $(3) FORCE
 	$$(call write_stamp)
 
 $(2)/grt.odb: $(2)/stamps/grt.sha
