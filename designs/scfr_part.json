@@ -67,7 +67,10 @@
       "+test=anchors",
       "+test=extremes",
       "+test=dispersion",
-      "+test=halfrate"
+      "+test=halfrate",
+      "+test=short_resets",
+      "+test=reset_pulses",
+      "+test=pulse_counters"
     ],
     "instance": "dut.u_part0"
   },

@@ -89,7 +89,10 @@
       "+test=anchors",
       "+test=extremes",
       "+test=dispersion",
-      "+test=halfrate"
+      "+test=halfrate",
+      "+test=short_resets",
+      "+test=reset_pulses",
+      "+test=pulse_counters"
     ]
   },
   "spec": "doc/plan.rst",

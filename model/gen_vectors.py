@@ -128,6 +128,8 @@ class Run:
         self.sample_edits = {}  # stream symbol -> (intensity, I, Q), None keeps a value
         self.cycle_goal = CYCLE_GOAL
         self.overload = False  # in_valid may stay high for 32 cycles and more
+        self.random_samples = False  # random intensities and products in place of the channel's
+        self.axi_spacing = OP_SPACING
         self.result = None
 
     # TRAFFIC
@@ -280,6 +282,26 @@ class Run:
             self.read(edge + OP_SPACING * offset, addr)
         return edge + OP_SPACING * len(registers.COUNTERS)
 
+    def quiet_counter_reads(self, reset_edge, addresses):
+        """Counter reads from the first cfg_clk edge after an rx reset pulse at reset_edge,
+        each expected 0: its handshake comes before the first buffer read of the new
+        stream, so no event of that stream can have been counted yet."""
+        segment = [s for s in self.result.segments if s.cleared == reset_edge + 1][0]
+        first_read = min(b.reads[0] for b in segment.blocks if b.reads)
+        edge = block.even_at_least(reset_edge + 1)
+        for addr in addresses:
+            if edge + AXI_HANDSHAKE >= first_read:
+                raise ValueError("%s: read of 0x%03x at %d after the pulse at %d is not taken "
+                                 "before the first read of the new stream at %d"
+                                 % (self.name, addr, edge, reset_edge, first_read))
+            self.read(edge, addr, 0)
+            edge += self.axi_spacing
+        later = [op.edge for op in self.ops
+                 if op.edge > reset_edge and op.opcode >= registers.OP_RX_RESET]
+        if later and min(later) < edge:
+            raise ValueError("%s: the reads after the pulse at %d run into the reset at %d"
+                             % (self.name, reset_edge, min(later)))
+
     # MODEL
 
     def cycles(self):
@@ -289,6 +311,12 @@ class Run:
             symbols[index] = point
         fields = channel.field(symbols, taps=self.taps, noise_sigma=self.noise, rng=self.rng)
         samples = channel.front_end(fields)
+        if self.random_samples:
+            # Half of the intensities below 32, where most ratios saturate
+            samples = [(self.rng.randrange(channel.INTENSITY_MAX + 1) >> self.rng.choice((0, 5)),
+                        self.rng.randrange(channel.PRODUCT_MIN, channel.PRODUCT_MAX + 1),
+                        self.rng.randrange(channel.PRODUCT_MIN, channel.PRODUCT_MAX + 1))
+                       for _ in samples]
         for index, sample in self.sample_edits.items():
             samples[index] = tuple(old if new is None else new
                                    for old, new in zip(samples[index], sample))
@@ -344,7 +372,7 @@ class Run:
             raise ValueError("%s: ops out of edge order" % self.name)
         axi = [op.edge for op in self.ops if op.opcode < registers.OP_RX_RESET]
         for before, after in zip(axi, axi[1:]):
-            if after - before < OP_SPACING:
+            if after - before < self.axi_spacing:
                 raise ValueError("%s: AXI ops at %d and %d too close" % (self.name, before, after))
         window = sum(self.valid[:32])
         for edge in range(32, len(self.valid) + 1):
@@ -753,6 +781,137 @@ def reset_pulses():
                         "the first cycle after each.", RESET_PULSES)
 
 
+# Receive reset pulses between two edges in a stream that raises SYMERR and SATURATE events
+# in most cycles. Each pulse is placed at an edge a after the first word of the section that
+# it ends, or on the ANCHOR event of that section's block 2 (offset None), and its pin falls
+# the given ps after edge a for the given width. Reads issue at even offsets from the first
+# word, so at an even offset the partitions issue a read at edge a + 4, the edge before
+# their first cleared edge, and at an odd offset they do not.
+PULSE_PLAN = (
+    (301, 100, 200),
+    (None, 477, 290),
+    (305, 5, 895),
+    (None, 400, 120),
+    (300, 100, 200),
+    (302, 477, 290),
+    (304, 850, 50),
+    (306, 200, 600),
+)
+PULSE_ANCHOR_BLOCK = 2
+# Edges from the issue of a block's read of buffer word 8 to the edge that loads its
+# sts_anchor pulse, in the RTL. The specification leaves this open, so only the placement
+# of the pulses that carry an ANCHOR event into the clear rests on it.
+ANCHOR_EVENT_DELAY = 5
+PULSE_PAUSE = 16  # idle cycles after word 0 of a section, so that it reads after the counter reads
+QUIET_READ_SPACING = 10  # read op edges that the testbench shows back to back
+AXI_HANDSHAKE = 4  # a read shown at edge e is taken at e + 4
+PULSE_COUNTERS_CYCLE_GOAL = 4000
+
+
+def pulse_counters():
+    run = Run("pulse_counters", 115, "Receive reset pulses between two edges (r = a) in 31-in-32 "
+              "traffic of random intensities and products with THRESH = 0, so that SYMERR and "
+              "SATURATE events arrive in most cycles, and with no anchor in the lead-in of every "
+              "other block (sections A to I of expect.hex). The pins fall at several phases of the "
+              "cycle, given in the reset op's data as the fall after edge a ([15:0]) and the width "
+              "([31:16]) in ps. Four pulses come where the partitions issue a buffer read at edge "
+              "a + 4, the edge before their first cleared edge, and two where partition 2 loads an "
+              "ANCHOR event into sts_anchor at edge a + 4. That placement rests on the RTL's delay "
+              "from the read of buffer word 8 to sts_anchor, which the specification leaves open. "
+              "All four counters are read from the first cfg_clk edge after each pulse, in an "
+              "order that turns from pulse to pulse, and must read 0, since every read is taken "
+              "before the first buffer read of the new stream. Each section but the first pauses "
+              "for %d cycles after its word 0, so that its first block starts after those reads. "
+              "The totals are read after traffic." % PULSE_PAUSE)
+    run.random_samples = True
+    run.noise = 0.0
+    run.axi_spacing = QUIET_READ_SPACING
+    run.cycle_goal = PULSE_COUNTERS_CYCLE_GOAL
+    run.write(0, registers.THRESH, 0)
+    run.write(OP_SPACING, registers.COMMIT, 0)
+    run.idle(2 * OP_SPACING)
+    rng = random.Random(1150)
+    unit = partition.default_block_set(FIR_TAPS).iunit
+    counters = list(registers.COUNTERS)
+    pulses = []  # (edge a, read issue expected at a + 4, anchor block or None)
+
+    def without_anchor(first):
+        """Lead-ins of the even blocks from stream word first on, all on the middle ring."""
+        blocks = (run.stream_words() - first + block.NEW_WORDS - 1) // block.NEW_WORDS
+        for index in range(0, blocks, 2):
+            for n in range(1, partition.LEAD_IN):
+                symbol = 8 * (first + block.NEW_WORDS * index) + n
+                if symbol < 8 * run.stream_words():
+                    run.sample_edits[symbol] = (rng.randrange(4 * unit, (33 * unit + 1) // 2),
+                                                None, None)
+
+    def anchor_read(origin, index):
+        """Model edge of the ANCHOR event of block index of the section from origin (its
+        read of buffer word 8), with the section's traffic carried on at 31 in 32."""
+        accept = [edge for edge in range(origin, len(run.valid)) if run.valid[edge]]
+        edge = len(run.valid)
+        while len(accept) < block.NEW_WORDS * index + block.BLOCK_WORDS:
+            if edge % 32 != 31:
+                accept.append(edge)
+            edge += 1
+        reads = block.schedule_reads(accept, block.NEW_WORDS * index, block.BLOCK_WORDS, origin,
+                                     None)
+        return reads[2 * block.GATE_WORD]
+
+    for offset, fall, width in PULSE_PLAN:
+        origin = len(run.valid)
+        first = run.stream_words()
+        if pulses:
+            run.words(1)
+            run.idle(PULSE_PAUSE)
+        if offset is None:
+            reset_edge = anchor_read(origin, PULSE_ANCHOR_BLOCK) + ANCHOR_EVENT_DELAY - 4
+        else:
+            reset_edge = origin + offset
+        if (reset_edge + block.RESET_TO_FIRST_WORD) % 32 == 31:
+            raise ValueError("pulse_counters: no word at edge %d after the pulse at %d"
+                             % (reset_edge + block.RESET_TO_FIRST_WORD, reset_edge))
+        run.op(reset_edge, registers.OP_RX_RESET, param=0, data=(width << 16) | fall)
+        run.fill_until(reset_edge + 1)
+        without_anchor(first)
+        run.fill_until(reset_edge + block.RESET_TO_FIRST_WORD)  # discarded or cleared
+        pulses.append((reset_edge, (reset_edge - origin) % 2 == 0,
+                       PULSE_ANCHOR_BLOCK if offset is None else None))
+    first = run.stream_words()
+    run.words(1)
+    run.idle(PULSE_PAUSE)
+    run.words(block.NEW_WORDS * 3 + block.LEAD_IN_WORDS - 1)
+    without_anchor(first)
+    run.finish()
+
+    # Placement against the model's read schedule
+    for number, (reset_edge, read_before, anchor_block) in enumerate(pulses):
+        segment = run.result.segments[number]
+        reading = any(reset_edge + 4 in b.reads for b in segment.blocks)
+        if reading != read_before:
+            raise ValueError("pulse_counters: read issue at edge %d is %s, planned %s"
+                             % (reset_edge + 4, reading, read_before))
+        if anchor_block is not None:
+            record = segment.blocks[anchor_block]
+            if (not record.result.anchor_event
+                    or record.reads[2 * block.GATE_WORD] + ANCHOR_EVENT_DELAY != reset_edge + 4):
+                raise ValueError("pulse_counters: the pulse at %d misses the ANCHOR event of "
+                                 "block %d" % (reset_edge, anchor_block))
+
+    # A read taken within a few edges of the clear cannot show an event that leaks through
+    # it, so the read order turns from pulse to pulse, and a pulse on an ANCHOR event never
+    # reads CNT_ANCHOR first.
+    for number, (reset_edge, _, anchor_block) in enumerate(pulses):
+        order = counters[number % 4:] + counters[:number % 4]
+        if anchor_block is not None and order[0] == registers.CNT_ANCHOR:
+            raise ValueError("pulse_counters: pulse %d on an ANCHOR event reads CNT_ANCHOR first"
+                             % number)
+        run.quiet_counter_reads(reset_edge, order)
+    run.ops.sort(key=lambda op: op.edge)
+    run.check()
+    return run
+
+
 def dispersion():
     run = Run("dispersion", 111, "Residual dispersion (neighbour taps 0.1j) with mild noise, "
               "equalized by the committed inverse FIR set (one side only with two taps), "
@@ -778,7 +937,7 @@ def halfrate():
 
 RUNS = {function.__name__: function for function in (
     workload, rx_reset, cfg_reset, tx_reset, pauses, overflow, commit, errors, anchors,
-    extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses)}
+    extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses, pulse_counters)}
 
 
 def main():

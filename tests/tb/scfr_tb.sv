@@ -149,6 +149,7 @@ module scfr_tb;
   string test_name = "";
   real   rx_period_ns = 0.0;
   int    rx_edge = FIRST_EDGE - 1;      // number of the last rising rx_clk edge
+  real   rx_edge_time = 0.0;            // and its time
 
   int    error_count = 0;
   string first_error = "";
@@ -504,6 +505,20 @@ module scfr_tb;
     return int'(op_lines[index][87:64]);
   endfunction
 
+  // An rx pulse between two edges may place its pin's fall after edge a and give its width,
+  // in ps (data [15:0] and [31:16]); 0 keeps the default
+  function automatic real pulse_fall_ns(int index);
+    int picoseconds;
+    picoseconds = int'(op_lines[index][15:0]);
+    return (picoseconds == 0) ? DRIVE_DELAY_NS : real'(picoseconds) / 1000.0;
+  endfunction
+
+  function automatic real pulse_width_ns(int index);
+    int picoseconds;
+    picoseconds = int'(op_lines[index][31:16]);
+    return (picoseconds == 0) ? PULSE_WIDTH_NS : real'(picoseconds) / 1000.0;
+  endfunction
+
   function automatic bit is_axi_op(int index);
     return op_code(index) == OP_WRITE || op_code(index) == OP_READ || op_code(index) == OP_READ_END;
   endfunction
@@ -553,6 +568,12 @@ module scfr_tb;
           end
           if (edge_number < 0) begin
             fail($sformatf("vectors: reset op %0d at edge %0d precedes traffic", i, edge_number));
+          end
+          if (op_lines[i][31:0] != '0 && (op_code(i) != OP_RX_RESET || op_param(i) != 0)) begin
+            fail($sformatf("vectors: reset op %0d places its pin, which only an rx pulse between two edges may", i));
+          end else if (op_lines[i][31:0] != '0 && pulse_fall_ns(i) + pulse_width_ns(i) >= rx_period_ns) begin
+            fail($sformatf("vectors: the pulse of reset op %0d ends %0.3f ns after edge %0d, not before the next edge",
+                           i, pulse_fall_ns(i) + pulse_width_ns(i), edge_number));
           end
         end
         default: begin
@@ -1126,6 +1147,7 @@ module scfr_tb;
       rise = (n - first + 1) * rx_period_ns;
       #(rise - $realtime);
       rx_edge = n;
+      rx_edge_time = $realtime;
       rx_clk = 1'b1;
       cfg_clk = (n % 2 == 0);
       #(rise + rx_period_ns / 2.0 - $realtime);
@@ -1211,10 +1233,16 @@ module scfr_tb;
     end
   endtask
 
-  // Returns 100 ps after a cfg_clk edge; what is driven then is first sampled at shown_edge.
+  // Returns 100 ps after an rx edge; what is driven then is first sampled at shown_edge.
+  // An op reached at an edge itself, as one right after a reset op, can still be shown at
+  // the next cfg_clk edge.
   task automatic wait_drive_slot(input int show_edge, output int shown_edge);
     if (rx_edge < show_edge - 2) begin
       wait_edge(show_edge - 2);
+    end else if (rx_edge < show_edge && $realtime < rx_edge_time + DRIVE_DELAY_NS / 2.0) begin
+      shown_edge = show_edge;
+      #(rx_edge_time + DRIVE_DELAY_NS - $realtime);
+      return;
     end else begin
       @(posedge rx_clk);
       while (rx_edge % 2 != 0) begin
@@ -1464,20 +1492,23 @@ module scfr_tb;
   endtask
 
   // RESET OPS
-  task automatic reset_pulse(input int domain, input int assert_edge, input int cycles);
+  task automatic reset_pulse(input int domain, input int assert_edge, input int cycles, input real fall_ns,
+                             input real width_ns);
     int release_edge;
     release_edge = assert_edge + cycles;
     wait_edge(assert_edge);
-    #(DRIVE_DELAY_NS);
+    #(fall_ns);
     case (domain)
       DOMAIN_RX:  rx_rst_n = 1'b0;
       DOMAIN_CFG: cfg_rst_n = 1'b0;
       default:    tx_rst_n = 1'b0;
     endcase
     if (cycles == 0) begin
-      #(PULSE_WIDTH_NS);
+      #(width_ns);
       if (rx_edge != assert_edge) begin
         fail($sformatf("the rx reset pulse after edge %0d spans edge %0d", assert_edge, rx_edge));
+      end else if (fall_ns != DRIVE_DELAY_NS || width_ns != PULSE_WIDTH_NS) begin
+        note($sformatf("rx reset pin low from %0.3f to %0.3f ns after edge %0d", fall_ns, fall_ns + width_ns, assert_edge));
       end
     end else begin
       wait_edge(release_edge);
@@ -1525,7 +1556,9 @@ module scfr_tb;
             automatic int domain = (code == OP_RX_RESET) ? DOMAIN_RX : (code == OP_CFG_RESET) ? DOMAIN_CFG : DOMAIN_TX;
             automatic int assert_edge = edge_number;
             automatic int cycles = op_param(i);
-            reset_pulse(domain, assert_edge, cycles);
+            automatic real fall_ns = pulse_fall_ns(i);
+            automatic real width_ns = pulse_width_ns(i);
+            reset_pulse(domain, assert_edge, cycles, fall_ns, width_ns);
           join_none
         end
 

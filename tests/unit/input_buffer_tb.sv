@@ -47,6 +47,10 @@ module input_buffer_tb;
   int           reads_checked = 0;
   int           min_latency = 1000;
   int           max_latency = -1;
+  bit           reset_sampled = 1'b0;          // rst_n as the last edge sampled it
+  bit           released = 1'b0;
+  int           discarded[$];                 // issue edges of reads that a reset discarded
+  int           reads_discarded = 0;
 
   typedef struct {
     int          issue_edge;
@@ -68,8 +72,8 @@ module input_buffer_tb;
   endfunction
 
   function automatic void finish_run();
-    $display("SUMMARY %0d reads checked, read latency from %0d to %0d cycles (address sampled to data registered)",
-             reads_checked, min_latency, max_latency);
+    $display("SUMMARY %0d reads checked, read latency from %0d to %0d cycles (address sampled to data registered), %0d reads discarded by resets",
+             reads_checked, min_latency, max_latency, reads_discarded);
     if (error_count == 0 && reads_checked > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -96,8 +100,18 @@ module input_buffer_tb;
 
   // READ MONITOR
   // A read issued at edge c must load read_data at edge c + 2, which the bench samples at edge c + 3.
+  // The read register is judged by the reset that the edge loading it sampled.
   always @(posedge clk) begin
-    if (rst_n && read_valid === 1'b1) begin
+    foreach (discarded[i]) begin
+      if (read_valid === 1'b1 && reset_sampled && discarded[i] + READ_LATENCY == cycle - 1
+          && (pending.size() == 0 || pending[0].issue_edge + READ_LATENCY != cycle - 1)) begin
+        fail($sformatf("the read issued at edge %0d, which the reset discarded, returned at edge %0d", discarded[i], cycle - 1));
+      end
+    end
+    if (released && !reset_sampled && read_valid !== 1'b0) begin
+      fail($sformatf("read_valid is %b after the cleared edge %0d", read_valid, cycle - 1));
+    end
+    if (reset_sampled && read_valid === 1'b1) begin
       if (pending.size() == 0) begin
         fail("read_valid with no read outstanding");
       end else begin
@@ -120,7 +134,7 @@ module input_buffer_tb;
         end
         reads_checked++;
       end
-    end else if (rst_n && read_valid !== 1'b0) begin
+    end else if (reset_sampled && read_valid !== 1'b0) begin
       fail("read_valid is unknown");
     end
     if (pending.size() > 0 && cycle - 1 - pending[0].issue_edge > READ_LATENCY) begin
@@ -128,6 +142,8 @@ module input_buffer_tb;
                      READ_LATENCY, pending[0].slot, pending[0].word, pending[0].issue_edge));
       void'(pending.pop_front());
     end
+    reset_sampled = rst_n;
+    released |= rst_n;
   end
 
   // STIMULUS
@@ -177,6 +193,65 @@ module input_buffer_tb;
       next_cycle();
     end
     set_write(1'b0, 1'b0, 0);
+  endtask
+
+  // Reads of slot 1 every two cycles, the last one issued lead edges before the first edge that
+  // samples rst_n low, which it does at exactly two edges. A read whose read register would
+  // load at a cleared edge is discarded, and so is one issued at a cleared edge. The first
+  // edge after the reset issues a read of a word written before it, since the banks have no
+  // reset, and starts rewriting slot 0.
+  task automatic short_reset(int lead, int first_word);
+    int first_cleared;
+    for (int word = first_word; word < first_word + 16; word += 2) begin
+      set_read(1'b1, 1'b1, word);
+      next_cycle();
+      set_read(1'b0, 1'b0, 0);
+      if (word < first_word + 14) begin
+        next_cycle();
+      end
+    end
+    repeat (lead - 1) begin
+      next_cycle();
+    end
+    first_cleared = cycle + 1;
+    rst_n = 1'b0;
+    while (pending.size() > 0 && pending[pending.size() - 1].issue_edge + READ_LATENCY >= first_cleared) begin
+      discarded.push_back(pending[pending.size() - 1].issue_edge);
+      void'(pending.pop_back());
+      reads_discarded++;
+    end
+    next_cycle();
+    if (lead > 1) begin
+      // issued at the second cleared edge
+      read_issue = 1'b1;
+      read_slot = 1'b1;
+      read_word = 8'(first_word);
+      discarded.push_back(cycle + 1);
+      reads_discarded++;
+    end
+    next_cycle();
+    rst_n = 1'b1;
+    $display("NOTE rst_n low at edges %0d and %0d, the last read before them issued at edge %0d, %0d reads discarded",
+             first_cleared, first_cleared + 1, first_cleared - lead, discarded.size());
+    set_read(1'b1, 1'b1, first_word + 1);
+    set_write(1'b1, 1'b0, 0);
+    next_cycle();
+    set_read(1'b0, 1'b0, 0);
+
+    // Slot 0 rewritten at the full rate while slot 1 is read on, then slot 0 read in order
+    for (int word = 1; word < 128 + 2 * WRITE_TO_READ; word++) begin
+      set_write(word < 128, 1'b0, word & 127);
+      set_read(word % 2 == 1, 1'b1, (first_word + 1 + word) & 255);
+      next_cycle();
+    end
+    set_write(1'b0, 1'b0, 0);
+    drain();
+    for (int word = 0; word < 256; word++) begin
+      set_read(word % 2 == 0, 1'b0, word);
+      next_cycle();
+    end
+    drain();
+    discarded.delete();
   endtask
 
   task automatic drain();
@@ -251,6 +326,11 @@ module input_buffer_tb;
       next_cycle();
     end
     drain();
+
+    // Two-edge resets in mid-read, with the last read issued at the edge before the first
+    // cleared edge and then one edge earlier
+    short_reset(1, 40);
+    short_reset(2, 100);
 
     finish_run();
   end
