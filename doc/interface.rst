@@ -93,8 +93,9 @@ defined in the block specification (sections Arithmetic and Rotation alignment).
 - The lead-in of block 0 never reaches the output.
 - Every block is turned to match the block delivered before it, except the blocks that
   ``out_phase_restart`` marks (section Phase restarts).
-- Output word i of block j needs input words up to 124j + 4 + i. Every output word
-  leaves within 600 cycles of the edge that accepted the last input word it needs. In a
+- Output word i of block j needs input words up to 124j + 4 + i. A word leaves at the
+  rx edge that loads it into the output register. Every output word leaves within 600
+  cycles of the edge that accepted the last input word it needs. In a
   stream without input pauses it also leaves within 600 cycles of the edge that
   accepted the input word holding the stream symbol that its symbol 0 equalizes (the
   same word when c is 0).
@@ -112,10 +113,11 @@ carries the eight symbols of input word 124j + 4 + i in the same order. The bloc
 payload leaves in block symbol order 32 to 1,023, and the 32 lead-in symbols never leave.
 
 The anchor puts the grid at 16 output LSBs a unit, so a transmitted 16-QAM point x
-(components -3, -1, +1 and +3) leaves near 16 x turned by a multiple of 90 degrees, and
-the output decision levels -48, -16, +16 and +48 stand for -3, -1, +1 and +3. Residual
-dispersion that the FIR does not cancel, noise and the drift along a block move the
-values off these points (block specification, section Known weaknesses).
+(components -3, -1, +1 and +3) stands for the output value 16 x turned by a multiple of
+90 degrees, and the output decision levels -48, -16, +16 and +48 stand for -3, -1, +1
+and +3. Residual dispersion that the FIR does not cancel, noise and the drift along a
+block move the output values off these points. The block specification, section Known
+weaknesses, gives the payload EVM and the share of wrong payload decisions that result.
 
 Phase restarts
 ~~~~~~~~~~~~~~
@@ -188,9 +190,11 @@ The slave registers ``awvalid``, ``wvalid``, ``arvalid``, the addresses and the 
 at every ``cfg_clk`` edge, and drives every output from a flop. It accepts a write's
 address and data together. ``bready`` and ``rready`` also reach the BVALID and RVALID
 flops through one gate, because AXI forbids a response that waits for READY. They are the
-only top inputs with logic before their first flop. With a channel idle, and k the
-``cfg_clk`` edge at which its VALIDs are first registered at 1 (both ``awvalid`` and
-``wvalid`` for a write):
+only top inputs with logic before their first flop. A channel is idle from the edge that
+takes its response. Let k be the ``cfg_clk`` edge at which the VALIDs of a transfer on an
+idle channel are first registered at 1 (both ``awvalid`` and ``wvalid`` for a write).
+For VALIDs registered before the edge that takes the previous response, k is that edge.
+The transfer then runs as follows:
 
 =======================  ===================================================  ============================================
 ``cfg_clk`` edge         write channel                                        read channel
@@ -228,7 +232,9 @@ Commit
 ~~~~~~
 
 Let c0 be the ``rx_clk`` edge (also a ``cfg_clk`` rising edge) at which ``awvalid`` and
-``wvalid`` of a COMMIT write are first both seen at 1, with no earlier write outstanding.
+``wvalid`` of a COMMIT write are first both seen at 1, with no earlier write outstanding,
+or, with an earlier write outstanding, the edge that takes its response, if that is
+later.
 The new committed set is used by every block whose first word is accepted at an edge
 t >= c0 + 16, and by no block with t < c0 + 16. The set copied holds the staged values
 of every write whose ``awvalid`` rose before c0. A block keeps its set until its last
@@ -248,8 +254,11 @@ counter       counts per cycle  event
 CNT_SYMERR    0 to 8            a payload symbol more than THRESH from its decision level in I or Q
 CNT_SATURATE  0 to 8            a symbol (n >= 1) whose ratio saturates, lead-in included
 CNT_ANCHOR    0 to 4            a block with no inner-ring or corner-ring candidate
-CNT_DROP      0 or 1            a dropped block
+CNT_DROP      0 or 1            a dropped block, counted within four rx edges of its first word
 ============  ================  ========================================
+
+Apart from DROP, a block raises events only for the symbols that it has read, and it
+reads none before its input word 4 has arrived.
 
 
 Pass-through
@@ -325,11 +334,11 @@ case                                                                  outcome
 a write and a read of one register accepted in the same cycle         The read returns the old value. For a counter that is the count before the clear.
 COMMIT against a block start                                          The c0 + 16 rule decides (section Commit).
 a staged write whose ``awvalid`` rises at or after c0 of a COMMIT     Not part of that commit. It joins the next one.
-a counter read against an increment                                   Either order. The read returns the count at some rx edge between the read handshake and ``rvalid``.
-a counter clear against events in the same rx cycle                   The count after that cycle equals that cycle's events. The clear lands at some rx edge after the write handshake, and events before that edge are cleared.
+a counter read against an increment                                   The read returns the count as it stands before the handshake edge.
+a counter clear against events in the same rx cycle                   The count after that cycle equals that cycle's events. The clear lands within three rx edges of the write handshake, and events before the edge at which it lands are cleared.
 a counter at 2^32 - 1 with more events                                It stays at 2^32 - 1.
-an AXI write or read during a configuration reset                     Not accepted once the ready outputs are 0 (section Resets). A transfer still without its response then is abandoned.
-an AXI access in the first cycle after a configuration reset          Handshake at ``cfg_clk`` edge r + 6, the earliest possible.
+an AXI write or read during a configuration reset                     Not accepted once the ready outputs are 0 (section Resets). A transfer still without its response then is abandoned. A handshake at ``cfg_clk`` edge a+3 has no effect and gets no response.
+an AXI access in the first cycle after a configuration reset          Handshake at ``cfg_clk`` edge r + 6, the earliest possible. After a pulse (r = a), an access shown at edge a+1 has its handshake at a+3 (row above).
 an AXI access during a receive reset                                  Accepted. A counter reads 0, and a clear written then leaves it at 0. A COMMIT follows the c0 + 16 rule for the blocks after the release.
 a configuration reset against a block start                           Blocks with t >= a + 16 use the reset values and blocks with t < a the old set. For a <= t < a + 16 either whole set may be used.
 a configuration reset against a COMMIT                                The reset values win for every block with t >= a + 16.
@@ -355,7 +364,7 @@ port                        dir      width          edge   meaning
 ``dist_valid``              in       1              south  a block word for this partition, four edges after the top accepted it
 ``dist_first``              in       1              south  with ``dist_valid``, word 0 of a block
 ``dist_data``               in       240            south  the input word, as ``in_data``
-``dist_busy``               out      1              south  loaded at edge e with R_p(e) > 56, counted after that edge's read issue and after adding 256 for a first word loaded at e
+``dist_busy``               out      1              south  loaded at edge e with R_p(e) > 56, counted after that edge's read issue, where a block counts from the edge after its first word is loaded
 ``cfg_coef``                in       20 x FIR_TAPS  north  tap k at [20k+9:20k] I and [20k+19:20k+10] Q, s1.8
 ``cfg_iunit``               in       10             north  intensity unit U
 ``cfg_funit``               in       8              north  field unit F in 1/16

@@ -81,12 +81,15 @@ symbols 4i and 4i+1) and buffer word 2i+1 (4i+2 and 4i+3), the earlier symbol in
 partition has received since reset. One write port per bank suffices because the two
 words of one input word always fall in two different banks.
 
-Reads issue on even edges only (the read slots), one word per lane, both lanes together,
-in order and block after block with no gap. The read of buffer word b may issue at edge c
-only if input word b >> 1 was accepted at the top input at an edge t with c >= t + 12. The
-partition's input register loads that word at t + 4, and the read waits at least eight
-edges after that. The macro returns the old word when one address is read and written at one
-edge, and this margin keeps every read clear of its own write.
+Reads issue on even edges only (the read slots, counted from edge 0 of the interface,
+r+5), one word per lane, both lanes together, in order and block after block with no gap.
+A partition alone has its first read slot two edges after the last edge at which it
+samples ``rst_n`` low. The read of buffer word b may issue at edge c only if input word
+b >> 1 was accepted at the top input at an edge t with c >= t + 12, and it issues at the
+first read slot that allows it. The partition's input register loads that word at t + 4,
+and the read waits at least eight edges after that. The macro returns the old word when
+one address is read and written at one edge, and this margin keeps every read clear of
+its own write.
 
 The first read of a block waits longer. It issues only once input word 4 of the block is
 readable too (``scfr_read_control``), so the lead-in and the words that the common gain
@@ -781,18 +784,33 @@ Known weaknesses
 ----------------
 
 The carried field runs free along the whole block, and every ratio comes from samples
-rounded to 10 bits. The rounding errors add up along the block, and the field drifts.
-Without dispersion, at an SNR of 30 dB and FIR_TAPS = 2, the model's payload EVM grows
-along the block as follows (by eighths of the payload, in percent):
+rounded to 10 bits. The rounding errors add up along the block, and the field drifts. On a
+clean channel the rounding of I and D is systematic whenever the intensity unit of the
+channel is not a whole number of LSBs, and the field's amplitude error then grows linearly
+along the block. Without dispersion, with the reset set and FIR_TAPS = 2, the model gives
+this payload EVM and share of wrong payload decisions (nearest grid point after the
+block's best quarter turn), by SNR and by the channel's intensity unit
+(``python3 model/drift_study.py``, 1,000 blocks a case):
 
-==========  ====  ====  ====  ====  ====  ====  ====  ====
-eighth      1     2     3     4     5     6     7     8
-==========  ====  ====  ====  ====  ====  ====  ====  ====
-EVM         8.5   11.1  13.8  16.5  18.9  21.0  23.1  25.3
-==========  ====  ====  ====  ====  ====  ====  ====  ====
+==========  =============  ===============  ===========  =============
+SNR         EVM, 20.3 LSB  wrong, 20.3 LSB  EVM, 20 LSB  wrong, 20 LSB
+==========  =============  ===============  ===========  =============
+noise-free  54%            57%              1.0%         0
+60 dB       45%            49%              6.2%         0
+50 dB       18%            5.2%             15%          1.8%
+40 dB       17%            3.8%             17%          3.3%
+35 dB       17%            3.9%             17%          4.2%
+30 dB       18%            4.3%             18%          4.6%
+==========  =============  ===============  ===========  =============
 
-Over the payload the bit-exact model gives 18.14%. A floating-point model of the same
-algorithm on the same rounded samples drifts in the same way (14.25%), while on the exact
-field it stays at 6.27%. The internal widths are therefore not the cause. We plan a
-decision-directed tracking of the common gain over the payload as the remedy. It is not
-built.
+At 20.3 LSB a unit the drift is largest on a clean channel, where the EVM grows from 14%
+in the first eighth of the payload to 75% in the last. At exactly 20 LSB every intensity
+and product of a clean channel is a whole number, and the drift almost vanishes. At
+20.1 LSB the same run gives 8.5% noise-free and 22% at 60 dB. From 40 dB down the unit
+hardly matters, and each of the three gives 17% to 18%.
+
+A floating-point model of the same algorithm on the same rounded samples drifts in the
+same way (14.25% at 30 dB and 20 LSB, against 18.14% bit-exact in the same run), while on
+the exact field it stays at 6.27% (``python3 model/evm_study.py``). The internal widths are therefore not
+the cause. We plan a decision-directed tracking of the common gain over the payload as the
+remedy. It is not built.

@@ -86,15 +86,31 @@ Pending rows
 Known limits
 ------------
 
-- The carried field runs free along each block from samples rounded to 10 bits, so its
-  error grows along the block. Without dispersion at an SNR of 30 dB the bit-exact model's
-  payload EVM grows from 8.5% in the first eighth of the payload to 25.3% in the last
-  (18.14% over the payload), while a floating-point model of the same algorithm on the exact
-  field stays at 6.27% (``runs/model.rst``, EVM and widths).
+The carried field runs free along each block from samples rounded to 10 bits, so it
+drifts along the block. At 20.3 LSB a unit the drift is largest on a clean channel, where
+the rounding of I and D is systematic and the field's amplitude error grows linearly
+along the block. The bit-exact model's payload EVM and share of wrong payload decisions,
+without dispersion, with the reset set and FIR_TAPS = 2, by SNR and by the channel's
+intensity unit (``python3 model/drift_study.py``, 1,000 blocks a case; SCFR block
+specification, section Known weaknesses):
+
+==========  =============  ===============  ===========  =============
+SNR         EVM, 20.3 LSB  wrong, 20.3 LSB  EVM, 20 LSB  wrong, 20 LSB
+==========  =============  ===============  ===========  =============
+noise-free  54%            57%              1.0%         0
+60 dB       45%            49%              6.2%         0
+50 dB       18%            5.2%             15%          1.8%
+40 dB       17%            3.8%             17%          3.3%
+35 dB       17%            3.9%             17%          4.2%
+30 dB       18%            4.3%             18%          4.6%
+==========  =============  ===============  ===========  =============
+
+The remedy, a decision-directed tracking of the common gain over the payload, is not
+built.
+
 - With FIR_TAPS = 2 the FIR cancels only the post-cursor neighbour, and the pre-cursor
   stays: with neighbour taps of 0.1j on both sides the bit-exact payload EVM is 24.43%
   noise-free and 26.30% at 30 dB, against 14.56% and 18.76% with three taps, and the
   bench's ``dispersion`` run counts 1,650 decision errors against 502 (SCFR block
   specification, section FIR; ``runs/model.rst``).
 - The partition holds about 79,000 cells, about 2.6 times the plan's estimate.
-- ``reset_pulses`` is a listed miss of the bench on the RTL (README, Open items).

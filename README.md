@@ -23,11 +23,28 @@ The specification is `doc/plan.rst`. Ports, registers and the stream at the pins
 
 RTL freeze was declared at commit c058721, with the outline fixed from that RTL's
 synthesis (partition 103.032 x 212.22 um, block 472.056 x 236.22 um, 111,509 um2;
-`doc/plan.rst`, Area and outline). Two review cases were answered after it in the top's
-RTL alone (`doc/design_review.rst`, rows S4 and S5): the output `out_phase_restart` marks
-the first block after a drop or a receive reset, and every reset synchronizer has two
-plain flops after its asynchronous stages. The partition's RTL and netlist are unchanged
-by them.
+`doc/plan.rst`, Area and outline). The top's RTL has changed since then
+(`git log c058721..HEAD -- rtl/top`):
+
+- fc66c3c: every reset synchronizer has two plain flops after its asynchronously cleared
+  pair, so that its output also changes at a clock edge when the reset is asserted
+  (`doc/design_review.rst`, row S5).
+- 692a7d0: the output `out_phase_restart` marks the first block after a drop or a receive
+  reset, whose quarter turn is arbitrary (`doc/design_review.rst`, row S4).
+- aa7d010: each unit of the top and each partition resets from its own kept copy of the
+  receive reset flop, placed with it. From one flop the reset net spanned the block and
+  missed the far clock gates' enable setup by 87 ps after the tree.
+- 81e13fe: the distributor counts a partition as busy only once it has sent it a block
+  since reset. After a short reset pulse its copy of the busy flags still held the flags
+  from before the reset, and block 0 was dropped.
+- d4249d7: the top-side registers of the partitions' status and column
+  outputs (and the distributor's busy flags) are cleared with the unit they feed, so that
+  nothing of the stream before a receive pulse between two edges reaches a unit already
+  out of reset.
+
+The partition's netlist is unchanged by them. Its RTL changed only in an assertion of the
+input buffer with d4249d7, and synthesis ignores assertions. The top's
+layout below (`build/t3`) has every change but d4249d7.
 
 **Partition: signed off.** Built from an empty tree (`build`) by `make THREADS=8 part` on the
 scripts of commit bbca3f8, and its stages from the detailed route on again on those of
@@ -104,12 +121,6 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 - The partition's timing views carry its derates; output setup stays 14 ps optimistic at
   SS and the `cfg_*` inputs' setup up to 62 ps optimistic at SS on the sixth round's
   development top; `make liberty-vs-flat` has not been run on a routed top.
-- `reset_pulses` fails on the RTL, a listed miss of `tests/run_bench.sh`: after a receive
-  reset pulse in an output burst the input buffer's assertion `read_two_cycles` fires, and
-  without assertions the last SYMERR read gives 14 against the model's 13, not traced.
-- The interface document does not say what happens to an AXI access whose handshake falls
-  on the edge where a configuration reset pulse takes effect; the RTL drops it without a
-  response (`runs/model.rst`, Mutants).
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
