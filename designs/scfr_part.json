@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rx_reset",
+      "+test=rx_resets",
       "+test=cfg_reset",
       "+test=tx_reset",
       "+test=pauses",
@@ -67,10 +67,7 @@
       "+test=anchors",
       "+test=extremes",
       "+test=dispersion",
-      "+test=halfrate",
-      "+test=short_resets",
-      "+test=reset_pulses",
-      "+test=pulse_counters"
+      "+test=halfrate"
     ],
     "instance": "dut.u_part0"
   },

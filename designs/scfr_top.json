@@ -79,7 +79,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rx_reset",
+      "+test=rx_resets",
       "+test=cfg_reset",
       "+test=tx_reset",
       "+test=pauses",
@@ -89,10 +89,7 @@
       "+test=anchors",
       "+test=extremes",
       "+test=dispersion",
-      "+test=halfrate",
-      "+test=short_resets",
-      "+test=reset_pulses",
-      "+test=pulse_counters"
+      "+test=halfrate"
     ]
   },
   "spec": "doc/plan.rst",

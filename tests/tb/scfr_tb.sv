@@ -172,6 +172,13 @@ module scfr_tb;
   int            last_input_edge = -1;
   bit            first_symbol_limit = 1'b1;  // no input pauses: the limit also holds from the first symbol
 
+  // PARTS OF A JOINED RUN
+  // parts.hex gives the section that opens each part. Input pauses are then found part by part,
+  // and the first-symbol limit is lifted only in a part that pauses.
+  int            part_firsts[$];      // first section of each part
+  int            part_starts[$];      // edge of each part's first word
+  bit            part_limits[$];      // first-symbol limit held in the part
+
   // MID-RUN RX RESETS
   // Section k of expect.hex holds the words after the k-th rx reset op (section A before the first).
   int rx_reset_edges[$];               // edge a of each op
@@ -255,7 +262,34 @@ module scfr_tb;
     if (rx_resets() == 0) begin
       return "-";
     end
+    if (number >= 26) begin
+      return $sformatf("%c%c", 8'("A") + 8'(number / 26 - 1), 8'("A") + 8'(number % 26));
+    end
     return $sformatf("%c", 8'("A") + 8'(number));
+  endfunction
+
+  function automatic int part_of(int section);
+    int part;
+    part = 0;
+    for (int p = 1; p < part_firsts.size(); p++) begin
+      if (section >= part_firsts[p]) begin
+        part = p;
+      end
+    end
+    return part;
+  endfunction
+
+  function automatic bit first_symbol_held(int section);
+    if (part_firsts.size() == 0) begin
+      return first_symbol_limit;
+    end
+    return part_limits[part_of(section)];
+  endfunction
+
+  function automatic string part_sections(int part);
+    int last;
+    last = (part + 1 < part_firsts.size()) ? part_firsts[part + 1] - 1 : rx_resets();
+    return $sformatf("sections %s to %s", section_name(part_firsts[part]), section_name(last));
   endfunction
 
   function automatic int section_end(int number);
@@ -396,6 +430,7 @@ module scfr_tb;
     string sent_path;
     bit    file_ok;
     int    rx_reset_ops;
+    int    descriptor;
     folder = {"tests/cases/", test_name, "/"};
     ok = 1'b1;
 
@@ -445,6 +480,20 @@ module scfr_tb;
       ok &= file_ok;
       foreach (file_lines[i]) begin
         section_lines.push_back(int'(file_lines[i][31:0]));
+      end
+    end
+    // A run joined from several runs lists its parts in parts.hex
+    descriptor = $fopen({folder, "parts.hex"}, "r");
+    if (descriptor != 0) begin
+      $fclose(descriptor);
+      load_hex({folder, "parts.hex"}, 8, file_ok);
+      ok &= file_ok;
+      foreach (file_lines[i]) begin
+        part_firsts.push_back(int'(file_lines[i][31:0]));
+      end
+      if (file_ok && part_firsts.size() == 0) begin
+        fail($sformatf("%sparts.hex names no part", folder));
+        ok = 1'b0;
       end
     end
     load_hex({folder, "restarts.hex"}, 8, file_ok);
@@ -540,6 +589,11 @@ module scfr_tb;
     int longest_gap;
     int longest_gap_edge;
     int first_valid;
+    int part;
+    int part_gap;
+    int part_first_valid;
+    int part_longest[$];
+    int part_longest_edges[$];
 
     previous_edge = -1000000;
     for (int i = 0; i < op_count; i++) begin
@@ -674,14 +728,39 @@ module scfr_tb;
                      RESET_RELEASE_EDGE + RX_FIRST_WORD_DELAY));
     end
 
+    // Parts of a joined run, each from the first word after the rx reset that opens it
+    for (int p = 0; p < part_firsts.size(); p++) begin
+      if (p == 0 ? part_firsts[p] != 0 : (part_firsts[p] <= part_firsts[p - 1] || part_firsts[p] > rx_resets())) begin
+        fail($sformatf("vectors: parts.hex line %0d names section %0d, which does not follow the part before or is not a section of the run",
+                       p + 1, part_firsts[p]));
+        part_starts.push_back(0);
+      end else begin
+        part_starts.push_back((p == 0) ? 0 : rx_release_edges[part_firsts[p] - 1] + RX_FIRST_WORD_DELAY);
+      end
+      part_limits.push_back(1'b1);
+      part_longest.push_back(0);
+      part_longest_edges.push_back(0);
+    end
+    foreach (part_firsts[p]) begin
+      $display("NOTE vectors: part %0d holds %s and starts at edge %0d", p, part_sections(p), part_starts[p]);
+    end
+
     // Pauses in the input stream stretch the latency of the word that spans them
     longest_gap = 0;
     longest_gap_edge = 0;
     gap = 0;
     first_valid = -1;
+    part = 0;
+    part_gap = 0;
+    part_first_valid = -1;
     for (int c = 0; c < in_cycles; c++) begin
       bit in_rx_reset;
       in_rx_reset = 1'b0;
+      if (part + 1 < part_starts.size() && c == part_starts[part + 1]) begin
+        part++;
+        part_gap = 0;
+        part_first_valid = -1;
+      end
       for (int k = 0; k < rx_resets(); k++) begin
         if (c >= rx_reset_edges[k] && c < rx_release_edges[k] + RX_FIRST_WORD_DELAY) begin
           in_rx_reset = 1'b1;
@@ -700,11 +779,32 @@ module scfr_tb;
         end
         gap = 0;
         last_input_edge = c;
+        if (part_firsts.size() > 0) begin
+          if (part_first_valid >= 0 && part_gap > part_longest[part]) begin
+            part_longest[part] = part_gap;
+            part_longest_edges[part] = c - part_gap;
+          end
+          if (part_first_valid < 0) begin
+            part_first_valid = c;
+          end
+          part_gap = 0;
+        end
       end else if (first_valid >= 0 && !in_rx_reset) begin
         gap++;
       end
+      if (!in_lines[c][240] && part_first_valid >= 0 && !in_rx_reset) begin
+        part_gap++;
+      end
     end
-    if (longest_gap > 1 && test_name != "workload" && test_name != "overflow") begin
+    if (part_firsts.size() > 0) begin
+      foreach (part_firsts[p]) begin
+        if (part_longest[p] > 1 && test_name != "workload" && test_name != "overflow") begin
+          part_limits[p] = 1'b0;
+          $display("NOTE vectors: part %0d (%s): input pause of %0d cycles from edge %0d, so the %0d-cycle limit is applied from each word's completing input edge only in that part",
+                   p, part_sections(p), part_longest[p], part_longest_edges[p], LATENCY_LIMIT);
+        end
+      end
+    end else if (longest_gap > 1 && test_name != "workload" && test_name != "overflow") begin
       first_symbol_limit = 1'b0;
       $display("NOTE vectors: input pause of %0d cycles from edge %0d, so the %0d-cycle limit is applied from each word's completing input edge only",
                longest_gap, longest_gap_edge, LATENCY_LIMIT);
@@ -969,7 +1069,7 @@ module scfr_tb;
       fail($sformatf("word %0d of section %s left at edge %0d, before its completing input edge %0d",
                      index - section_base, section, rx_edge, complete_edge));
     end
-    if (complete_latency > LATENCY_LIMIT || (first_symbol_limit && latency > LATENCY_LIMIT)) begin
+    if (complete_latency > LATENCY_LIMIT || (first_symbol_held(current_section) && latency > LATENCY_LIMIT)) begin
       latency_violations++;
       if (latency_violations == 1) begin
         fail($sformatf("latency %0d cycles from the first symbol and %0d from completion exceeds %0d at word %0d of section %s (input edges %0d and %0d, out edge %0d)",
@@ -1614,6 +1714,12 @@ module scfr_tb;
     $display("FIGURE max_latency_from_complete_cycles %0d", max_complete_latency);
     if (!first_symbol_limit) begin
       $display("NOTE the first-symbol latency is not held to %0d cycles in this run because of input pauses", LATENCY_LIMIT);
+    end
+    foreach (part_firsts[p]) begin
+      if (!part_limits[p]) begin
+        $display("NOTE the first-symbol latency is not held to %0d cycles in part %0d (%s) because of input pauses",
+                 LATENCY_LIMIT, p, part_sections(p));
+      end
     end
     if (test_name != "workload") begin
       return;
