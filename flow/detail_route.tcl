@@ -15,6 +15,17 @@ set end_options {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set end_options [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
+# At the top the router's guide-tile passes, which begin once few violations are left, grew the session from 19 GB
+# to over 48 GB at 8 threads, and the kernel stopped it (build/t4, the 12th and 13th passes at 88 and 45
+# violations). The top's route therefore ends after its twelve optimization passes and hands its markers to the
+# ECO stage, whose route runs at fewer threads (flow/eco.tcl).
+set carry_limit 25
+if {$design eq "scfr_top"} {
+    if {![llength $end_options]} {
+        set end_options [list -droute_end_iter 12]
+    }
+    set carry_limit 200
+}
 # At the top the router's own pin access had not finished after 50 minutes (row patterns of the packed channels),
 # so it takes the access points that pin_access stored in the global route stage.
 if {$design eq "scfr_top"} {
@@ -47,7 +58,6 @@ report_paths $out_dir/reports/route_timing.txt
 # away and routes them again on new guides (flow/eco.tcl, MARKED NETS); it fails unless it ends with none. The
 # top's route in the fence trial ended with 2 markers on one net after 64 passes, where a rerun of the whole stage
 # would have repeated them exactly.
-set carry_limit 25
 if {$violations > 0} {
     if {[info exists ::env(ROUTE_ALLOW_VIOLATIONS)] && $::env(ROUTE_ALLOW_VIOLATIONS)} {
         puts "FIRST PASS: detailed route left $violations violations, kept by ROUTE_ALLOW_VIOLATIONS"

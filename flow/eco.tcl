@@ -712,6 +712,11 @@ proc route_eco {} {
     }
     return [detailed_route_num_drvs]
 }
+# The router's guide-tile passes take about 4 GB a thread at the top (flow/detail_route.tcl), so its ECO routes at
+# four threads at most.
+if {$design eq "scfr_top" && $::env(THREADS) > 4} {
+    set_thread_count 4
+}
 set violations [route_eco]
 puts "eco detailed route: $violations violations"
 # One round for the markers that the ECO's route leaves: their nets get new guides and are routed again.
