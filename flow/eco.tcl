@@ -490,8 +490,13 @@ if {$eco_electrical} {
     set electrical_before [electrical_misses $corners rx_clk]
     puts "eco electrical before: [expr {[llength $electrical_before] ? [join $electrical_before {; }] : {none}}]"
 }
+# The pass-through's south stages get their clock later where the north stages' is late (flow/eco_electrical.tcl).
+set passthrough_late 0
+if {$design eq "scfr_top"} {
+    set passthrough_late [passthrough_clock_balance fast 0]
+}
 if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders] \
-        && ![llength $electrical_before]} {
+        && ![llength $electrical_before] && !$passthrough_late} {
     # The swaps go onto a fresh copy of the routed database, as the route stage (or the last round) wrote it.
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $out_dir/$eco_input.odb
@@ -574,6 +579,11 @@ foreach item $reorders {
 }
 if {[llength $reorders]} {
     report_corners "eco after reordered chains"
+}
+if {$passthrough_late} {
+    passthrough_clock_balance fast
+    report_corners "eco after the pass-through clock"
+    set setup_worst [worst_setup]
 }
 if {[llength $electrical_before]} {
     electrical_port_skew rx_clk slow
