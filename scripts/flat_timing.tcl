@@ -71,6 +71,24 @@ try {
         run "report_checks $label" 0 [list report_checks -path_delay $side -format full_clock_expanded]
     }
 
+    # CLOCK PAIRS
+    # Worst slack of the paths between rx_clk and cfg_clk each way: the skew that the chip may spend between the two
+    # pins, cfg_clk early taking it from rx_clk to cfg_clk setup and cfg_clk to rx_clk hold, late the other two.
+    set pairs {}
+    if {$mode eq "func" && [llength [get_clocks -quiet cfg_clk]] && [llength [get_clocks -quiet rx_clk]]} {
+        foreach {from to} {rx_clk cfg_clk cfg_clk rx_clk} {
+            foreach {side label} {max setup min hold} {
+                set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $paths]} {
+                    stop 2 "no $label path from $from to $to is timed"
+                }
+                lappend pairs [format "clock pair %-7s to %-7s %-5s WNS %8.1f" $from $to $label \
+                    [sta::time_sta_ui [[lindex $paths 0] slack]]]
+            }
+        }
+    }
+
     # HOLD INSIDE THE PARTITIONS
     set inside 0
     set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1]
@@ -88,6 +106,9 @@ try {
     puts "flat timing of $top, mode $mode, corner $corner (ps)"
     dict for {label figures} $results {
         puts [format "%-6s WNS %8.1f  TNS %10.1f" $label {*}$figures]
+    }
+    foreach line $pairs {
+        puts $line
     }
     puts "hold endpoints with negative slack: [llength $ends], of which $inside inside a partition"
     set missed [lmap {label figures} $results {expr {[lindex $figures 0] < 0.0 ? $label : [continue]}}]
