@@ -43,30 +43,28 @@ synthesis (partition 103.032 x 212.22 um, block 472.056 x 236.22 um, 111,509 um2
   out of reset.
 
 The partition's netlist is unchanged by them. Its RTL changed only in an assertion of the
-input buffer with d4249d7, and synthesis ignores assertions. The top's
-layout below (`build/t3`) has every change but d4249d7.
+input buffer with d4249d7, and synthesis ignores assertions.
 
-**Partition: signed off.** Built from an empty tree (`build`) by `make THREADS=8 part` on the
-scripts of commit bbca3f8, and its stages from the detailed route on again on those of
-29e81a9 (ECO on 4d771d1), with the same abstract, Liberty views, netlist and DEF byte for
-byte. `signoff run signoff/scfr_part.toml --record` ended `SIGNOFF PASS scfr_part: 29
-passed`; its figures are in `runs/signoff.csv`. The committed views under `views/` are
-those of that build (sign-off `rebuilt`).
+**Partition: signed off.** Built again from an empty tree (`build`) by `make THREADS=8 part`
+on the RTL of d4249d7, with the same synthesized netlist, ECO figures and views byte for
+byte as before. `signoff run signoff/scfr_part.toml --record` ended `SIGNOFF PASS scfr_part:
+29 passed` (`runs/signoff_part.txt`, commit 9fe5fd8's configuration, with the composite bench
+run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
+(`runs/signoff_part_release.txt`). Its figures are in `runs/signoff.csv`. The committed views
+under `views/` are those of that build (sign-off `rebuilt`).
 
-**Top: routed clean, not signed off.** The top of `build/t3` (stages through the detailed
-route by the make flow at commit 48f28c5, whose scripts for those stages are unchanged
-since; ECO rounds on the scripts of 4d771d1, the second resumed with 39a6f31; finish on
-39a6f31) routed with no router violation after its second ECO round, and its sign-off run
-(`runs/signoff_top_eco2.txt`, figures of the top's rows in `runs/signoff.csv`) passed 21
-checks, among them slack, routing, DRC, LVS, IR, gate-level simulation, bench, power and
-the outline goal. It ended `SIGNOFF FAIL`, for three open checks: `electrical` (1,650 pins
-over the slew limit, 129 over capacitance, mostly the pass-through's long M7 runs),
-`clocks` (port skew 65.7 ps against 45.45 on the west-edge `in_data` registers, and 4
-clock pins at 80.8 ps of slew at TT against 60), and `mutants` (the control draw at 13 of
-20, 14 needed); the other failures were pending rows of the frozen top that nothing held
-any more, now removed. The ECO stage now repairs the first two classes in a later round
-(`flow/eco_electrical.tcl`, `runs/closure.rst`, tenth round); its run was stopped by the
-kernel for memory before its route ended (Open items).
+**Top: laid out anew for d4249d7, not signed off.** The top of d4249d7 is built by the make
+flow into `build/t4` (8 threads): stages through placement and the tree on the scripts of
+b33471f, the global route on 1da1f1d (slew, capacitance and port clock skew repaired there),
+the detailed route on e076584 (45 markers carried to the ECO), and the ECO on 94314e1 (the
+pass-through's south stages clocked later, `runs/closure.rst`, eleventh round). Its ECO,
+finish stage and sign-off were running when this README was written; the top's figures
+below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on
+48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on 39a6f31), whose sign-off run
+(`runs/signoff_top_eco2.txt`) passed 21 checks and ended `SIGNOFF FAIL` on `electrical`
+(1,650 pins over the slew limit, 129 over capacitance), `clocks` (port skew 65.7 ps against
+45.45, clock slew 80.8 ps at TT against 60) and `mutants` (13 of 20 in control, 14 needed).
+That layout no longer exists, because the machine that held it was replaced.
 
 ![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
 
@@ -102,14 +100,12 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top is not signed off: `electrical`, `clocks` and the control mutants are open
-  (`signoff/pending`, above). The ECO round that repairs the first two (round 3, commit
-  bc2531c, `build/t3`) routed down to 69 violations and was then stopped by the kernel for
-  memory (49.0 GB) in the router's first guide-tile iteration; it wrote no database, and its
-  input (round 2's database and extraction) is kept to resume it with `ECO_FIRST_ROUND=3`.
-  A fresh `make eco-top` on these scripts would meet the same stop at 8 threads. Flat timing
-  in the shift mode and at TT and FF, `make liberty-vs-flat`, the top's views and
-  `make handoff` wait for the top's final layout.
+- The top of d4249d7 is not signed off: its ECO, finish stage and sign-off had not ended
+  when this README was written (`build/t4`, above). The router's guide-tile passes grew a
+  top's session to 49 GB at 8 threads, so the top's route stage ends after twelve passes and
+  its ECO routes at four threads (`runs/closure.rst`, eleventh round). Flat timing in every
+  mode and corner, `make liberty-vs-flat`, the top's views and `make handoff` wait for its
+  final layout.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
@@ -124,9 +120,17 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
-- The carried field drifts along a block, so the error-vector magnitude grows from about
-  9% to 25% across the payload at 30 dB SNR (`runs/model.rst`). With FIR_TAPS = 2 the
-  FIR cancels only one neighbour of the dispersion.
+- The carried field drifts along a block. At 20.3 LSB an intensity unit the payload EVM is
+  54% on a clean channel and 18% at 30 dB, with 57% and 4.3% of the payload decisions wrong;
+  at exactly 20 LSB it is 1.0% and 18% (`doc/plan.rst`, Known weaknesses). With
+  FIR_TAPS = 2 the FIR cancels only one neighbour of the dispersion.
+- An AXI handshake at `cfg_clk` edge a+3 of a configuration reset is taken while the
+  registers behind the port are cleared, and gets no response (`doc/interface.rst`,
+  Requests that meet). The requirements allow no transfer into logic in reset.
+- The bench's AXI driver takes one access every 10 rx edges, so the counter reads after a
+  receive pulse fall at a+5 to a+36, and the first of them cannot yet show an event of the
+  old stream. The collector's `col_valid` path from before a pulse shows nothing at the
+  ports (`runs/model.rst`, Receive pulses between two edges).
 - The bench's rotation check judges a turn only where both blocks' edge symbols match in
   22 of 24 places, so under noise an unmarked turn after a drop is caught by the mark
   check against the model alone.
