@@ -15,43 +15,37 @@ and figures come from these builds:
 =============  ==============================================================  ==========================================
 level          build                                                           scripts
 =============  ==============================================================  ==========================================
-``scfr_part``  ``build``, from an empty tree, 2026-12-23 and 2026-12-24        bbca3f8 to the route, 29e81a9 from it,
-                                                                               ECO on 4d771d1 (the same database)
-``scfr_top``   ``build/t3``, 2026-12-24, with the partition of ``build``       48f28c5 to the route, ECO rounds 1 and 2 on
-                                                                               4d771d1 (round 2 resumed with 39a6f31),
-                                                                               finish on 39a6f31
+``scfr_part``  ``build``, from an empty tree, 2026-12-25, RTL of d4249d7       b33471f (the same netlist, ECO figures
+                                                                               and views as the builds before)
+``scfr_top``   ``build/t4``, 2026-12-25, RTL of d4249d7, with the partition    b33471f to the tree, 1da1f1d for the
+               of ``build``                                                    global route, e076584 for the route,
+                                                                               94314e1 for the ECO
 =============  ==============================================================  ==========================================
 
-The make flow's scripts for every stage up to the detailed route are unchanged since
-48f28c5, and ``make`` from an empty ``build`` runs the same stages; the top's ECO stage on
-the present scripts runs a third round, which repairs slew, capacitance and port clock
-skew (``flow/eco_electrical.tcl``). That round's run on ``build/t3`` was stopped by the
-kernel for memory (49.0 GB at 8 threads) in its router's first guide-tile iteration, at 69
-violations, and wrote no database (``runs/closure.rst``, tenth round).
+The top of d4249d7 was in its ECO stage when this note was written; its finish stage and
+sign-off follow (``runs/closure.rst``, eleventh round).
 
 Sign-off verdicts
 -----------------
 
 ``scfr_part``: ``signoff run signoff/scfr_part.toml --record`` ended ``SIGNOFF PASS
-scfr_part: 29 passed``. The release run is given in section Release runs.
+scfr_part: 29 passed`` (``runs/signoff_part.txt``).
 
-``scfr_top``: ``signoff run signoff/scfr_top.toml -D build=build/t3 --record`` on the top
-after ECO round 2 ended ``SIGNOFF FAIL``: 21 checks passed, among them ``slack``,
-``routing``, ``drc``, ``lvs``, ``ir``, ``gatesim``, ``bench``, ``power`` and ``goals``;
-``electrical``, ``clocks`` and ``mutants`` are open (``runs/signoff_top_eco2.txt``).
+``scfr_top``: the top of d4249d7 has no sign-off run yet. The last top signed off in part,
+from the RTL before d4249d7 (``build/t3``, no longer held), ended ``SIGNOFF FAIL`` with 21
+checks passed and ``electrical``, ``clocks`` and ``mutants`` open
+(``runs/signoff_top_eco2.txt``).
 
 Release runs
 ------------
 
-``scfr_part``: ``signoff run signoff/scfr_part.toml -j 4 --release`` on the partition build,
-started on commit a5d4107 (whose partition configuration, limits and pending rows this
-commit keeps), ended ``SIGNOFF PASS scfr_part: 30 passed; not applicable: frozen, antenna,
-levels, faults``, with ``rebuilt`` finding the committed views equal to the build's
+``scfr_part``: ``signoff run signoff/scfr_part.toml -j 4 --release`` on the partition build
+ended ``SIGNOFF PASS scfr_part: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with ``rebuilt`` finding the committed views equal to the build's
 (``runs/signoff_part_release.txt``).
 
-``scfr_top``: not run. With ``electrical``, ``clocks`` and the control mutants open on the
-only routed layout, a release run cannot pass; it waits for the layout of the ECO round
-that repairs the first two. Release 1.0 is therefore not complete at the top.
+``scfr_top``: not run. With the control mutants open a release run cannot pass. Release
+1.0 is therefore not complete at the top.
 
 Delivered
 ---------
@@ -114,3 +108,6 @@ built.
   bench's ``dispersion`` run counts 1,650 decision errors against 502 (SCFR block
   specification, section FIR; ``runs/model.rst``).
 - The partition holds about 79,000 cells, about 2.6 times the plan's estimate.
+- An AXI handshake at ``cfg_clk`` edge a+3 of a configuration reset is taken while the
+  registers behind the port are cleared, and gets no response (SCFR interface, Requests
+  that meet).
