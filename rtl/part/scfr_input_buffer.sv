@@ -144,7 +144,7 @@ module scfr_input_buffer (
   // Data reaches the read register exactly two edges after the address register loads. The
   // look-back stays out of reset: a read issued before a reset is discarded by it.
   read_two_cycles: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    ($past(rst_n, 1) && $past(rst_n, 2)) |-> (read_valid == $past(|read_enable_q, 2)));
+    !($past(rst_n, 1) && $past(rst_n, 2)) || (read_valid == $past(|read_enable_q, 2)));
   select_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(bank_select_q));
 
 endmodule
