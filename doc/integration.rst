@@ -8,15 +8,16 @@ hard block, ``scfr_top``, with its four partitions (``scfr_part``, instances ``u
 withdraws ``fakeram_256x128``.
 
 The partition is signed off; the top is not. The partition's figures come from its
-signed-off build in ``build`` (*(partition build)*: stages to the route on the scripts of
-commit bbca3f8, from the route on 29e81a9, ECO on 4d771d1), whose whole sign-off run ended
-``SIGNOFF PASS``. The top's come from ``build/t3`` after its second ECO round (*(top
-build)*: stages to the route on the scripts of 48f28c5, ECO rounds on 4d771d1 and
-39a6f31, finish on 39a6f31; ``runs/closure.rst``, tenth round), routed clean, whose
+signed-off build in ``build`` (*(partition build)*: built from an empty tree on the RTL of
+d4249d7 and the scripts of b33471f, with the netlist, ECO figures and views of the builds
+before it), whose whole sign-off run ended ``SIGNOFF PASS``. The top's figures, unless a
+row says otherwise, come from ``build/t3`` after its second ECO round (*(top build)*: the
+RTL before d4249d7, stages to the route on the scripts of 48f28c5, ECO rounds on 4d771d1
+and 39a6f31, finish on 39a6f31; ``runs/closure.rst``, tenth round), routed clean, whose
 sign-off run passed timing, routing, DRC, LVS and IR and left ``electrical``, ``clocks``
-and the control mutants open (``runs/signoff_top_eco2.txt``). A later ECO round that
-repairs the open checks changes the top's cells and clock figures.
-
+and the control mutants open (``runs/signoff_top_eco2.txt``). That layout is no longer
+held. The top of d4249d7 is laid out anew in ``build/t4`` (``runs/closure.rst``, eleventh
+round), and its final layout changes the top's cells and clock figures.
 
 Outline and placement
 ---------------------
@@ -180,9 +181,9 @@ The chip divides ``cfg_clk`` from ``rx_clk`` and must deliver both to the block'
 with their rising edges aligned. The block times every path between them as synchronous,
 within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
 comes straight off those paths' margin. The block's constraints leave no other allowance
-for it. In the top build the ``cfg_clk`` registers are clocked 54.7 ps (SS) and 60.0 ps
-(FF) before the mean ``rx_clk`` register, and sign-off's ``slack`` check, which times the
-paths between the two clocks with that offset, passes at every corner. ``tx_clk`` shares no
+for it. In the top of d4249d7 after its detailed route (``build/t4``, route stage database
+and extraction, before the ECO) the ``cfg_clk`` registers are clocked 9.2 ps (SS) and
+40.1 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
 200 MHz.
 
@@ -199,11 +200,21 @@ figure                                              slow (SS)            fast (F
 ==================================================  ===================  ===================  ==========================
 
 The skew that the chip may spend between the ``rx_clk`` and ``cfg_clk`` pins is the
-worst slack of the paths between the two clocks, at each corner. It has not been read out
-of the top build's timing; the block's worst hold slack over all paths, 2.9 ps at FF,
-bounds it from below. The ``in_data`` registers on the west edge arrive up to 65.7 ps after
-the mean at SS, beyond sign-off's port skew limit of 45.45 ps (open, ``signoff/pending``).
+worst slack of the paths between the two clocks. A ``cfg_clk`` edge early at the pin takes
+its skew off the setup of the paths from ``rx_clk`` to ``cfg_clk`` and off the hold of the
+paths back; a late edge takes it off the other two. On the same database:
 
+==============================  ===================  ===================
+allowance                       slow (SS)            fast (FF)
+==============================  ===================  ===================
+``cfg_clk`` early               74.7 ps (hold)       -5.0 ps (hold)
+``cfg_clk`` late                27.2 ps (hold)       33.6 ps (hold)
+==============================  ===================  ===================
+
+Setup leaves 297.4 ps (SS) and 542.4 ps (FF) from ``rx_clk`` to ``cfg_clk`` and 401.9 ps
+and 670.2 ps back, so hold binds each way: ``s_axi_rdata`` loaded from the counters, and
+``committed_thresh`` loaded from the staged set, whose hold at FF the ECO repairs. These
+figures are read again on the final layout of that top.
 
 Resets
 ------

@@ -43,7 +43,7 @@ synthesis (partition 103.032 x 212.22 um, block 472.056 x 236.22 um, 111,509 um2
   out of reset.
 
 The partition's netlist is unchanged by them. Its RTL changed only in an assertion of the
-input buffer with d4249d7, and synthesis ignores assertions.
+input buffer with d4249d7 and 6e279e2, and synthesis ignores assertions.
 
 **Partition: signed off.** Built again from an empty tree (`build`) by `make THREADS=8 part`
 on the RTL of d4249d7, with the same synthesized netlist, ECO figures and views byte for
