@@ -151,9 +151,8 @@ random values, the unit benches, the four-state reset check, the reset structure
 synthesized top, the partition's flow through placement with the flow's own checks, the
 floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
 with the partition's views taken from placement, and then the pin-order self-test.
-From clean clones of commits abf2c83 and 66d3592 on a new machine, with an empty HOME, `.ci/run`
-passed in 24 minutes each; later commits change records, documents and the south pass-through
-stage's fence (`flow/regions.tcl`), which CI does not build.
+From a clean clone of commit 6e279e2 on this machine, with an empty HOME, `.ci/run` passed
+in 33 minutes, beside a running ECO of the top; later commits change documents and records.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
