@@ -18,12 +18,12 @@ level          build                                                           s
 ``scfr_part``  ``build``, from an empty tree, 2026-12-25, RTL of d4249d7       b33471f (the same netlist, ECO figures
                                                                                and views as the builds before)
 ``scfr_top``   ``build/t4``, 2026-12-25, RTL of d4249d7, with the partition    b33471f to the tree, 1da1f1d for the
-               of ``build``                                                    global route, e076584 for the route,
-                                                                               94314e1 for the ECO
+               of ``build``                                                    global route, e076584 for the route
+                                                                               (ECO on 94314e1 stopped)
 =============  ==============================================================  ==========================================
 
-The top of d4249d7 was in its ECO stage when this note was written; its finish stage and
-sign-off follow (``runs/closure.rst``, eleventh round).
+The top of d4249d7 was routed; its ECO stage did not converge and wrote no database, so it
+has no finish stage or sign-off run (``runs/closure.rst``, eleventh round).
 
 Sign-off verdicts
 -----------------
