@@ -59,8 +59,8 @@ b33471f, the global route on 1da1f1d (slew, capacitance and port clock skew repa
 1,403 pins over a limit at SS down to 8), and the detailed route on e076584 (45 markers
 carried to the ECO; setup -156.3 ps at SS and hold -71.8 ps at FF on its extracted wires).
 Its ECO on 94314e1 clocked the pass-through's south stages later and then took 591 hold
-buffers for a hold miss at SS of up to 136.1 ps that was not traced, and its route did not
-converge (about 3,300 violations on M6 and
+buffers for hold misses of up to 136.1 ps on `scan_in[55]` and about 60 ps on `pt_in`,
+which trial sessions of the balance did not show, and its route did not converge (about 3,300 violations on M6 and
 M7 after three passes); it was stopped and wrote no database (`runs/closure.rst`, eleventh
 round). The top's figures below are those of the layout of `build/t3`, built from the RTL
 before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on 39a6f31),
@@ -104,8 +104,8 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 ## Open items
 
 - The top of d4249d7 is not signed off. Its ECO stage did not converge: after the
-  pass-through's clock balance it took 591 hold buffers for a hold miss at SS that was not
-  traced, and the route restarted whole on each pin without an access point
+  pass-through's clock balance it took 591 hold buffers for hold misses that trial
+  sessions did not show, and the route restarted whole on each pin without an access point
   (`runs/closure.rst`, eleventh round). The router's guide-tile passes grew a top's session
   to 49 GB at 8 threads, so the top's route stage ends after twelve passes and its ECO
   routes at four threads. Flat timing in every mode and corner, `make liberty-vs-flat`, the
