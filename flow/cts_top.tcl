@@ -270,9 +270,54 @@ proc repeat_along {source waypoints name master_name {step_um ""}} {
         set share [expr {$piece > 0 ? min(1.0, $left / $piece) : 1.0}]
         set x [expr {$x0 + ($x1 - $x0) * $share}]
         set y [expr {$y0 + ($y1 - $y0) * $share}]
+        lassign [clear_of_macros $x $y] x y
         set net [clock_buffer $master_name ${name}_[expr {$step - 1}] $x $y $net]
     }
     return $net
+}
+
+# A point over a hardened block or SRAM, or in a strip that holds an SRAM pair's tie cells alone, moves up or
+# down to the nearer end of the blocked span at its x (a stacked SRAM pair is one span), where legalization would
+# put a clock cell anyway. The arrivals that the balancing below reads then come from the wire that will be
+# routed, not from short stages over a block that no cell can stand on.
+proc clear_of_macros {x y} {
+    set block [ord::get_db_block]
+    set spans {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[string match sram_strip* [$region getName]]} {
+            lappend boxes {*}[$region getBoundaries]
+        }
+    }
+    foreach box $boxes {
+        if {$x > [um [$box xMin]] && $x < [um [$box xMax]]} {
+            lappend spans [list [um [$box yMin]] [um [$box yMax]]]
+        }
+    }
+    # Spans that touch or overlap are merged.
+    set merged {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span low high
+        if {[llength $merged] && $low <= [lindex $merged end 1] + 0.5} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    foreach span $merged {
+        lassign $span low high
+        if {$y >= $low && $y <= $high} {
+            set to [expr {$y - $low < $high - $y ? $low - 1.0 : $high + 1.0}]
+            puts [format "clock repeater at %.1f %.1f moved to %.1f, clear of a block" $x $y $to]
+            return [list $x $to]
+        }
+    }
+    return [list $x $y]
 }
 
 # A binary tree along a band: from the source point, repeaters to the middle of the points' span, then one
@@ -506,6 +551,32 @@ dict for {inst pins} $srams {
 set rx_taps [concat \
     [band_tree $rx_trunk $rx_root_xy [tap_points [lindex $channels 0]] $south_y 1 clkbuf_south] \
     [band_tree $rx_trunk $rx_root_xy [tap_points [lindex $channels 1]] $north_y 1 clkbuf_north]]
+# A branch runs along its tap's band, then up or down at its group's x. Where the group stands on the other side
+# of the partitions' row from its tap, the branch crosses the row in the upright channel that gives the shorter
+# path, so that its repeaters stand every branch_um all the way: over a partition no cell can stand, and a run
+# across one is a single stage of over 200 um on M7, mostly wire, whose delay hardly scales between the corners
+# while the padding stages that balance it do.
+proc branch_path {tap_xy x y} {
+    lassign $tap_xy tap_x tap_y
+    set bottom [lindex $::channels 0 5]
+    set top [lindex $::channels 1 3]
+    if {!(($tap_y < $bottom && $y > $top) || ($tap_y > $top && $y < $bottom))} {
+        return [list $tap_xy [list $x $tap_y] [list $x $y]]
+    }
+    set best ""
+    foreach channel [lrange $::channels 2 end] {
+        lassign $channel name axis x0 y0 x1 y1
+        set middle [expr {($x0 + $x1) / 2.0}]
+        set length [expr {abs($middle - $tap_x) + abs($y - $tap_y) + abs($x - $middle)}]
+        if {$best eq "" || $length < $best_length} {
+            set best $middle
+            set best_length $length
+        }
+    }
+    puts [format "clock branch from %.1f %.1f to %.1f %.1f crosses the partitions' row at x = %.1f" \
+        $tap_x $tap_y $x $y $best]
+    return [list $tap_xy [list $best $tap_y] [list $best $y] [list $x $y]]
+}
 proc feed_groups {names taps} {
     foreach name $names {
         set x [dict get $::groups $name x]
@@ -523,7 +594,7 @@ proc feed_groups {names taps} {
         if {$best_distance > $::branch_um} {
             lassign $best_xy tap_x tap_y
             regsub -all {[^A-Za-z0-9]+} $name _ suffix
-            set best [repeat_along $best [list $best_xy [list $x $tap_y] [list $x $y]] \
+            set best [repeat_along $best [branch_path $best_xy $x $y] \
                 clkbranch_[string trim $suffix _] $::trunk_master $::branch_um]
         }
         [dict get $::groups $name root] connect $best
@@ -560,8 +631,8 @@ feed_groups $cfg_groups [list [list {*}$cfg_root_xy $cfg_trunk]]
 # PASS-THROUGH CLOCK
 # tx_clk clocks the two pass-through stages, the south one beside pt_in under partition 1 and the north one
 # beside pt_out above it, and the chain and synchronizer of its own domain. Its runs hang on group buffers fed
-# from its root, the north ones by repeaters straight up over partition 1 on M7. Built whole by the tree
-# builder, with the port's net first buffered as one long wire, the south stage was clocked 75 ps after the
+# from its root, the north ones by repeaters up the channel beside partition 1 (branch_path). Built whole by the
+# tree builder, with the port's net first buffered as one long wire, the south stage was clocked 75 ps after the
 # north one at the slow corner, and pt_in's hold (0 ps from the mean arrival) took four buffers a bit.
 lassign [take_loads tx_clk] tx_loads tx_trunk tx_root_xy
 set tx_sorted [sort_loads $tx_loads]
