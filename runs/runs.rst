@@ -497,6 +497,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 69 (router)
      - 472.056 x 236.22 um
+   * - closure, eleventh round
+     - 2026-12-25
+     - b33471f (``build``, empty tree, make flow, 8 threads)
+     - partition of d4249d7, synthesis to abstract, then ``signoff --record`` and ``--release``
+     - SIGNOFF PASS (29 passed; 30 with ``--release``); netlist, ECO figures and views unchanged
+     - +13.8 ps (SS, sign-off)
+     - 0
+     - +12.5 ps (SS), +2.2 ps (FF)
+     - 0
+     - 0
+     - 103.032 x 212.22 um
+   * - closure, eleventh round
+     - 2026-12-25
+     - b33471f to cts, 1da1f1d global route, e076584 route (``build/t4``, 8 threads)
+     - top of d4249d7, detailed route ended after 12 passes
+     - 45 router violations carried to the ECO
+     - -156.3 ps (extracted)
+     - -960.6 ps
+     - -21.6 ps (SS), -71.8 ps (FF)
+     - 0
+     - 45 (router)
+     - 472.056 x 236.22 um
+   * - closure, eleventh round
+     - 2026-12-25
+     - 94314e1 (``build/t4``, 4 threads in its route)
+     - top of d4249d7, ECO (pass-through clock balance, 591 hold buffers)
+     - detailed route did not converge (3,258 violations after its 3rd pass), stopped; no database
+     - \-
+     - \-
+     - \-
+     - \-
+     - about 3,300 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),
