@@ -205,7 +205,7 @@ $(2)/route.odb: $(2)/stamps/route.sha
 # A round that routes clean but misses on its extracted wires hands its database to the next, up to four rounds
 # (flow/eco_rounds.sh); at the top, so does one that leaves pins over their slew or capacitance limits or port
 # registers beyond the clock skew limit (flow/eco_electrical.tcl).
-$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_electrical.tcl $(if $(3),flow/eco_passthrough.tcl) flow/eco_rounds.sh \
+$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_rounds.sh \
 		$(FLOW_BACKEND) constraints/$(1).func.sdc \
 		$(3) FORCE
 	$$(call write_stamp)

@@ -468,6 +468,12 @@ clock's net, and each clock pin drives a BUFx16f root just inside the edge.
   centroid, free registers hang on a BUFx12 a run, and each SRAM's two clock pins on a
   BUFx16f beside its pin edge. Each group is fed from its nearest tap, and the tree builder
   grows only the trees below the group roots.
+- A group farther than 45 um from its tap is fed by repeaters every 45 um. A branch whose
+  group stands across the partitions' row from its tap, as the pass-through's north stage
+  does from the ``tx_clk`` root, climbs the upright channel that gives the shorter path, and
+  no clock repeater stands over a partition, an SRAM or an SRAM's strip: the arrivals that
+  the balancing reads are those of the wire that is routed, and the branch is made of
+  buffer stages that scale between the corners as the padding stages do.
 - A partition's registers count as clocked at its pin's arrival plus the insertion delay
   that its Liberty view states (midway between ``min_clock_tree_path`` and
   ``max_clock_tree_path``). That sets the target at the slow corner, and BUFx4 stages at

@@ -484,20 +484,14 @@ set summary $out_dir/reports/eco_summary.txt
 # At the top, a round that starts from a routed database without router markers (a later round, where every
 # net's wires are extracted) mends slew, capacitance, port clock skew and far clock sinks (flow/eco_electrical.tcl).
 source flow/eco_electrical.tcl
-source flow/eco_passthrough.tcl
 set electrical_before {}
 set eco_electrical [expr {$design eq "scfr_top" && $eco_round > 1 && ![llength $marked_nets]}]
 if {$eco_electrical} {
     set electrical_before [electrical_misses $corners rx_clk]
     puts "eco electrical before: [expr {[llength $electrical_before] ? [join $electrical_before {; }] : {none}}]"
 }
-# The pass-through's south stages get their clock later where the north stages' is late (flow/eco_passthrough.tcl).
-set passthrough_late 0
-if {$design eq "scfr_top"} {
-    set passthrough_late [passthrough_clock_balance fast 0]
-}
 if {$setup_worst >= 0.0 && $hold_worst >= $route_floor && ![llength $marked_nets] && ![llength $reorders] \
-        && ![llength $electrical_before] && !$passthrough_late} {
+        && ![llength $electrical_before]} {
     # The swaps go onto a fresh copy of the routed database, as the route stage (or the last round) wrote it.
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $out_dir/$eco_input.odb
@@ -580,11 +574,6 @@ foreach item $reorders {
 }
 if {[llength $reorders]} {
     report_corners "eco after reordered chains"
-}
-if {$passthrough_late} {
-    passthrough_clock_balance fast
-    report_corners "eco after the pass-through clock"
-    set setup_worst [worst_setup]
 }
 if {[llength $electrical_before]} {
     electrical_port_skew rx_clk slow

@@ -1,3 +1,8 @@
+# NOT PART OF THE BUILD. Neither make nor CI reads this file. It ran inside the top's ECO stage (sourced by
+# flow/eco.tcl) at commit 94314e1, on the layout of build/t4, whose tree fed the pass-through's north stages over
+# partition 1. The tree now feeds them up the channel beside that partition (flow/cts_top.tcl, branch_path), and
+# the layout needs no balance. To run it again, check out 94314e1.
+#
 # PASS-THROUGH CLOCK BALANCE
 # The tree builder balances the pass-through's north stages on an estimate of their feed over partition 1, whose
 # routed M7 run is far slower: 151 ps at FF in one stage, which clocked the north stages 120 ps after the south
