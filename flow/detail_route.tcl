@@ -15,8 +15,9 @@ set end_options {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set end_options [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-# At the top the router's first guide-tile pass, the 13th (iteration 12), which begins once few violations are
-# left, grew the session from 19 GB to over 48 GB at 8 threads, and the kernel stopped it (build/t4 and build/t5).
+# At the top the router's guide-tile passes, which begin at iteration 12 once few violations are left, grew the
+# session from 19 GB to over 48 GB at 8 threads, and the kernel stopped it (build/t4 in iteration 13, build/t5 in
+# iteration 12).
 # The top's route therefore ends after its twelve optimization passes (iterations 0 to 11) and hands its markers
 # to the ECO stage, whose route runs at fewer threads (flow/eco.tcl).
 set carry_limit 25
