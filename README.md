@@ -54,20 +54,23 @@ run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
 under `views/` are those of that build (sign-off `rebuilt`).
 
 **Top: laid out anew for d4249d7, not signed off.** The top of d4249d7 is built by the make
-flow into `build/t4` (8 threads): stages through placement and the tree on the scripts of
-b33471f, the global route on 1da1f1d (slew, capacitance and port clock skew repaired there:
-1,403 pins over a limit at SS down to 8), and the detailed route on e076584 (45 markers
-carried to the ECO; setup -156.3 ps at SS and hold -71.8 ps at FF on its extracted wires).
-Its ECO on 94314e1 clocked the pass-through's south stages later and then took 591 hold
-buffers for hold misses of up to 136.1 ps on `scan_in[55]` and about 60 ps on `pt_in`,
-which trial sessions of the balance did not show, and its route did not converge (about 3,300 violations on M6 and
-M7 after three passes); it was stopped and wrote no database (`runs/closure.rst`, eleventh
-round). The top's figures below are those of the layout of `build/t3`, built from the RTL
-before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on 39a6f31),
-whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21 checks and ended `SIGNOFF FAIL`
-on `electrical` (1,650 pins over the slew limit, 129 over capacitance), `clocks` (port skew
-65.7 ps against 45.45, clock slew 80.8 ps at TT against 60) and `mutants` (13 of 20 in
-control, 14 needed). That layout no longer exists, because the machine that held it was replaced.
+flow into `build/t5` (8 threads). Its stages through placement repeat those of the
+eleventh round byte for byte; the tree is that of 4acb6ab, which feeds the pass-through's
+north stages up channel 0-1 instead of over partition 1, the global route that of 1da1f1d
+(0 overflows, 8 pins over slew at SS, setup -21.9 ps), and the detailed route that of
+788d82f (93 markers carried to the ECO; setup -101.2 ps at SS and hold -15.2 ps at FF on its
+extracted wires, every pass-through hold met). Its ECO on 4f01667 (47 chains reordered, 16
+cells resized, 92 hold buffers) was still routing when these records were written
+(`runs/closure.rst`, twelfth round). The top's figures below are those of the layout of
+`build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
+39a6f31, finish on 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21
+checks and ended `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over
+capacitance), `clocks` (port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against
+60) and `mutants` (13 of 20 in control, 14 needed). That layout no longer exists, because
+the machine that held it was replaced. The ECO scripts that the layout of `build/t4` used
+and `build/t5` does not need are kept outside the build in `flow/retired/`: the
+pass-through's clock balance (it ran at 94314e1) and the guide cut-back of marked nets (it
+ran up to f98b287).
 
 ![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
 
@@ -103,13 +106,13 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 is not signed off. Its ECO stage did not converge: after the
-  pass-through's clock balance it took 591 hold buffers for hold misses that trial
-  sessions did not show, and the route restarted whole on each pin without an access point
-  (`runs/closure.rst`, eleventh round). The router's guide-tile passes grew a top's session
-  to 49 GB at 8 threads, so the top's route stage ends after twelve passes and its ECO
-  routes at four threads. Flat timing in every mode and corner, `make liberty-vs-flat`, the
-  top's views and `make handoff` wait for its final layout.
+- The top of d4249d7 is not signed off. In `build/t5` its ECO was still routing when these
+  records were written; its route restarts whole on each pin without an access point
+  (`u_passthrough.north_stage[241]`'s SE once, as in `build/t4`). The router's guide-tile
+  passes grew a top's session to 49 GB at 8 threads, so the top's route stage ends after
+  iteration 11 and its ECO routes at four threads (`runs/closure.rst`, eleventh and twelfth
+  rounds). Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views
+  and `make handoff` wait for its final layout.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
