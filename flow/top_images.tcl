@@ -1,6 +1,7 @@
 # Generates the top's pictures for runs/: runs/scfr_top_bands.png from the placed database (IMAGE=bands; DB=final
 # takes the finished database instead) and runs/scfr_top_congestion.png from the globally routed one
-# (IMAGE=congestion), in the GUI without a display,
+# (IMAGE=congestion), and a clock's routed tree (IMAGE=clock, runs/scfr_top_tx_clock.png), in the GUI without a
+# display,
 # with a stage's environment (KIT, THREADS, PART_DIR as the Makefile sets them):
 #   QT_QPA_PLATFORM=offscreen DESIGN=scfr_top OUT_DIR=build/scfr_top IMAGE=bands PNG=runs/scfr_top_bands.png \
 #       openroad -gui -no_init -no_splash -exit flow/top_images.tcl
@@ -65,8 +66,45 @@ if {$image eq "bands"} {
     gui::dump_heatmap Routing $out_dir/reports/congestion_heatmap.csv
     set options {{Heat Maps/Routing Congestion} true {Nets/Power} false {Nets/Ground} false}
 
+} elseif {$image eq "clock"} {
+
+    # ONE CLOCK'S TREE
+    # The routed wires of every clock net of CLOCK (tx_clk by default) from its pin to the registers, in one colour,
+    # over the other signal nets; supplies and fill hidden. DB names the database, the route stage's by default.
+    read_db $out_dir/[expr {[info exists ::env(DB)] ? $::env(DB) : "route"}].odb
+    set clock [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "tx_clk"}]
+    # The tree's nets, from the pin's net through buffers, inverters and clock gates to the registers
+    set pending [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    set seen {}
+    set count 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        gui::highlight_net [$net getName] 0
+        incr count
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    if {!$count} {
+        error "no net carries $clock"
+    }
+    puts "clock picture: $count nets of $clock"
+    # Other nets are hidden; the highlight draws the tree's wires.
+    set options {{Nets/Signal} false {Nets/Clock} false {Nets/Power} false {Nets/Ground} false \
+        {Instances/Physical/Fill cell} false}
+
 } else {
-    error "IMAGE must be bands or congestion, not $image"
+    error "IMAGE must be bands, congestion or clock, not $image"
 }
 
 # PICTURE

@@ -73,6 +73,8 @@ and `build/t5` does not need are kept outside the build in `flow/retired/`: the
 pass-through's clock balance (it ran at 94314e1) and the guide cut-back of marked nets (it
 ran up to f98b287).
 
+![transmit clock tree of the routed top of d4249d7 (build/t5, route stage): from the pin along the south band, up channel 0-1 and along the north band to the pass-through's north stages; written by flow/top_images.tcl, IMAGE=clock](runs/scfr_top_tx_clock.png)
+
 ![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
 
 ![routed partition, lane-0 and lane-1 SRAM columns on the west and east edges](runs/scfr_part_final.png)
