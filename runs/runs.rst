@@ -530,6 +530,61 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - \-
      - about 3,300 (router)
      - 472.056 x 236.22 um
+   * - closure, twelfth round
+     - 2026-12-25
+     - 4acb6ab tree and global route (``build/t5``, 8 threads)
+     - top of d4249d7, global route with electrical repair
+     - 0 overflows, 8 pins over slew at SS
+     - -21.9 ps (estimated)
+     - -21.9 ps
+     - -7.5 ps (SS), -0.3 ps (FF)
+     - 0
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, twelfth round
+     - 2026-12-25
+     - 4acb6ab (``build/t5``, 8 threads)
+     - top of d4249d7, detailed route
+     - stopped by the kernel for memory (49.0 GB) in iteration 12, 112 violations after iteration 10
+     - \-
+     - \-
+     - \-
+     - 0
+     - 112 (router)
+     - 472.056 x 236.22 um
+   * - closure, twelfth round
+     - 2026-12-25
+     - 788d82f (``build/t5``, 8 threads)
+     - top of d4249d7, detailed route ended after iteration 11
+     - 93 router violations carried to the ECO
+     - -101.2 ps (extracted)
+     - -771.9 ps
+     - -14.5 ps (SS), -15.2 ps (FF)
+     - 0
+     - 93 (router)
+     - 472.056 x 236.22 um
+   * - closure, twelfth round
+     - 2026-12-25
+     - f98b287 and two working trees after it (``build/t5``)
+     - top of d4249d7, ECO (three runs)
+     - router stopped before its first pass on the cut-back guides (DRT-0229)
+     - -58.6 ps (estimated, before repair)
+     - \-
+     - \-
+     - \-
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, twelfth round
+     - 2026-12-25
+     - 4f01667 (``build/t5``, 4 threads in its route)
+     - top of d4249d7, ECO (16 cells resized, 92 hold buffers)
+     - route restarted twice on pins without an access point; still routing at the time of record
+     - +10.8 ps (estimated, after repair)
+     - \-
+     - +6.0 ps (estimated)
+     - \-
+     - 21,666 after the first pass of its third start
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),
