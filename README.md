@@ -62,8 +62,8 @@ north stages up channel 0-1 instead of over partition 1, the global route that o
 extracted wires, every pass-through hold met). Its ECO on 4f01667 (47 chains reordered, 16
 cells resized, 92 hold buffers) was still routing when these records were written: its
 router had started three times, after two scan enable pins in the north band without an
-access point, and had ended its first pass (`runs/closure.rst`, twelfth round). The top's figures below are those of the layout of
-`build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
+access point, and had ended its first pass (`runs/closure.rst`, twelfth round). The top's
+figures below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
 39a6f31, finish on 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21
 checks and ended `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over
 capacitance), `clocks` (port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against
@@ -112,7 +112,9 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 - The top of d4249d7 is not signed off. In `build/t5` its ECO was still routing when these
   records were written; its route restarts whole on each pin without an access point
   (two scan enable pins in the north band, one of them `u_passthrough.north_stage[241]`'s
-  SE as in `build/t4`), about 20 minutes a start at four threads. The router's guide-tile
+  SE as in `build/t4`), about 20 minutes a start at four threads. Both pins have access
+  points on the route stage's database, so the ECO's edits take them away; the stage does
+  not yet list and mend such pins before its route. The router's guide-tile
   passes grew a top's session to 49 GB at 8 threads, so the top's route stage ends after
   iteration 11 and its ECO routes at four threads (`runs/closure.rst`, eleventh and twelfth
   rounds). Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views
