@@ -606,8 +606,22 @@ global_route -end_incremental -resistance_aware -congestion_report_file $out_dir
 # the untouched nets as special wires kept it at 11 GB but crashed the router as it wrote access points back.
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. That net
 # is released, loses its wires, and the router runs again.
+# At the top that stop came back with each start. After this stage's pin_access every signal pin of build/t5 had a
+# preferred access point, yet the router stopped on two scan enable pins in turn (DRT-1231 is raised where a
+# net's old wires reach a pin inside a router tile and none of the pin's access points lies in that tile), and
+# each start cost the 20-minute first pass. Since that pass reroutes the whole level anyway, the top's nets all
+# lose their wires here and keep their guides: the router then starts as the route stage does, from the access
+# points computed below, where no such stop was met.
 set route_options {}
 if {$design eq "scfr_top"} {
+    set wired {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend wired [$net getName]
+        }
+    }
+    destroy_wires $wired
+    puts "eco: [llength $wired] nets lose their wires and keep their guides"
     pin_access
     lappend route_options -no_pin_access
 }
