@@ -24,6 +24,7 @@ KIT := $(BUILD)/kit
 KIT_READY := $(KIT)/release.json
 PART := $(BUILD)/scfr_part
 TOP := $(BUILD)/scfr_top
+TOP_RTL_DIR := $(BUILD)/scfr_top_rtl
 PART_VIEWS := $(PART)/scfr_part.lef $(PART)/scfr_part_slow.lib $(PART)/scfr_part_typical.lib \
               $(PART)/scfr_part_fast.lib
 # The views that the top's stages read: the typical view serves the top's IR analysis alone, so that a stage of the
@@ -33,6 +34,13 @@ PART_STAGE_VIEWS := $(PART)/scfr_part.lef $(PART)/scfr_part_slow.lib $(PART)/scf
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+# The top's layout is built from the RTL of commit d4249d7. The change since to the configuration port's READY
+# (scfr_config, scfr_reset_sync, scfr_top) enters the layout as a functional ECO (flow/eco_functional.tcl), so the
+# layout's synthesis reads those three files as they were at d4249d7, from flow/eco_base/. The synthesis of the
+# RTL itself ($(TOP_RTL_DIR)/synth.v) is what sign-off's equivalence and the netlist checks read.
+TOP_ECO_BASE := flow/eco_base/scfr_config.sv flow/eco_base/scfr_reset_sync.sv flow/eco_base/scfr_top.sv
+TOP_LAYOUT_RTL := $(foreach f,$(TOP_RTL),$(if $(filter $(f),$(addprefix rtl/top/,$(notdir $(TOP_ECO_BASE)))),\
+	flow/eco_base/$(notdir $(f)),$(f)))
 FLOW_COMMON := flow/common.tcl flow/checks.tcl
 FLOW_BACKEND := $(FLOW_COMMON) flow/backend.tcl
 
@@ -98,9 +106,10 @@ $(KIT_READY): $(BUILD)/stamps/kit.sha
 # SYNTHESIS
 # $(1) level, $(2) RTL files, $(3) black boxes
 define synthesize
-@mkdir -p $(BUILD)/$(1)/logs
-DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$(2)" BLACKBOXES="$(3)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
-	$(call timed,$(BUILD)/$(1)/logs/synth.time) $(YOSYS) -q -l $(BUILD)/$(1)/logs/synth.log -c flow/synth.tcl
+@mkdir -p $(or $(4),$(BUILD)/$(1))/logs
+DESIGN=$(1) OUT_DIR=$(or $(4),$(BUILD)/$(1)) RTL_FILES="$(2)" BLACKBOXES="$(3)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	$(call timed,$(or $(4),$(BUILD)/$(1))/logs/synth.time) \
+	$(YOSYS) -q -l $(or $(4),$(BUILD)/$(1))/logs/synth.log -c flow/synth.tcl
 endef
 
 $(PART)/stamps/synth.sha: flow/synth.tcl $(PART_RTL) $(KIT_READY) FORCE
@@ -109,11 +118,17 @@ $(PART)/stamps/synth.sha: flow/synth.tcl $(PART_RTL) $(KIT_READY) FORCE
 $(PART)/synth.v: $(PART)/stamps/synth.sha
 	$(call synthesize,scfr_part,$(PART_RTL),)
 
-$(TOP)/stamps/synth.sha: flow/synth.tcl $(TOP_RTL) $(KIT_READY) FORCE
+$(TOP)/stamps/synth.sha: flow/synth.tcl $(TOP_LAYOUT_RTL) $(KIT_READY) FORCE
 	$(call write_stamp,ABC_DELAY_PS=$(ABC_DELAY_PS) BLACKBOXES=scfr_part)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha
-	$(call synthesize,scfr_top,$(TOP_RTL),scfr_part)
+	$(call synthesize,scfr_top,$(TOP_LAYOUT_RTL),scfr_part)
+
+$(TOP_RTL_DIR)/stamps/synth.sha: flow/synth.tcl $(TOP_RTL) $(KIT_READY) FORCE
+	$(call write_stamp,ABC_DELAY_PS=$(ABC_DELAY_PS) BLACKBOXES=scfr_part)
+
+$(TOP_RTL_DIR)/synth.v: $(TOP_RTL_DIR)/stamps/synth.sha
+	$(call synthesize,scfr_top,$(TOP_RTL),scfr_part,$(TOP_RTL_DIR))
 
 # PHYSICAL STAGES
 # $(1) level, $(2) script under flow/, $(3) log name, $(4) more environment
@@ -207,7 +222,7 @@ $(2)/route.odb: $(2)/stamps/route.sha
 # registers beyond the clock skew limit (flow/eco_electrical.tcl).
 $(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_rounds.sh \
 		$(FLOW_BACKEND) constraints/$(1).func.sdc \
-		$(3) FORCE
+		$(3) $(if $(3),flow/eco_functional.tcl) FORCE
 	$$(call write_stamp)
 
 $(2)/eco.odb: $(2)/stamps/eco.sha
@@ -294,7 +309,7 @@ image-part: $(BUILD)/flow/scfr_part_place.png
 image-top: $(BUILD)/flow/scfr_top_place.png
 
 # CHECKS
-NETLISTS := $(PART)/synth.v $(TOP)/synth.v $(PART)/final.v $(TOP)/final.v
+NETLISTS := $(PART)/synth.v $(TOP_RTL_DIR)/synth.v $(PART)/final.v $(TOP)/final.v
 
 check-withdrawn: $(NETLISTS)
 	$(PYTHON) scripts/check_withdrawn.py $(NETLISTS)
@@ -762,7 +777,7 @@ buffer-latency:
 signoff-part: $(PART)/final.odb $(PART)/final.gds $(PART)/synth.v $(VIEWS)
 	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PART_VIEWS) $(VIEWS_TOP)
+signoff-top: signoff-part $(TOP)/final.odb $(TOP)/final.gds $(TOP_RTL_DIR)/synth.v $(PART_VIEWS) $(VIEWS_TOP)
 	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 SIGNOFF_CHECKS := flat-timing liberty-vs-flat check-slvt check-floorplan-final check-withdrawn scan-sim-part \
@@ -789,9 +804,9 @@ reset_structure = log=$(BUILD)/reset_structure/$(3).log; \
 	{ grep -m 10 "^OFFENDING PATH" $$log || true; } | cut -c1-400; \
 	echo "every offending path: $(BUILD)/reset_structure/$(3).txt";
 
-reset-structure: $(TOP)/synth.v $(PART)/synth.v $(KIT_READY)
+reset-structure: $(TOP_RTL_DIR)/synth.v $(PART)/synth.v $(KIT_READY)
 	@mkdir -p $(BUILD)/reset_structure; status=0; \
-	$(call reset_structure,$(TOP)/synth.v,$(PART)/synth.v,synth) \
+	$(call reset_structure,$(TOP_RTL_DIR)/synth.v,$(PART)/synth.v,synth) \
 	$(if $(wildcard $(TOP)/final.v),$(call reset_structure,$(TOP)/final.v,$(or $(wildcard $(PART)/final.v),$(PART)/synth.v),final)) \
 	exit $$status
 
@@ -856,15 +871,15 @@ ci-tests: check-withdrawn-selftest reset-structure-selftest
 	BUILD_DIR=$(abspath $(BUILD))/config_unit sh tests/unit/config/run.sh
 	$(PYTHON) scripts/reset_xcheck.py --build $(BUILD)/xcheck
 
-ci-flow: $(PART)/place.odb $(PART)/place.v $(PART)/scan_chains.txt $(TOP)/synth.v
-	$(PYTHON) scripts/check_withdrawn.py $(PART)/synth.v $(PART)/place.v $(TOP)/synth.v
-	@mkdir -p $(BUILD)/reset_structure; status=0; $(call reset_structure,$(TOP)/synth.v,$(PART)/synth.v,synth) exit $$status
+ci-flow: $(PART)/place.odb $(PART)/place.v $(PART)/scan_chains.txt $(TOP_RTL_DIR)/synth.v
+	$(PYTHON) scripts/check_withdrawn.py $(PART)/synth.v $(PART)/place.v $(TOP_RTL_DIR)/synth.v
+	@mkdir -p $(BUILD)/reset_structure; status=0; $(call reset_structure,$(TOP_RTL_DIR)/synth.v,$(PART)/synth.v,synth) exit $$status
 	$(call check_floorplan,scfr_part,$(PART)/place.odb)
 	$(call floorplan_selftest,scfr_part,$(PART)/place.odb,$(PART)/scan_chains.txt,)
 	$(SIGNOFF) run signoff/scfr_part.toml -D build=$(BUILD) --early $(PART)/place.odb --out $(BUILD)/ci/part_early
 
-ci-early-top: $(TOP)/synth.v $(PART_VIEWS)
-	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) --early $(TOP)/synth.v --out $(BUILD)/ci/top_early
+ci-early-top: $(TOP_RTL_DIR)/synth.v $(PART_VIEWS)
+	$(SIGNOFF) run signoff/scfr_top.toml -D build=$(BUILD) --early $(TOP_RTL_DIR)/synth.v --out $(BUILD)/ci/top_early
 
 clean-part:
 	rm -rf $(PART)

@@ -501,6 +501,12 @@ if {$design eq "scfr_top"} {
 }
 global_route -start_incremental
 reguide $marked_nets
+if {$design eq "scfr_top"} {
+    source flow/eco_functional.tcl
+    if {[eco_functional_config_ready]} {
+        report_corners "eco after the functional change"
+    }
+}
 foreach item $reorders {
     lassign $item old new
     rewire_chain $old $new

@@ -11,7 +11,7 @@ build = "build"
 reports = "build/signoff"
 
 [files]
-synth = "$build/scfr_top/synth.v"
+synth = "$build/scfr_top_rtl/synth.v"
 odb = "$build/scfr_top/final.odb"
 gds = "$build/scfr_top/final.gds"
 

@@ -4,6 +4,7 @@ module scfr_config #(
 ) (
   input  logic                   cfg_clk,
   input  logic                   cfg_rst_n,
+  input  logic                   cfg_early_rst_n,
   input  logic                   rx_clk,
   input  logic                   rx_cfg_rst_n,
   input  logic [11:0]            s_axi_awaddr,
@@ -99,6 +100,9 @@ module scfr_config #(
   // input pin of this port. Registered, they could end a response only one cycle after
   // its handshake, and a master that keeps READY high would take a second response. The
   // gate fits easily in the 818 ps that the 1,000 ps input delay leaves.
+  // READY is set only while cfg_early_rst_n, the reset one edge ahead of cfg_rst_n, is
+  // high, so it is 0 at every edge at which the reset clears the port (cfg_clk edges a+3
+  // to r+4); the VALIDs registered before a reset are then taken after it.
   logic       write_ready;
   logic       write_idle;
   logic       write_is_commit;
@@ -117,7 +121,7 @@ module scfr_config #(
       commit_count <= 3'd0;
       commit_toggle <= 1'b0;
     end else begin
-      write_ready <= write_idle && awvalid_seen && wvalid_seen;
+      write_ready <= write_idle && awvalid_seen && wvalid_seen && cfg_early_rst_n;
       s_axi_bvalid <= write_response_due || (s_axi_bvalid && !s_axi_bready);
       if (write_ready && write_is_commit)
         commit_count <= COMMIT_CYCLES;
@@ -143,7 +147,7 @@ module scfr_config #(
       read_ready <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      read_ready <= read_idle && arvalid_seen;
+      read_ready <= read_idle && arvalid_seen && cfg_early_rst_n;
       s_axi_rvalid <= read_ready || (s_axi_rvalid && !s_axi_rready);
     end
   end

@@ -3,7 +3,8 @@ module scfr_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic early_rst_n
 );
 
   logic stage1;
@@ -32,5 +33,9 @@ module scfr_reset_sync (
 
   // Scan takes direct control of the reset
   assign sync_rst_n = test_mode ? async_rst_n : stage4;
+
+  // The same reset one edge ahead, for flops that grant a transfer: set from it, a READY
+  // is 0 at the first edge at which sync_rst_n clears the logic behind it.
+  assign early_rst_n = test_mode ? async_rst_n : stage3;
 
 endmodule

@@ -46,13 +46,15 @@ module scfr_top (
   logic rx_sync_rst_n;
   logic rx_cfg_sync_rst_n;
   logic cfg_sync_rst_n;
+  logic cfg_early_rst_n;
   logic tx_sync_rst_n;
 
   scfr_reset_sync u_rx_reset_sync (
     .clk         (rx_clk),
     .async_rst_n (rx_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (rx_sync_rst_n)
+    .sync_rst_n  (rx_sync_rst_n),
+    .early_rst_n ()
   );
 
   // The configuration reset also clears the rx-domain copy of the committed set
@@ -60,21 +62,24 @@ module scfr_top (
     .clk         (rx_clk),
     .async_rst_n (cfg_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (rx_cfg_sync_rst_n)
+    .sync_rst_n  (rx_cfg_sync_rst_n),
+    .early_rst_n ()
   );
 
   scfr_reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (cfg_sync_rst_n)
+    .sync_rst_n  (cfg_sync_rst_n),
+    .early_rst_n (cfg_early_rst_n)
   );
 
   scfr_reset_sync u_tx_reset_sync (
     .clk         (tx_clk),
     .async_rst_n (tx_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (tx_sync_rst_n)
+    .sync_rst_n  (tx_sync_rst_n),
+    .early_rst_n ()
   );
 
   // RX RESET COPIES
@@ -317,6 +322,7 @@ module scfr_top (
   ) u_config (
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (cfg_sync_rst_n),
+    .cfg_early_rst_n  (cfg_early_rst_n),
     .rx_clk           (rx_clk),
     .rx_cfg_rst_n     (rx_cfg_sync_rst_n),
     .s_axi_awaddr     (s_axi_awaddr),
