@@ -380,10 +380,15 @@ class Run:
         edges = [op.edge for op in self.ops]
         if edges != sorted(edges):
             raise ValueError("%s: ops out of edge order" % self.name)
-        axi = [op.edge for op in self.ops if op.opcode < registers.OP_RX_RESET]
+        axi = [op for op in self.ops if op.opcode < registers.OP_RX_RESET]
         for before, after in zip(axi, axi[1:]):
-            if after - before < self.axi_spacing:
-                raise ValueError("%s: AXI ops at %d and %d too close" % (self.name, before, after))
+            # The testbench shows a read and the write after it at one edge together
+            if (after.edge == before.edge
+                    and (before.opcode, after.opcode) == (registers.OP_READ, registers.OP_WRITE)):
+                continue
+            if after.edge - before.edge < self.axi_spacing:
+                raise ValueError("%s: AXI ops at %d and %d too close"
+                                 % (self.name, before.edge, after.edge))
         window = sum(self.valid[:32])
         for edge in range(32, len(self.valid) + 1):
             if window == 32 and not self.overload:
@@ -513,6 +518,37 @@ def cfg_reset():
     for t in first_edges:
         if abs(t - reset_edge) < 24:
             raise ValueError("cfg_reset: reset too close to a block start")
+    run.finish()
+    return run
+
+
+# Configuration resets as (block, length r - a in rx edges, THRESH value of the held write),
+# each at the even rx edge (a cfg_clk edge) this far into the block's input. Length 1 from an
+# even edge is a pulse between two cfg_clk edges, so r = a in cfg_clk edges.
+CFG_HELD_RESETS = ((2, 1, 0x5A), (4, 8, 0xA5))
+CFG_HELD_OFFSET = 48
+
+
+def cfg_held():
+    run = Run("cfg_held", 117, "AXI write and read held through configuration resets in "
+              "mid-traffic, a pulse between two cfg_clk edges (r = a) and a reset of four "
+              "cfg_clk cycles. For each, a read and a write of THRESH are shown from cfg_clk "
+              "edge a+1 and held until their handshakes at r+6, where the read returns the "
+              "reset value; the write is then read back.")
+    run.write(0, registers.THRESH, 0x21)
+    run.words(block.NEW_WORDS * 6 + block.LEAD_IN_WORDS)
+    for block_index, length, value in CFG_HELD_RESETS:
+        reset_edge = block.even_at_least(run.block_edge(block_index) + CFG_HELD_OFFSET)
+        if not run.valid[reset_edge + length + 1]:
+            reset_edge += 2
+        if not run.valid[reset_edge + length + 1]:
+            raise ValueError("cfg_held: no word in the first cycle after the reset at %d"
+                             % reset_edge)
+        held_edge = reset_edge + 2
+        run.op(reset_edge, registers.OP_CFG_RESET, param=length)
+        run.read(held_edge, registers.THRESH, registers.THRESH_RESET)
+        run.write(held_edge, registers.THRESH, value)
+        run.read(held_edge + OP_SPACING, registers.THRESH, value)
     run.finish()
     return run
 
@@ -1097,9 +1133,9 @@ def halfrate():
 
 
 RUNS = {function.__name__: function for function in (
-    workload, rx_reset, cfg_reset, tx_reset, pauses, overflow, commit, errors, anchors,
-    extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses, pulse_counters,
-    rx_resets)}
+    workload, rx_reset, cfg_reset, cfg_held, tx_reset, pauses, overflow, commit, errors,
+    anchors, extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses,
+    pulse_counters, rx_resets)}
 
 
 def main():

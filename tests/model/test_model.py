@@ -13,14 +13,14 @@ from scfr_model import arith, block, channel, partition  # noqa: E402
 from gen_vectors import FIR_TAPS  # noqa: E402
 
 CASES = os.environ.get("SCFR_CASES", os.path.join(ROOT, "tests", "cases"))
-RUN_NAMES = ("anchors", "cfg_reset", "commit", "dispersion", "errors", "extremes",
+RUN_NAMES = ("anchors", "cfg_reset", "cfg_held", "commit", "dispersion", "errors", "extremes",
              "halfrate", "overflow", "pauses", "rx_reset", "tx_reset", "workload", "drop_turn",
              "short_resets", "reset_pulses")
 REGENERATED = RUN_NAMES
 # Runs whose every block anchors and whose lead-in overlaps decide alike, so that the
 # output keeps one rotation against the transmitted points from one phase mark to the next
-ALIGNED_RUNS = ("cfg_reset", "commit", "dispersion", "drop_turn", "halfrate", "overflow", "pauses",
-                "rx_reset", "tx_reset", "workload", "short_resets", "reset_pulses")
+ALIGNED_RUNS = ("cfg_reset", "cfg_held", "commit", "dispersion", "drop_turn", "halfrate", "overflow",
+                "pauses", "rx_reset", "tx_reset", "workload", "short_resets", "reset_pulses")
 
 
 def section_starts(directory, run, section_a):

@@ -28,6 +28,7 @@ module scfr_tb;
   localparam int  TX_RESET_GRACE      = 4;      // pt_out 0 after edge a + 3
   localparam int  TX_RELEASE_WINDOW   = 6;      // pt_out 0 until after edge r + 6
   localparam int  CFG_FIRST_HANDSHAKE = 6;      // cfg edges from r to the first handshake
+  localparam int  CFG_CLEAR_FIRST     = 3;      // cfg registers cleared from cfg edge a + 3
   localparam int  INITIAL_GRACE       = 8;
 
   // With +power_up=pulse the pins are high from the start and every register runs from
@@ -241,11 +242,16 @@ module scfr_tb;
   // AXI STATE
   bit axi_busy = 1'b0;
   int write_handshake_edge = 0;
+  int data_handshake_edge = 0;
   int read_handshake_edge = 0;
   bit ops_done = 1'b0;
   int resets_pending = 0;
   int probes_pending = 0;
   int cfg_release_edge = RESET_RELEASE_EDGE;
+  int cfg_assert_edge = RESET_RELEASE_EDGE;
+  int cfg_reset_fall = 0;              // a and r of the last cfg reset op, in cfg edges
+  int cfg_reset_rise = 0;
+  bit cfg_reset_seen = 1'b0;
 
   // PASS-THROUGH STATE
   logic [319:0] pt_history1 = '0;
@@ -583,6 +589,17 @@ module scfr_tb;
     return (release_edge % 2 == 0) ? release_edge + 2 : release_edge + 1;
   endfunction
 
+  // An AXI op at the first cfg_clk edge after a cfg reset op's edge a is shown at cfg edge
+  // a + 1 and held through the reset
+  function automatic bit held_through_cfg_reset(int edge_number);
+    for (int i = 0; i < op_count; i++) begin
+      if (op_code(i) == OP_CFG_RESET && first_cfg_edge_after(op_edge(i)) == edge_number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check_vectors();
     int previous_edge;
     int gap;
@@ -613,6 +630,12 @@ module scfr_tb;
         OP_WRITE, OP_READ, OP_READ_END: begin
           if (edge_number % 2 != 0 || edge_number < 0) begin
             fail($sformatf("vectors: AXI op %0d at edge %0d is not on a cfg_clk edge", i, edge_number));
+          end
+          // Only a read and the write after it share an edge, and they are shown together
+          if (i > 0 && is_axi_op(i - 1) && op_edge(i - 1) == edge_number
+              && !(op_code(i - 1) == OP_READ && op_code(i) == OP_WRITE && (i < 2 || op_edge(i - 2) != edge_number))) begin
+            fail($sformatf("vectors: AXI op %0d at edge %0d shares its edge with op %0d, and only a read and the write after it may",
+                           i, edge_number, i - 1));
           end
         end
         OP_RX_RESET, OP_CFG_RESET, OP_TX_RESET: begin
@@ -701,7 +724,8 @@ module scfr_tb;
       access_edge = first_cfg_edge_after(release_edge);
       covered = 1'b0;
       for (int j = 0; j < op_count; j++) begin
-        if (is_axi_op(j) && op_edge(j) == access_edge) begin
+        if (is_axi_op(j) && (op_edge(j) == access_edge
+                             || (op_code(i) == OP_CFG_RESET && op_edge(j) == first_cfg_edge_after(op_edge(i))))) begin
           covered = 1'b1;
         end
       end
@@ -713,12 +737,14 @@ module scfr_tb;
           fail($sformatf("vectors: AXI op %0d at edge %0d leaves no room for the access at edge %0d after the reset of op %0d",
                          j, op_edge(j), access_edge, i));
         end
-        if (op_code(i) == OP_CFG_RESET && op_edge(j) >= op_edge(i) && op_edge(j) < access_edge) begin
+        if (op_code(i) == OP_CFG_RESET && op_edge(j) >= op_edge(i) && op_edge(j) < access_edge
+            && op_edge(j) != first_cfg_edge_after(op_edge(i))) begin
           fail($sformatf("vectors: AXI op %0d at edge %0d starts inside the cfg reset of op %0d", j, op_edge(j), i));
         end
       end
       if (covered) begin
-        $display("NOTE vectors: the AXI access at edge %0d after the reset of op %0d is an op of the run", access_edge, i);
+        $display("NOTE vectors: the AXI access at edge %0d after the reset of op %0d is an op of the run or held through the reset",
+                 access_edge, i);
       end
     end
 
@@ -1175,6 +1201,22 @@ module scfr_tb;
                        s_axi_bresp, s_axi_rresp));
       end
     end
+    // The port clears from edge a + 3 of a cfg reset op, so every READY must be 0 from there
+    // until the first handshake at r + 6, and BVALID and RVALID from a + 4 to r + 6.
+    if (cfg_reset_seen && !finished && cfg_edges >= cfg_reset_fall + CFG_CLEAR_FIRST
+        && cfg_edges <= cfg_reset_rise + CFG_FIRST_HANDSHAKE) begin
+      if (cfg_edges < cfg_reset_rise + CFG_FIRST_HANDSHAKE
+          && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        fail($sformatf("AXI ready at cfg edge a + %0d of the cfg reset after rx edge %0d (awready %b wready %b arready %b, awvalid %b wvalid %b arvalid %b), none before r + %0d",
+                       cfg_edges - cfg_reset_fall, cfg_assert_edge, s_axi_awready, s_axi_wready, s_axi_arready,
+                       s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, CFG_FIRST_HANDSHAKE));
+      end
+      if (cfg_edges > cfg_reset_fall + CFG_CLEAR_FIRST && {s_axi_bvalid, s_axi_rvalid} !== 2'b00) begin
+        fail($sformatf("AXI response at cfg edge a + %0d of the cfg reset after rx edge %0d (bvalid %b rvalid %b), none from a + %0d to r + %0d",
+                       cfg_edges - cfg_reset_fall, cfg_assert_edge, s_axi_bvalid, s_axi_rvalid, CFG_CLEAR_FIRST + 1,
+                       CFG_FIRST_HANDSHAKE));
+      end
+    end
     if (!cfg_rst_n) begin
       cfg_low_edges++;
     end else begin
@@ -1353,18 +1395,27 @@ module scfr_tb;
     #(DRIVE_DELAY_NS);
   endtask
 
-  // An access shown in the first cycle after a cfg reset is taken at cfg edge r + 6
+  // An access shown in the first cycle after a cfg reset, or held through it from cfg edge
+  // a + 1, is taken at cfg edge r + 6
   function automatic void check_first_cfg_access(int shown_edge, int handshake_edge, string label);
     int expected_edge;
-    if (cfg_release_edge <= RESET_RELEASE_EDGE || shown_edge != first_cfg_edge_after(cfg_release_edge)) begin
+    int fall_edge;
+    if (cfg_release_edge <= RESET_RELEASE_EDGE) begin
+      return;
+    end
+    if (shown_edge != first_cfg_edge_after(cfg_release_edge) && shown_edge != first_cfg_edge_after(cfg_assert_edge)) begin
       return;
     end
     expected_edge = cfg_release_edge - (cfg_release_edge % 2) + 2 * CFG_FIRST_HANDSHAKE;
+    fall_edge = cfg_assert_edge - (cfg_assert_edge % 2);
     if (handshake_edge != expected_edge) begin
-      fail($sformatf("%s: first access after the cfg reset released at edge %0d taken at edge %0d, expected %0d",
-                     label, cfg_release_edge, handshake_edge, expected_edge));
+      fail($sformatf("%s: access shown at cfg edge a + %0d of the cfg reset after rx edge %0d taken at cfg edge a + %0d (rx edge %0d), expected r + %0d = a + %0d",
+                     label, (shown_edge - fall_edge) / 2, cfg_assert_edge, (handshake_edge - fall_edge) / 2, handshake_edge,
+                     CFG_FIRST_HANDSHAKE, (expected_edge - fall_edge) / 2));
     end else begin
-      note($sformatf("%s: first access after the cfg reset taken at edge %0d", label, handshake_edge));
+      note($sformatf("%s: access shown at cfg edge a + %0d of the cfg reset taken at cfg edge r + %0d = a + %0d (rx edge %0d)",
+                     label, (shown_edge - fall_edge) / 2, CFG_FIRST_HANDSHAKE, (handshake_edge - fall_edge) / 2,
+                     handshake_edge));
     end
   endfunction
 
@@ -1415,6 +1466,7 @@ module scfr_tb;
       if (s_axi_wvalid && s_axi_wready === 1'b1) begin
         data_done = 1'b1;
         data_edge = rx_edge;
+        data_handshake_edge = rx_edge;
       end
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         response_done = 1'b1;
@@ -1556,13 +1608,17 @@ module scfr_tb;
     end
   endtask
 
-  task automatic first_cycle_access(input int release_edge, input string domain_name);
+  task automatic first_cycle_access(input int assert_edge, input int release_edge, input string domain_name);
     int    access_edge;
     int    expected_edge;
     string label;
     access_edge = first_cfg_edge_after(release_edge);
     for (int j = 0; j < op_count; j++) begin
       if (is_axi_op(j) && op_edge(j) == access_edge) begin
+        return;
+      end
+      // Held through a cfg reset, it is still waiting in the first cycle after it
+      if (is_axi_op(j) && domain_name == "cfg" && op_edge(j) == first_cfg_edge_after(assert_edge)) begin
         return;
       end
     end
@@ -1600,7 +1656,13 @@ module scfr_tb;
     #(fall_ns);
     case (domain)
       DOMAIN_RX:  rx_rst_n = 1'b0;
-      DOMAIN_CFG: cfg_rst_n = 1'b0;
+      DOMAIN_CFG: begin
+        cfg_rst_n = 1'b0;
+        cfg_assert_edge = assert_edge;
+        cfg_reset_fall = cfg_edges;
+        cfg_reset_rise = 1 << 30;
+        cfg_reset_seen = 1'b1;
+      end
       default:    tx_rst_n = 1'b0;
     endcase
     if (cycles == 0) begin
@@ -1619,14 +1681,52 @@ module scfr_tb;
       DOMAIN_CFG: begin
         cfg_rst_n = 1'b1;
         cfg_release_edge = release_edge;
+        cfg_reset_rise = cfg_edges;
       end
       default: tx_rst_n = 1'b1;
     endcase
-    first_cycle_access(release_edge, domain == DOMAIN_RX ? "rx" : domain == DOMAIN_CFG ? "cfg" : "tx");
+    first_cycle_access(assert_edge, release_edge, domain == DOMAIN_RX ? "rx" : domain == DOMAIN_CFG ? "cfg" : "tx");
     resets_pending--;
   endtask
 
   // OP SEQUENCER
+  task automatic write_op(input int index, input int shown_edge);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          ok;
+    string       label;
+    address = op_lines[index][43:32];
+    data = op_lines[index][31:0];
+    label = $sformatf("op %0d write %h <= %h", index, address, data);
+    axi_write(shown_edge, address, data, 1'b0, cfg_settled(shown_edge) && !held_through_cfg_reset(shown_edge), label,
+              response, ok);
+    check_first_cfg_access(shown_edge, write_handshake_edge, label);
+    if (ok && data_handshake_edge != write_handshake_edge) begin
+      fail($sformatf("%s: address taken at edge %0d and data at edge %0d", label, write_handshake_edge, data_handshake_edge));
+    end
+    if (ok && response !== 2'b00) begin
+      fail($sformatf("%s: BRESP %b, not OKAY", label, response));
+    end
+  endtask
+
+  task automatic read_op(input int index, input int shown_edge);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0]  response;
+    bit          ok;
+    string       label;
+    address = op_lines[index][43:32];
+    data = op_lines[index][31:0];
+    label = $sformatf("op %0d read %h", index, address);
+    axi_read(shown_edge, address, op_code(index) == OP_READ_END, label, read_data, response, ok);
+    check_first_cfg_access(shown_edge, read_handshake_edge, label);
+    if (ok && (response !== 2'b00 || read_data !== data)) begin
+      fail($sformatf("%s at edge %0d: got %h (RRESP %b), expected %h", label, shown_edge, read_data, response, data));
+    end
+  endtask
+
   task automatic run_ops();
     for (int i = 0; i < op_count && !finished; i++) begin
       int           edge_number;
@@ -1634,10 +1734,6 @@ module scfr_tb;
       logic [7:0]   code;
       logic [11:0]  address;
       logic [31:0]  data;
-      logic [31:0]  read_data;
-      logic [1:0]   response;
-      bit           ok;
-      string        label;
 
       edge_number = op_edge(i);
       code = op_code(i);
@@ -1667,14 +1763,9 @@ module scfr_tb;
           if (shown_edge != edge_number) begin
             note($sformatf("op %0d (write %h) shown at edge %0d, scheduled for %0d", i, address, shown_edge, edge_number));
           end
-          label = $sformatf("op %0d write %h <= %h", i, address, data);
           axi_busy = 1'b1;
-          axi_write(shown_edge, address, data, 1'b0, cfg_settled(shown_edge), label, response, ok);
+          write_op(i, shown_edge);
           axi_busy = 1'b0;
-          check_first_cfg_access(shown_edge, write_handshake_edge, label);
-          if (ok && response !== 2'b00) begin
-            fail($sformatf("%s: BRESP %b, not OKAY", label, response));
-          end
         end
 
         OP_READ, OP_READ_END: begin
@@ -1686,14 +1777,18 @@ module scfr_tb;
           if (shown_edge != edge_number && code == OP_READ) begin
             note($sformatf("op %0d (read %h) shown at edge %0d, scheduled for %0d", i, address, shown_edge, edge_number));
           end
-          label = $sformatf("op %0d read %h", i, address);
           axi_busy = 1'b1;
-          axi_read(shown_edge, address, code == OP_READ_END, label, read_data, response, ok);
-          axi_busy = 1'b0;
-          check_first_cfg_access(shown_edge, read_handshake_edge, label);
-          if (ok && (response !== 2'b00 || read_data !== data)) begin
-            fail($sformatf("%s at edge %0d: got %h (RRESP %b), expected %h", label, shown_edge, read_data, response, data));
+          // A read and the write after it at one edge are shown together
+          if (code == OP_READ && i + 1 < op_count && op_code(i + 1) == OP_WRITE && op_edge(i + 1) == edge_number) begin
+            fork
+              read_op(i, shown_edge);
+              write_op(i + 1, shown_edge);
+            join
+            i++;
+          end else begin
+            read_op(i, shown_edge);
           end
+          axi_busy = 1'b0;
         end
 
         default: ;

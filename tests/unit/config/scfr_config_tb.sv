@@ -104,14 +104,19 @@ module scfr_config_tb #(
   logic rx_rst_pin = 1'b0;
   logic tx_rst_pin = 1'b0;
   logic cfg_rst_n;
+  logic cfg_early_rst_n;
   logic rx_cfg_rst_n;
   logic rx_rst_n;
   logic tx_rst_n;
 
-  scfr_reset_sync u_cfg_sync (.clk(cfg_clk), .async_rst_n(cfg_rst_pin), .test_mode(1'b0), .sync_rst_n(cfg_rst_n));
-  scfr_reset_sync u_rx_cfg_sync (.clk(rx_clk), .async_rst_n(cfg_rst_pin), .test_mode(1'b0), .sync_rst_n(rx_cfg_rst_n));
-  scfr_reset_sync u_rx_sync (.clk(rx_clk), .async_rst_n(rx_rst_pin), .test_mode(1'b0), .sync_rst_n(rx_rst_n));
-  scfr_reset_sync u_tx_sync (.clk(tx_clk), .async_rst_n(tx_rst_pin), .test_mode(1'b0), .sync_rst_n(tx_rst_n));
+  scfr_reset_sync u_cfg_sync (.clk(cfg_clk), .async_rst_n(cfg_rst_pin), .test_mode(1'b0), .sync_rst_n(cfg_rst_n),
+                              .early_rst_n(cfg_early_rst_n));
+  scfr_reset_sync u_rx_cfg_sync (.clk(rx_clk), .async_rst_n(cfg_rst_pin), .test_mode(1'b0), .sync_rst_n(rx_cfg_rst_n),
+                                 .early_rst_n());
+  scfr_reset_sync u_rx_sync (.clk(rx_clk), .async_rst_n(rx_rst_pin), .test_mode(1'b0), .sync_rst_n(rx_rst_n),
+                             .early_rst_n());
+  scfr_reset_sync u_tx_sync (.clk(tx_clk), .async_rst_n(tx_rst_pin), .test_mode(1'b0), .sync_rst_n(tx_rst_n),
+                             .early_rst_n());
 
   // RESET WINDOWS
   // Entry i of a domain holds a and r of its i-th reset, in that domain's clock edges (cfg edge n
@@ -222,6 +227,7 @@ module scfr_config_tb #(
   ) dut_config (
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (cfg_rst_n),
+    .cfg_early_rst_n  (cfg_early_rst_n),
     .rx_clk           (rx_clk),
     .rx_cfg_rst_n     (rx_cfg_rst_n),
     .s_axi_awaddr     (s_axi_awaddr),
@@ -332,6 +338,8 @@ module scfr_config_tb #(
         fail("response without a transfer");
       if (cfg_port_cleared && (s_axi_awready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail("AXI activity with cfg reset active");
+      if (cleared_at(CFG, next_edge / 2) === 1'b1 && (s_axi_awready || s_axi_arready))
+        fail("READY at a cfg edge that clears the port");
       cfg_port_cleared = cleared_at(CFG, next_edge / 2);
     end
   end
@@ -672,11 +680,19 @@ module scfr_config_tb #(
                      read_accepted, handshake_edge, data));
   endtask
 
-  // Reset reaching the port while AWREADY and ARREADY are high: the handshakes at cfg edge
-  // a+3 are lost, and READY falls at that edge. With VALID first seen at cfg edge k, READY
-  // is high up to k+2, so the pin falls after k-1.
-  task automatic cfg_reset_with_ready_high();
+  // VALIDs first seen at cfg edge a+1, where READY would rise at a+2 and the handshakes
+  // fall at a+3, the first edge that clears the port. READY stays low through the reset,
+  // and the VALIDs held through it are taken together at r+6 with their responses. The read
+  // returns the reset value, and the write then takes effect. With VALID first seen at cfg
+  // edge k, the pin falls after k-1.
+  task automatic cfg_reset_as_ready_rises();
     int shown;
+    int accepted;
+    int read_accepted;
+    int responded;
+    int read_responded;
+    int handshake_edge;
+    logic [31:0] data;
 
     align_to_odd();
     shown = rx_edge + 5;
@@ -684,33 +700,29 @@ module scfr_config_tb #(
       begin
         wait_until(2 * (shown / 2 + 2 - RESET_CLEAR_FIRST) + 1);
         set_cfg_reset(1'b0);
+        wait_until(rx_edge + 8);
+        set_cfg_reset(1'b1);
       end
       begin
         wait_until(shown - 1);
-        s_axi_awaddr = ADDR_THRESH;
-        s_axi_wdata = 32'h0000_0055;
-        s_axi_awvalid = 1'b1;
-        s_axi_wvalid = 1'b1;
-        s_axi_araddr = ADDR_THRESH;
-        s_axi_arvalid = 1'b1;
-        wait_until(shown + 2);
-        if (!s_axi_awready || !s_axi_arready)
-          fail("READY not raised before the reset test");
+        issue_write(ADDR_THRESH, 32'h0000_0055, accepted);
+      end
+      begin
+        wait_until(shown - 1);
+        issue_read(ADDR_THRESH, read_accepted);
       end
     join
-    wait_until(shown + 4);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_arvalid = 1'b0;
-    abandoned_writes = abandoned_writes + 1;
-    abandoned_reads = abandoned_reads + 1;
-    if (s_axi_awready || s_axi_arready)
-      fail("READY still high in cfg reset");
-    wait_until(rx_edge + 8);
-    set_cfg_reset(1'b1);
-    wait_cfg_release();
-    wait_until(rx_edge + 1);
-    check_register(ADDR_THRESH, 32'h0000_000C);
+    fork
+      wait_write_response(responded);
+      wait_read_response(data, read_responded);
+    join
+    handshake_edge = 2 * (last_rise(CFG) + RELEASE_HANDSHAKE);
+    if (accepted != handshake_edge || read_accepted != handshake_edge
+        || responded != handshake_edge + WRITE_RESPONSE - WRITE_ACCEPT
+        || read_responded != handshake_edge + READ_RESPONSE - READ_ACCEPT || data !== 32'h0000_000C)
+      fail($sformatf("VALIDs held from cfg edge a+1 taken at %0d and %0d (expected r+6, %0d), responses at %0d and %0d, data 0x%08h",
+                     accepted, read_accepted, handshake_edge, responded, read_responded, data));
+    check_register(ADDR_THRESH, 32'h0000_0055);
   endtask
 
   // Reset reaching the port one cfg cycle after READY: the handshakes at cfg edge a+2 take
@@ -1020,7 +1032,7 @@ module scfr_config_tb #(
                      responded - shown));
     check_register(ADDR_THRESH, 32'h0000_0066);
 
-    cfg_reset_with_ready_high();
+    cfg_reset_as_ready_rises();
 
     cfg_reset_after_handshake();
 
