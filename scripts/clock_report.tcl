@@ -210,6 +210,30 @@ try {
     if {[dict exists $means rx_clk] && [dict exists $means cfg_clk]} {
         lappend lines "cfg_clk against rx_clk:[join [lmap corner $corners {format { %s %+.1f} $corner \
             [expr {[dict get $means cfg_clk $corner] - [dict get $means rx_clk $corner]}]}] ,]"
+
+        # SKEW ALLOWANCE AT THE PINS
+        # Any skew between the rx_clk and cfg_clk pins comes off the paths between the two clocks. A cfg_clk edge
+        # early at its pin takes it off the setup into cfg_clk and the hold back to rx_clk, a late one off the
+        # other two, so each allowance is the worst of its two slacks.
+        lappend lines "" "RX_CLK AND CFG_CLK PIN SKEW ALLOWANCE (ps, worst slack of the paths between them)"
+        foreach corner $corners {
+            set slacks {}
+            foreach {from to} {rx_clk cfg_clk cfg_clk rx_clk} {
+                foreach {check delay} {setup max hold min} {
+                    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                                  -scenes $corner -group_path_count 1]
+                    if {![llength $ends]} {
+                        fail "no $check path from $from to $to at $corner"
+                    }
+                    dict set slacks "$from $check" [expr {[[lindex $ends 0] slack] * 1e12}]
+                }
+            }
+            set early [tcl::mathfunc::min [dict get $slacks "rx_clk setup"] [dict get $slacks "cfg_clk hold"]]
+            set late [tcl::mathfunc::min [dict get $slacks "rx_clk hold"] [dict get $slacks "cfg_clk setup"]]
+            lappend lines [format "%-6s cfg_clk early %.1f, late %.1f (rx to cfg setup %.1f, hold %.1f; cfg to rx setup %.1f, hold %.1f)" \
+                $corner $early $late [dict get $slacks "rx_clk setup"] [dict get $slacks "rx_clk hold"] \
+                [dict get $slacks "cfg_clk setup"] [dict get $slacks "cfg_clk hold"]]
+        }
     }
 
     # PORT REGISTERS
