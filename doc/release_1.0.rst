@@ -108,6 +108,3 @@ built.
   bench's ``dispersion`` run counts 1,650 decision errors against 502 (SCFR block
   specification, section FIR; ``runs/model.rst``).
 - The partition holds about 79,000 cells, about 2.6 times the plan's estimate.
-- An AXI handshake at ``cfg_clk`` edge a+3 of a configuration reset is taken while the
-  registers behind the port are cleared, and gets no response (SCFR interface, Requests
-  that meet).

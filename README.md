@@ -41,6 +41,11 @@ synthesis (partition 103.032 x 212.22 um, block 472.056 x 236.22 um, 111,509 um2
   outputs (and the distributor's busy flags) are cleared with the unit they feed, so that
   nothing of the stream before a receive pulse between two edges reaches a unit already
   out of reset.
+- dadff80: the configuration port sets its READY outputs only while the configuration
+  reset one `cfg_clk` edge ahead is high, so that no handshake falls on an edge at which
+  the reset clears the port (`doc/interface.rst`, Resets). The top's layout takes this
+  change as a functional ECO (`flow/eco_functional.tcl`) on the layout of d4249d7, whose
+  synthesis reads the three changed files as they were at d4249d7 (`flow/eco_base/`).
 
 The partition's netlist is unchanged by them. Its RTL changed only in an assertion of the
 input buffer with d4249d7 and 6e279e2, and synthesis ignores assertions.
@@ -137,9 +142,6 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   54% on a clean channel and 18% at 30 dB, with 57% and 4.3% of the payload decisions wrong;
   at exactly 20 LSB it is 1.0% and 18% (`doc/plan.rst`, Known weaknesses). With
   FIR_TAPS = 2 the FIR cancels only one neighbour of the dispersion.
-- An AXI handshake at `cfg_clk` edge a+3 of a configuration reset is taken while the
-  registers behind the port are cleared, and gets no response (`doc/interface.rst`,
-  Requests that meet). The requirements allow no transfer into logic in reset.
 - The bench's AXI driver takes one access every 10 rx edges, so the counter reads after a
   receive pulse fall at a+5 to a+36, and the first of them cannot yet show an event of the
   old stream. The collector's `col_valid` path from before a pulse shows nothing at the
