@@ -796,9 +796,13 @@ reset-xcheck:
 # RESET STRUCTURE
 # Every asynchronously cleared flop must reach logic only through two plain flops, with test_mode and
 # scan_en held at 0. The partition's netlist of the same stage stands in for its instances.
+# The configuration port's READY flops must be 0 at the first edge at which the reset clears the port, so they
+# read the configuration synchronizer's first plain stage through their input logic (--lookahead). They sample
+# it a full cfg_clk cycle after it, as its second plain stage does.
 # $(1) top netlist, $(2) partition netlist, $(3) report name; sets status to 1 or 2 on a failure
+RESET_LOOKAHEAD := --lookahead 'u_config.write_ready*' --lookahead 'u_config.read_ready*'
 reset_structure = log=$(BUILD)/reset_structure/$(3).log; \
-	$(PYTHON) scripts/check_reset_structure.py $(1) --top scfr_top --module-netlist $(2) \
+	$(PYTHON) scripts/check_reset_structure.py $(1) --top scfr_top --module-netlist $(2) $(RESET_LOOKAHEAD) \
 		--liberty-dir $(KIT)/lib/NLDM --report $(BUILD)/reset_structure/$(3).txt > $$log 2>&1 || status=$$?; \
 	grep -v -e "^OFFENDING PATH" -e "^asynchronous flop" $$log || true; \
 	{ grep -m 10 "^OFFENDING PATH" $$log || true; } | cut -c1-400; \
@@ -811,7 +815,8 @@ reset-structure: $(TOP_RTL_DIR)/synth.v $(PART)/synth.v $(KIT_READY)
 	exit $$status
 
 # The planted netlist must fail on its three paths and no other, the good one pass, and a netlist
-# without an asynchronous flop or with an unreadable line must stop the check (status 2).
+# without an asynchronous flop or with an unreadable line must stop the check (status 2). In the lookahead
+# netlist only the gate before the listed flop may pass, and a lookahead name that no path reaches fails.
 RESET_SELFTEST := tests/cases/reset_structure
 reset-structure-selftest: $(KIT_READY)
 	@mkdir -p $(BUILD)/reset_structure/selftest
@@ -822,15 +827,22 @@ reset-structure-selftest: $(KIT_READY)
 	$$check $(RESET_SELFTEST)/good_netlist.v > $$dir/good.log 2>&1 || good=$$?; \
 	$$check $(RESET_SELFTEST)/no_async.v > $$dir/no_async.log 2>&1 || empty=$$?; \
 	$$check $(RESET_SELFTEST)/unparsable.v > $$dir/unparsable.log 2>&1 || broken=$$?; \
-	grep -h -e "^OFFENDING" -e "^RESET STRUCTURE" $$dir/bad.log $$dir/good.log $$dir/no_async.log $$dir/unparsable.log; \
+	lookahead=0; unused=0; \
+	$$check $(RESET_SELFTEST)/lookahead_netlist.v --lookahead 'u_grant*' > $$dir/lookahead.log 2>&1 || lookahead=$$?; \
+	$$check $(RESET_SELFTEST)/good_netlist.v --lookahead 'u_missing*' > $$dir/unused.log 2>&1 || unused=$$?; \
+	grep -h -e "^OFFENDING" -e "^RESET STRUCTURE" $$dir/bad.log $$dir/good.log $$dir/no_async.log $$dir/unparsable.log \
+		$$dir/lookahead.log $$dir/unused.log; \
+	granted=$$(grep -c "^OFFENDING PATH.*-> u_other_gate/A$$" $$dir/lookahead.log || true); \
+	lookahead_paths=$$(grep -c "^OFFENDING PATH" $$dir/lookahead.log || true); \
 	found=$$(grep "^OFFENDING PATH" $$dir/bad.log | grep -o -e "-> u_direct_gate/A$$" -e "-> u_early_icg/ENA$$" \
 		-e "-> u_block/u_block_gate/A$$" | sort -u | wc -l); \
 	paths=$$(grep -c "^OFFENDING PATH" $$dir/bad.log || true); \
 	if [ $$bad -eq 1 ] && [ $$found -eq 3 ] && [ $$paths -eq 3 ] && [ $$good -eq 0 ] && [ $$empty -eq 2 ] \
-		&& [ $$broken -eq 2 ]; then \
-		echo "selftest passed: the three planted paths failed, the good netlist passed, the empty and the unreadable netlists stopped the check"; \
+		&& [ $$broken -eq 2 ] && [ $$lookahead -eq 1 ] && [ $$granted -eq 1 ] && [ $$lookahead_paths -eq 1 ] \
+		&& [ $$unused -eq 1 ]; then \
+		echo "selftest passed: the three planted paths failed, the good netlist passed, the empty and the unreadable netlists stopped the check, only the unlisted lookahead failed, and an unused lookahead name failed"; \
 	else \
-		echo "selftest FAILED: status $$bad ($$found of 3 planted paths, $$paths in all), $$good, $$empty and $$broken"; exit 1; \
+		echo "selftest FAILED: status $$bad ($$found of 3 planted paths, $$paths in all), $$good, $$empty, $$broken, lookahead $$lookahead ($$granted of 1, $$lookahead_paths in all), unused $$unused"; exit 1; \
 	fi
 
 # Chain 3 of the partition broken at its 100th flop must fail the shift simulation.

@@ -169,10 +169,13 @@ runs, not here.
      - medium
      - Two flops without asynchronous clear follow the two asynchronous stages of every
        synchronizer, and the second drives every synchronous reset and clock-gate override.
-       Release takes two edges more (words from edge r+5).
+       Release takes two edges more (words from edge r+5). The configuration port's two
+       READY flops also read the first of them, a full ``cfg_clk`` cycle later, so that
+       READY is 0 at the first edge that clears the port.
      - ``make reset-structure`` on the synthesized and final top netlists
        (``scripts/check_reset_structure.py``: 1,141 offending paths in the netlists before the
-       change, none after), ``make reset-structure-selftest``, bench runs ``rx_reset``,
+       change, none after; the READY flops named by ``--lookahead``),
+       ``make reset-structure-selftest``, bench runs ``rx_reset``,
        ``cfg_reset`` and ``tx_reset``, ``make reset-xcheck``
    * - C1
      - With the anchor taken after the FIR, the fallback to symbol 0 when no lead-in

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import gzip
 import itertools
@@ -594,12 +595,14 @@ def follows(tree, pin, known):
 
 # THE CHECK
 class Checker:
-    def __init__(self, cells, modules, top, holds, plain_needed):
+    def __init__(self, cells, modules, top, holds, plain_needed, lookahead=()):
         self.cells = cells
         self.modules = modules
         self.top = top
         self.holds = holds
         self.plain_needed = plain_needed
+        self.lookahead = list(lookahead)
+        self.lookahead_paths = []
         self.designs = {}
         self.offences = []
         self.chained = []
@@ -694,7 +697,12 @@ class Checker:
                     if how is None:
                         continue
                     if how == "gate":
-                        self.offend(label, step, f"input of gate {load_type}", plain)
+                        grants = self.lookahead_loads(context, load_nets.get(output)) \
+                            if plain == self.plain_needed - 1 else None
+                        if grants:
+                            self.lookahead_paths.append((label, step, grants))
+                        else:
+                            self.offend(label, step, f"input of gate {load_type}", plain)
                         break
                     if output in load_nets:
                         passed = True
@@ -739,6 +747,48 @@ class Checker:
             if output in load_nets:
                 push((context, load_nets[output], plain + 1), step + [f"{'/'.join(context + (load,))}/{output}"])
 
+    # A flop that grants a transfer must already be 0 at the first edge at which the reset clears the logic
+    # behind it, so it may read the synchronizer's last stage but one through its input logic. Such a flop then
+    # samples that stage a full cycle after it, as the last stage does. The gate's fan-out must reach nothing but
+    # the data inputs of flops named by --lookahead, through combinational cells.
+    def lookahead_loads(self, context, net):
+        if not self.lookahead or net is None:
+            return None
+        design = self.design(self.module_of(context))
+        if design.output_ports.get(net):
+            return None
+        grants = []
+        pending = [net]
+        seen = {net}
+        while pending:
+            net = pending.pop()
+            for load, load_type, pin in design.loads.get(net, []):
+                if load_type in self.modules:
+                    return None
+                cell = self.cells[load_type]
+                name = "/".join(context + (load,))
+                if cell.sequential == "ff":
+                    load_nets = design.pin_nets(load)
+                    known = {other: design.constant(load_nets[other]) if other in load_nets else None
+                             for other in cell.inputs}
+                    known.pop(pin, None)
+                    clock = support(parse_function(cell.clocked_on)) if cell.clocked_on else set()
+                    if (pin in clock or not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.lookahead)
+                            or follows(parse_function(cell.next_state), pin, known) is None):
+                        return None
+                    grants.append(name)
+                    continue
+                if cell.sequential or cell.icg or not cell.functions:
+                    return None
+                for output in cell.functions:
+                    next_net = design.pin_nets(load).get(output)
+                    if next_net is not None and next_net not in seen:
+                        if design.output_ports.get(next_net):
+                            return None
+                        seen.add(next_net)
+                        pending.append(next_net)
+        return sorted(set(grants)) or None
+
     def offend(self, label, path, what, plain):
         self.offences.append((label, what, plain, path))
 
@@ -761,6 +811,9 @@ def main():
                         help="netlists of hardened blocks that the netlist instantiates")
     parser.add_argument("--hold", action="append", default=["test_mode=0", "scan_en=0"], metavar="PORT=VALUE")
     parser.add_argument("--plain-flops", type=int, default=2)
+    parser.add_argument("--lookahead", action="append", default=[], metavar="INSTANCE",
+                        help="flops (wildcard names) that grant a transfer and may read the last synchronizer "
+                             "stage but one through their input logic")
     parser.add_argument("--report", help="write every offending path here")
     args = parser.parse_args()
 
@@ -791,7 +844,7 @@ def main():
         if args.top not in modules:
             raise CannotRun(f"{args.netlist} has no module {args.top}")
 
-        checker = Checker(cells, modules, args.top, holds, args.plain_flops)
+        checker = Checker(cells, modules, args.top, holds, args.plain_flops, args.lookahead)
         checker.find_starts()
         if not checker.starts:
             raise CannotRun(f"{args.netlist}: no flop with an asynchronous clear or set, nothing to check")
@@ -807,6 +860,11 @@ def main():
 
     for label, stage in checker.chained:
         print(f"synchronizer stage {label} -> {stage}")
+    for label, path, grants in checker.lookahead_paths:
+        print(f"lookahead from {label} to {', '.join(grants)}: {' -> '.join(path)}")
+    unused = [pattern for pattern in args.lookahead
+              if not any(fnmatch.fnmatchcase(name, pattern) for _, _, grants in checker.lookahead_paths
+                         for name in grants)]
     print(f"held by case analysis: {', '.join(f'{port}={value}' for port, value in holds.items())}; "
           f"{checker.blocked} fan-out branches stopped there")
 
@@ -833,8 +891,13 @@ def main():
         print(f"RESET STRUCTURE FAIL: {len(checker.offences)} offending paths from {len(by_start)} of "
               f"{len(checker.starts)} asynchronous flops in {args.netlist}")
         return 1
+    if unused:
+        print(f"RESET STRUCTURE FAIL: no lookahead path reaches {', '.join(unused)} in {args.netlist}")
+        return 1
+    granted = sorted({name for _, _, grants in checker.lookahead_paths for name in grants})
     print(f"RESET STRUCTURE PASS: every one of {len(checker.starts)} asynchronous flops reaches logic only "
-          f"through {args.plain_flops} plain flops in {args.netlist}")
+          f"through {args.plain_flops} plain flops in {args.netlist}"
+          + (f", and {len(granted)} granting flops through {args.plain_flops - 1}" if granted else ""))
     return 0
 
 
