@@ -181,9 +181,9 @@ The chip divides ``cfg_clk`` from ``rx_clk`` and must deliver both to the block'
 with their rising edges aligned. The block times every path between them as synchronous,
 within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
 comes straight off those paths' margin. The block's constraints leave no other allowance
-for it. In the top of d4249d7 after its detailed route (``build/t4``, route stage database
-and extraction, before the ECO) the ``cfg_clk`` registers are clocked 9.2 ps (SS) and
-40.1 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
+for it. In the top of d4249d7 after its detailed route (``build/t5``, route stage database
+and extraction, before the ECO; ``scripts/clock_report.tcl``) the ``cfg_clk`` registers are
+clocked 2.5 ps (SS) and 33.6 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
 200 MHz.
 
@@ -202,19 +202,21 @@ figure                                              slow (SS)            fast (F
 The skew that the chip may spend between the ``rx_clk`` and ``cfg_clk`` pins is the
 worst slack of the paths between the two clocks. A ``cfg_clk`` edge early at the pin takes
 its skew off the setup of the paths from ``rx_clk`` to ``cfg_clk`` and off the hold of the
-paths back; a late edge takes it off the other two. On the same database:
+paths back; a late edge takes it off the other two. On the same database and extraction
+(``scripts/clock_report.tcl``, section RX_CLK AND CFG_CLK PIN SKEW ALLOWANCE):
 
 ==============================  ===================  ===================
 allowance                       slow (SS)            fast (FF)
 ==============================  ===================  ===================
-``cfg_clk`` early               74.7 ps (hold)       -5.0 ps (hold)
-``cfg_clk`` late                27.2 ps (hold)       33.6 ps (hold)
+``cfg_clk`` early               93.0 ps (hold)       6.6 ps (hold)
+``cfg_clk`` late                12.9 ps (hold)       20.7 ps (hold)
 ==============================  ===================  ===================
 
-Setup leaves 297.4 ps (SS) and 542.4 ps (FF) from ``rx_clk`` to ``cfg_clk`` and 401.9 ps
-and 670.2 ps back, so hold binds each way: ``s_axi_rdata`` loaded from the counters, and
-``committed_thresh`` loaded from the staged set, whose hold at FF the ECO repairs. These
-figures are read again on the final layout of that top.
+Setup leaves 306.3 ps (SS) and 549.6 ps (FF) from ``rx_clk`` to ``cfg_clk`` and 383.2 ps
+and 656.2 ps back, so hold binds each way: ``s_axi_rdata`` loaded from the counters, and
+``committed_thresh`` and ``committed_coef`` loaded from the staged set. These figures come
+before the ECO's hold repair and are read again (``make clock-report-top``) on the final
+layout of that top.
 
 Resets
 ------
@@ -359,13 +361,13 @@ restarts. What the demapper must handle:
 Open items
 ----------
 
-- The top is not signed off: sign-off's ``electrical`` (1,650 pins over the slew limit and
-  129 over capacitance at SS, mostly the pass-through's south stages driving their M7 runs
-  directly), ``clocks`` (port skew 65.7 ps against 45.45 ps, clock slew 80.8 ps at TT
-  against 60 ps on 4 pins) and the control mutants (13 of 20, 14 needed) are open
-  (``signoff/pending``). The ECO round that repairs the first two changes the top's cells.
-- The skew allowance between ``rx_clk`` and ``cfg_clk`` at the pins is not stated yet
-  (section Clocks).
+- The top is not signed off. The layout of the present RTL has no final database yet
+  (``runs/closure.rst``, thirteenth round). The last top signed off in part, from older
+  RTL, left ``electrical`` (1,650 pins over the slew limit and 129 over capacitance at SS),
+  ``clocks`` (port skew 65.7 ps against 45.45 ps, clock slew 80.8 ps at TT against 60 ps)
+  and the control mutants (13 of 20, 14 needed) open (``signoff/pending``).
+- The skew allowance between ``rx_clk`` and ``cfg_clk`` at the pins (section Clocks) is
+  read before the ECO's hold repair, on the route stage of the present top.
 - The top's views, its hand-off package and the comparison of the partition's views with
   flat timing (``make liberty-vs-flat``) wait for the top's sign-off.
 - The flow's SPEF takes the via resistance of the technology LEF, which has none, while

@@ -578,12 +578,23 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-25
      - 4f01667 (``build/t5``, 4 threads in its route)
      - top of d4249d7, ECO (16 cells resized, 92 hold buffers)
-     - route restarted twice on pins without an access point; still routing at the time of record
+     - route restarted twice on pins without an access point; ended with the session in the first optimization pass of its third start, no database
      - +10.8 ps (estimated, after repair)
      - \-
      - +6.0 ps (estimated)
      - \-
      - 21,666 after the first pass of its third start
+     - 472.056 x 236.22 um
+   * - closure, thirteenth round
+     - 2026-12-25
+     - 67b59ff (``build/t5``, 4 threads in its route)
+     - top of d4249d7 and dadff80, ECO (functional change, 47 chains, 16 cells resized, 414 hold buffers, every net rerouted)
+     - router at 45 violations after iteration 21 at the time of record, no database
+     - +10.8 ps (estimated, after repair)
+     - \-
+     - +6.0 ps (estimated)
+     - \-
+     - 45 after iteration 21 (router)
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
