@@ -589,12 +589,23 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-25
      - 67b59ff (``build/t5``, 4 threads in its route)
      - top of d4249d7 and dadff80, ECO (functional change, 47 chains, 16 cells resized, 414 hold buffers, every net rerouted)
-     - router at 45 violations after iteration 21 at the time of record, no database
+     - stopped in iteration 22 of its router (45 violations after iteration 21), no database
      - +10.8 ps (estimated, after repair)
      - \-
      - +6.0 ps (estimated)
      - \-
      - 45 after iteration 21 (router)
+     - 472.056 x 236.22 um
+   * - closure, thirteenth round
+     - 2026-12-25
+     - after 67b59ff, stage 0's fence moved west of the AXI pins (``build/t6``, 8 threads, not committed)
+     - top of d4249d7, global route
+     - 2,008 overflows after 30 extra iterations (1,854 on M6), stage stopped
+     - not timed (stage stopped)
+     - \-
+     - \-
+     - 2,008
+     - not routed
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's

@@ -58,16 +58,19 @@ run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
 (`runs/signoff_part_release.txt`). Its figures are in `runs/signoff.csv`. The committed views
 under `views/` are those of that build (sign-off `rebuilt`).
 
-**Top: laid out anew for d4249d7, not signed off.** The top of d4249d7 is built by the make
-flow into `build/t5` (8 threads). Its stages through placement repeat those of the
-eleventh round byte for byte; the tree is that of 4acb6ab, which feeds the pass-through's
-north stages up channel 0-1 instead of over partition 1, the global route that of 1da1f1d
-(0 overflows, 8 pins over slew at SS, setup -21.9 ps), and the detailed route that of
-788d82f (93 markers carried to the ECO; setup -101.2 ps at SS and hold -15.2 ps at FF on its
-extracted wires, every pass-through hold met). Its ECO on 4f01667 (47 chains reordered, 16
-cells resized, 92 hold buffers) was still routing when these records were written: its
-router had started three times, after two scan enable pins in the north band without an
-access point, and had ended its first pass (`runs/closure.rst`, twelfth round). The top's
+**Top: laid out anew for d4249d7 and dadff80, not signed off.** The top is built by the
+make flow into `build/t5` (8 threads, the ECO's router at 4). Its stages through placement
+repeat those of the eleventh round byte for byte; the tree is that of 4acb6ab, which feeds
+the pass-through's north stages up channel 0-1 instead of over partition 1, the global
+route that of 1da1f1d (0 overflows, 8 pins over slew at SS, setup -21.9 ps), and the
+detailed route that of 788d82f (93 markers carried to the ECO; setup -101.2 ps at SS and
+hold -15.2 ps at FF on its extracted wires, every pass-through hold met). Its ECO on 67b59ff
+applies dadff80 as a functional change, reorders 47 buffer chains, resizes 16 cells (setup
++10.8 ps at SS, estimated) and inserts 414 hold buffers, then routes the whole level again
+from its guides. Its router was stopped in iteration 22 with 45 violations left after
+iteration 21; most of the route stage's markers stood in one crowded spot of the north
+band below the AXI pins (`runs/closure.rst`, thirteenth round). The top of d4249d7 and
+dadff80 therefore has no ECO database, finish stage or sign-off run. The top's
 figures below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
 39a6f31, finish on 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21
 checks and ended `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over
@@ -114,16 +117,18 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 is not signed off. In `build/t5` its ECO was still routing when these
-  records were written; its route restarts whole on each pin without an access point
-  (two scan enable pins in the north band, one of them `u_passthrough.north_stage[241]`'s
-  SE as in `build/t4`), about 20 minutes a start at four threads. Both pins have access
-  points on the route stage's database, so the ECO's edits take them away; the stage does
-  not yet list and mend such pins before its route. The router's guide-tile
-  passes grew a top's session to 49 GB at 8 threads, so the top's route stage ends after
-  iteration 11 and its ECO routes at four threads (`runs/closure.rst`, eleventh and twelfth
-  rounds). Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views
-  and `make handoff` wait for its final layout.
+- The top of d4249d7 and dadff80 is not signed off. Every ECO round at the top routes the
+  whole level again (about 1 h 45 min to iteration 11 at four threads, which its memory
+  allows: 37.9 GB in the guide-tile passes), and in `build/t5` the router was left with 45
+  violations after iteration 21, most of them where the configuration unit, its clock
+  trees, the AXI input and hold buffers and a select-chain stage crowd below the AXI pins
+  (x = 135 to 145 um, 71 to 80% full, against 11 to 26% in select-chain stage 0's fence
+  just west of it). Moving that fence west of the pins moved the peak to x = 130 to 135 um
+  and left 2,008 global-route overflows, so it was not kept (`runs/closure.rst`, thirteenth
+  round). The hold repair's buffer count changed from 92 to
+  414 at the same slack between two runs that differ in two gates; the cause was not
+  traced. Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views and
+  `make handoff` wait for the top's final layout.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
@@ -166,8 +171,8 @@ random values, the unit benches, the four-state reset check, the reset structure
 synthesized top, the partition's flow through placement with the flow's own checks, the
 floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
 with the partition's views taken from placement, and then the pin-order self-test.
-From a clean clone of commit 6e279e2 on this machine, with an empty HOME, `.ci/run` passed
-in 33 minutes, beside a running ECO of the top; later commits change documents and records.
+From a clean clone of commit 67b59ff on this machine, with an empty HOME, `.ci/run` passed
+in 23 minutes, beside a running ECO of the top.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
