@@ -49,14 +49,23 @@ proc fence {name boxes} {
 }
 
 # Stage k of the select chain stands above the channel of partition k's SRAM pair, whose read-data pins end at
-# the band, and hands its word east along the band to stage k + 1.
+# the band, and hands its word east along the band to stage k + 1. A stage below the AXI port's pins ends at its
+# channel's east edge, so that the configuration unit and the port's buffers have the band east of it: with the
+# stage's fence to x = 139 um they were held to x = 139 to 147 um, 80% full, where the route stage left 34 of its
+# 93 markers (build/t5).
 set stage_reach 12.0
+set axi_west [tcl::mathfunc::min {*}[lmap bterm [$block getBTerms] {
+    expr {[string match s_axi_* [$bterm getName]] ? [ord::dbu_to_microns [[$bterm getBBox] xMin]] : 1e9}
+}]]
 set stage_groups {}
 set stage_boxes {}
 foreach channel $channels {
     lassign $channel west east
-    set box [list [expr {$west - $stage_reach}] $north_fence_bottom [expr {min($east + $stage_reach, $core_x1)}] \
-        $north_fence_top]
+    set box_east [expr {min($east + $stage_reach, $core_x1)}]
+    if {$box_east > $axi_west && $west < $axi_west} {
+        set box_east $east
+    }
+    set box [list [expr {$west - $stage_reach}] $north_fence_bottom $box_east $north_fence_top]
     lappend stage_groups [fence select_chain_stage[llength $stage_boxes] [list $box]]
     lappend stage_boxes $box
 }
