@@ -607,6 +607,28 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2,008
      - not routed
      - 472.056 x 236.22 um
+   * - closure, thirteenth round
+     - 2026-12-25
+     - after 67b59ff, stage 0's fence ended at its channel's east edge (``build/t7``, 8 threads; committed as 87080b1)
+     - top of d4249d7, global route with electrical repair
+     - 2 overflows after 30 extra iterations, 0 after the repair, 18 pins over slew at SS
+     - -135.3 ps (estimated)
+     - -449.1 ps
+     - +14.3 ps (SS), -1.4 ps (FF)
+     - 0
+     - not routed
+     - 472.056 x 236.22 um
+   * - closure, thirteenth round
+     - 2026-12-25
+     - 87080b1 (``build/t7``, 8 threads, the same fences as committed)
+     - top of d4249d7, detailed route ended after iteration 11
+     - 73 router violations carried to the ECO, none in the bands
+     - -224.8 ps (extracted)
+     - -854.4 ps
+     - -10.0 ps (SS), -47.2 ps (FF)
+     - 0
+     - 73 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -69,8 +69,13 @@ applies dadff80 as a functional change, reorders 47 buffer chains, resizes 16 ce
 +10.8 ps at SS, estimated) and inserts 414 hold buffers, then routes the whole level again
 from its guides. Its router was stopped in iteration 22 with 45 violations left after
 iteration 21; most of the route stage's markers stood in one crowded spot of the north
-band below the AXI pins (`runs/closure.rst`, thirteenth round). The top of d4249d7 and
-dadff80 therefore has no ECO database, finish stage or sign-off run. The top's
+band below the AXI pins (`runs/closure.rst`, thirteenth round). Commit 87080b1 ends
+select-chain stage 0's fence at its channel's east edge, which gives that spot room: in
+`build/t7` (the same fences) the route stage ended after iteration 11 with 73 markers,
+none in either band (93, 51 of them in the bands, in `build/t5`), and setup -224.8 ps at SS
+and hold -47.2 ps at FF on its extraction, for the ECO. The top of d4249d7 and dadff80
+therefore has no ECO database, finish stage or sign-off run; the next one starts from
+`build/t7`'s route stage. The top's
 figures below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
 39a6f31, finish on 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21
 checks and ended `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over
@@ -123,9 +128,10 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   violations after iteration 21, most of them where the configuration unit, its clock
   trees, the AXI input and hold buffers and a select-chain stage crowd below the AXI pins
   (x = 135 to 145 um, 71 to 80% full, against 11 to 26% in select-chain stage 0's fence
-  just west of it). Moving that fence west of the pins moved the peak to x = 130 to 135 um
-  and left 2,008 global-route overflows, so it was not kept (`runs/closure.rst`, thirteenth
-  round). The hold repair's buffer count changed from 92 to
+  just west of it). With that fence ended at its channel (87080b1) the route stage of
+  `build/t7` has no marker there, but 26 beside partition 2's west edge (x = 240 to 260 um,
+  y = 140 to 180 um), not yet looked into, and its setup miss on the rotation tail gate's
+  enable before the ECO is -224.8 ps at SS (`runs/closure.rst`, thirteenth round). The hold repair's buffer count changed from 92 to
   414 at the same slack between two runs that differ in two gates; the cause was not
   traced. Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views and
   `make handoff` wait for the top's final layout.
