@@ -129,8 +129,9 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   trees, the AXI input and hold buffers and a select-chain stage crowd below the AXI pins
   (x = 135 to 145 um, 71 to 80% full, against 11 to 26% in select-chain stage 0's fence
   just west of it). With that fence ended at its channel (87080b1) the route stage of
-  `build/t7` has no marker there, but 26 beside partition 2's west edge (x = 240 to 260 um,
-  y = 140 to 180 um), not yet looked into, and its setup miss on the rotation tail gate's
+  `build/t7` has no marker there, but 26 on partition 2's west edge beside the SRAM pair of
+  channel 1-2 (x = 242 um, y = 140 to 180 um, M4 to M6 against the partition's and an SRAM's
+  obstructions), and its setup miss on the rotation tail gate's
   enable before the ECO is -224.8 ps at SS (`runs/closure.rst`, thirteenth round). The hold repair's buffer count changed from 92 to
   414 at the same slack between two runs that differ in two gates; the cause was not
   traced. Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views and
