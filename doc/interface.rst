@@ -310,14 +310,14 @@ Configuration reset alone (``cfg_rst_n``):
 - ``awready``, ``wready`` and ``arready`` are 0 at every ``cfg_clk`` edge from a+3 to
   r+5, so the port takes no transfer while its registers are cleared. ``bvalid`` and
   ``rvalid`` are 0 from edge a+4 to r+6.
-- VALIDs first registered at edge a or earlier keep the timing of section Configuration
-  port, so their handshake comes at edge a+2 at the latest. A handshake at edge a+1 or
+- A transfer with k <= a (k as in section Configuration port) keeps the timing of that
+  section, so its handshake comes at edge a+2 at the latest. A handshake at edge a+1 or
   a+2 takes place, and the reset then returns what it wrote to the reset value. A
   response not taken by edge a+3 is lost.
-- VALIDs first registered at an edge from a+1 to r+4 and held are taken at ``cfg_clk``
-  edge r+6 (READY rises at r+5), with their response and their effect. A read of a
-  staged register taken there returns its reset value, and a write taken there holds
-  after the reset. VALIDs registered later follow the table in section Configuration port.
+- A transfer with k from a+1 to r+4 whose VALIDs are held is taken at ``cfg_clk`` edge
+  r+6 (READY rises at r+5), with its response and its effect. A read of a staged
+  register taken there returns its reset value, and a write taken there holds after the
+  reset. A transfer with a later k follows the table in section Configuration port.
 - Every block whose first word is accepted at an ``rx_clk`` edge t >= a + 16 uses the
   reset values, and blocks with t < a keep the set they had (a counted in ``rx_clk``
   edges here).
@@ -344,7 +344,7 @@ a staged write whose ``awvalid`` rises at or after c0 of a COMMIT     Not part o
 a counter read against an increment                                   The read returns the count as it stands before the handshake edge.
 a counter clear against events in the same rx cycle                   The count after that cycle equals that cycle's events. The clear lands within three rx edges of the write handshake, and events before the edge at which it lands are cleared.
 a counter at 2^32 - 1 with more events                                It stays at 2^32 - 1.
-an AXI write or read during a configuration reset                     No handshake at ``cfg_clk`` edges a+3 to r+5. VALIDs first registered from edge a+1 on and held are taken at r+6 with their response and their effect. A response not taken by edge a+3 is lost (section Resets).
+an AXI write or read during a configuration reset                     No handshake at ``cfg_clk`` edges a+3 to r+5. A transfer with k from a+1 to r+4 whose VALIDs are held is taken at r+6 with its response and its effect (k as in section Configuration port). A response not taken by edge a+3 is lost (section Resets).
 an AXI access in the first cycle after a configuration reset          Handshake at ``cfg_clk`` edge r + 6, the earliest possible. After a pulse (r = a) that cycle begins at edge a+1, and an access shown there is also taken at r+6.
 an AXI access during a receive reset                                  Accepted. A counter reads 0, and a clear written then leaves it at 0. A COMMIT follows the c0 + 16 rule for the blocks after the release.
 a configuration reset against a block start                           Blocks with t >= a + 16 use the reset values and blocks with t < a the old set. For a <= t < a + 16 either whole set may be used.

@@ -446,9 +446,9 @@ clock        pin edge  period    use
 ``cfg_clk`` is ``rx_clk`` divided by two outside the block with rising edges aligned. It
 arrives on its own pin so that the AXI4-Lite port has its clock at the boundary. Paths
 between the two are timed as synchronous, and both trees are built to the same target
-insertion delay. In the top of d4249d7 after its detailed route the ``cfg_clk`` registers
-are clocked 9.2 ps (SS) and 40.1 ps (FF) before the mean ``rx_clk`` register (integration
-notes, Clocks). ``tx_clk`` is asynchronous to both. Uncertainty is 30 ps for setup and 10 ps for
+insertion delay. The offset of the ``cfg_clk`` registers from the mean ``rx_clk`` register,
+and the skew the chip may spend between the two pins, are given once, in the integration
+notes, section Clocks. ``tx_clk`` is asynchronous to both. Uncertainty is 30 ps for setup and 10 ps for
 hold, with 5% OCV. Every partition port is registered on both sides, and each side gets
 half the period. The partitions' clock latency is matched to the top's ``rx_clk`` tree.
 
