@@ -362,7 +362,10 @@ foreach item [hold_ends $swap_margin] {
     set end [lindex [find_timing_paths -path_delay min -scenes $corner -to [get_pins $pin_name]] 0]
     set drivers {}
     foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        # The path's pins run from the clock's source, so its launch clock's buffers are among them. A slower clock
+        # buffer mends this path's hold and takes as much off every path that it clocks at capture: build/t7's
+        # first ECO read hold -5.6 ps at SS before the swaps and -64.0 ps after them. Clock cells are never swapped.
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && ![sta::is_clock $pin]} {
             set drivers [linsert $drivers 0 [get_full_name [get_cells -of_objects $pin]]]
         }
     }
