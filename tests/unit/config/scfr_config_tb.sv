@@ -317,9 +317,11 @@ module scfr_config_tb #(
         fail("AWREADY without AWVALID and WVALID");
       if (s_axi_arready && !s_axi_arvalid)
         fail("ARREADY without ARVALID");
-      if (b_waiting && !s_axi_bvalid)
+      // A response still waiting at the first edge that clears the port is lost (SCFR
+      // interface, Resets), so its fall is judged only outside the reset.
+      if (b_waiting && !s_axi_bvalid && !cfg_port_cleared)
         fail("BVALID fell before BREADY");
-      if (r_waiting && (!s_axi_rvalid || s_axi_rdata !== r_waiting_data))
+      if (r_waiting && (!s_axi_rvalid || s_axi_rdata !== r_waiting_data) && !cfg_port_cleared)
         fail("RVALID fell or RDATA changed before RREADY");
       b_waiting = s_axi_bvalid && !s_axi_bready;
       r_waiting = s_axi_rvalid && !s_axi_rready;
@@ -627,6 +629,162 @@ module scfr_config_tb #(
     return taps;
   endfunction
 
+  // PORT TRACE
+  // The AXI outputs and BREADY/RREADY as sampled at cfg edges trace_first to
+  // trace_first + TRACE_EDGES - 1, judged once the reset edges a and r are known
+  localparam int TRACE_EDGES = 24;
+  localparam int TRACE_AWREADY = 0;
+  localparam int TRACE_ARREADY = 1;
+  localparam int TRACE_B_TAKEN = 2;
+  localparam int TRACE_R_TAKEN = 3;
+  localparam int TRACE_BVALID = 4;
+  localparam int TRACE_RVALID = 5;
+
+  int          trace_first = 0;
+  logic        trace_awready [TRACE_EDGES];
+  logic        trace_arready [TRACE_EDGES];
+  logic        trace_bvalid [TRACE_EDGES];
+  logic        trace_bready [TRACE_EDGES];
+  logic        trace_rvalid [TRACE_EDGES];
+  logic        trace_rready [TRACE_EDGES];
+  logic [31:0] trace_rdata [TRACE_EDGES];
+
+  task automatic trace_port(input int first);
+    trace_first = first;
+    if (rx_edge >= 2 * first)
+      fail($sformatf("trace from cfg edge %0d started late", first));
+    for (int j = 0; j < TRACE_EDGES; j++) begin
+      do begin
+        @(pre_rx_edge);
+      end while (next_edge < 2 * (first + j));
+      trace_awready[j] = s_axi_awready;
+      trace_arready[j] = s_axi_arready;
+      trace_bvalid[j] = s_axi_bvalid;
+      trace_bready[j] = s_axi_bready;
+      trace_rvalid[j] = s_axi_rvalid;
+      trace_rready[j] = s_axi_rready;
+      trace_rdata[j] = s_axi_rdata;
+    end
+    @(posedge rx_clk);
+    #100;
+  endtask
+
+  function automatic logic traced(input int kind, input int cfg_edge);
+    int j;
+    j = cfg_edge - trace_first;
+    if (j < 0 || j >= TRACE_EDGES)
+      return 1'bx;
+    case (kind)
+      TRACE_AWREADY: return trace_awready[j];
+      TRACE_ARREADY: return trace_arready[j];
+      TRACE_B_TAKEN: return trace_bvalid[j] && trace_bready[j];
+      TRACE_R_TAKEN: return trace_rvalid[j] && trace_rready[j];
+      TRACE_BVALID: return trace_bvalid[j];
+      default: return trace_rvalid[j];
+    endcase
+  endfunction
+
+  // First traced cfg edge at or after from with the event, -1 if none
+  function automatic int first_traced(input int kind, input int from);
+    for (int e = from; e < trace_first + TRACE_EDGES; e++) begin
+      if (traced(kind, e) !== 1'b0)
+        return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_traced(input int kind, input int from, input int to);
+    int count = 0;
+    for (int e = from; e <= to; e++) begin
+      if (traced(kind, e) !== 1'b0)
+        count = count + 1;
+    end
+    return count;
+  endfunction
+
+  // A traced cfg edge named from an origin edge, as in a+2
+  function automatic string edge_name(input int cfg_edge, input int origin, input string label = "a");
+    if (cfg_edge < 0)
+      return "none";
+    return $sformatf("%s%s%0d", label, cfg_edge < origin ? "-" : "+",
+                     cfg_edge < origin ? origin - cfg_edge : cfg_edge - origin);
+  endfunction
+
+  // One row a signal, one character a cfg edge, so that a failure shows the cycles
+  task automatic show_trace(input int fall, input int rise);
+    string rows [6];
+    string names [6];
+    names[0] = "AWREADY";
+    names[1] = "ARREADY";
+    names[2] = "BVALID ";
+    names[3] = "BREADY ";
+    names[4] = "RVALID ";
+    names[5] = "RREADY ";
+    for (int i = 0; i < 6; i++) begin
+      rows[i] = "";
+    end
+    for (int j = 0; j < TRACE_EDGES; j++) begin
+      rows[0] = {rows[0], $sformatf("%b", trace_awready[j])};
+      rows[1] = {rows[1], $sformatf("%b", trace_arready[j])};
+      rows[2] = {rows[2], $sformatf("%b", trace_bvalid[j])};
+      rows[3] = {rows[3], $sformatf("%b", trace_bready[j])};
+      rows[4] = {rows[4], $sformatf("%b", trace_rvalid[j])};
+      rows[5] = {rows[5], $sformatf("%b", trace_rready[j])};
+    end
+    $display("  trace from cfg edge %s (a = %0d, r = a+%0d), one column a cfg edge", edge_name(trace_first, fall),
+             fall, rise - fall);
+    for (int i = 0; i < 6; i++) begin
+      $display("  %s %s", names[i], rows[i]);
+    end
+  endtask
+
+  // VALIDs first seen at rx edge shown and held until READY, or dropped at rx edge last
+  task automatic offer_write(input logic [11:0] address, input logic [31:0] data, input int shown, input int last);
+    wait_until(shown - 1);
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'($urandom);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    do begin
+      @(pre_rx_edge);
+    end while (!(next_edge % 2 == 0 && (s_axi_awready || next_edge >= last)));
+    @(posedge rx_clk);
+    #100;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = 12'($urandom);
+    s_axi_wdata = $urandom;
+  endtask
+
+  task automatic offer_read(input logic [11:0] address, input int shown, input int last);
+    wait_until(shown - 1);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    do begin
+      @(pre_rx_edge);
+    end while (!(next_edge % 2 == 0 && (s_axi_arready || next_edge >= last)));
+    @(posedge rx_clk);
+    #100;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'($urandom);
+  endtask
+
+  // BVALID and RVALID must be 0 at cfg edges a+4 to r+6 (SCFR interface, Resets).
+  task automatic check_responses_cleared(input int fall, input int rise, input string label);
+    int edge_seen;
+    edge_seen = -1;
+    for (int e = fall + RESET_CLEAR_FIRST + 1; e <= rise + RELEASE_HANDSHAKE; e++) begin
+      if (edge_seen < 0 && (traced(TRACE_BVALID, e) !== 1'b0 || traced(TRACE_RVALID, e) !== 1'b0))
+        edge_seen = e;
+    end
+    if (edge_seen >= 0) begin
+      fail($sformatf("%s: BVALID %b, RVALID %b at cfg edge %s, inside a+4 to r+6", label,
+                     traced(TRACE_BVALID, edge_seen), traced(TRACE_RVALID, edge_seen), edge_name(edge_seen, fall)));
+      show_trace(fall, rise);
+    end
+  endtask
+
   // CFG RESET CASES
   // The pin falls, a write is shown before the reset reaches the port, READY never rises,
   // and the master abandons the write. A read waits through the reset.
@@ -767,6 +925,165 @@ module scfr_config_tb #(
     wait_cfg_release();
     wait_until(rx_edge + 1);
     check_register(ADDR_THRESH, 32'h0000_000C);
+  endtask
+
+  // Reset reaching the port one cfg cycle after the responses: VALIDs first seen at cfg edge
+  // k = a-1 keep the timing of SCFR interface, Configuration port, with handshakes at a+1 and
+  // responses at a+2, ahead of the first clearing edge a+3. The read returns the old value, and
+  // the reset then returns THRESH to its reset value.
+  task automatic cfg_reset_after_response();
+    int shown;
+    int first;
+    int fall;
+    int rise;
+    int last;
+    logic [31:0] data;
+
+    write_register(ADDR_THRESH, 32'h0000_0031);
+    align_to_odd();
+    shown = rx_edge + 5;
+    first = shown / 2;
+    last = 2 * (first + TRACE_EDGES - 1);
+
+    // The pin falls after cfg edge a = k+1.
+    fork
+      begin
+        wait_until(2 * (first + 1) + 1);
+        set_cfg_reset(1'b0);
+        wait_until(rx_edge + 8);
+        set_cfg_reset(1'b1);
+      end
+      offer_write(ADDR_THRESH, 32'h0000_0046, shown, last);
+      offer_read(ADDR_THRESH, shown, last);
+      trace_port(first);
+    join
+    fall = last_fall(CFG);
+    rise = last_rise(CFG);
+    if (fall != first + 1)
+      fail($sformatf("schedule: cfg reset fell after cfg edge %0d, VALIDs first seen at %0d", fall, first));
+
+    if (first_traced(TRACE_AWREADY, first) != fall + 1 || first_traced(TRACE_ARREADY, first) != fall + 1) begin
+      fail($sformatf("k = a-1: write handshake at %s, read handshake at %s, expected a+1",
+                     edge_name(first_traced(TRACE_AWREADY, first), fall),
+                     edge_name(first_traced(TRACE_ARREADY, first), fall)));
+      show_trace(fall, rise);
+    end
+    if (first_traced(TRACE_B_TAKEN, first) != fall + 2 || first_traced(TRACE_R_TAKEN, first) != fall + 2) begin
+      fail($sformatf("k = a-1: write response taken at %s, read response at %s, expected a+2",
+                     edge_name(first_traced(TRACE_B_TAKEN, first), fall),
+                     edge_name(first_traced(TRACE_R_TAKEN, first), fall)));
+      show_trace(fall, rise);
+    end
+    if (traced(TRACE_R_TAKEN, fall + 2) === 1'b1 && trace_rdata[fall + 2 - first] !== 32'h0000_0031)
+      fail($sformatf("k = a-1: read with the write at a+1 returned 0x%08h, old value 0x00000031",
+                     trace_rdata[fall + 2 - first]));
+    if (count_traced(TRACE_AWREADY, first, first + TRACE_EDGES - 1) != 1
+        || count_traced(TRACE_ARREADY, first, first + TRACE_EDGES - 1) != 1
+        || count_traced(TRACE_B_TAKEN, first, first + TRACE_EDGES - 1) != 1
+        || count_traced(TRACE_R_TAKEN, first, first + TRACE_EDGES - 1) != 1) begin
+      fail($sformatf("k = a-1: AWREADY at %0d, ARREADY at %0d cfg edges, %0d and %0d responses taken, expected one each",
+                     count_traced(TRACE_AWREADY, first, first + TRACE_EDGES - 1),
+                     count_traced(TRACE_ARREADY, first, first + TRACE_EDGES - 1),
+                     count_traced(TRACE_B_TAKEN, first, first + TRACE_EDGES - 1),
+                     count_traced(TRACE_R_TAKEN, first, first + TRACE_EDGES - 1)));
+      show_trace(fall, rise);
+    end
+    check_responses_cleared(fall, rise, "k = a-1");
+
+    read_register(ADDR_THRESH, data);
+    if (data !== 32'h0000_000C)
+      fail($sformatf("k = a-1: THRESH after the release 0x%08h, reset value 0x0000000C", data));
+  endtask
+
+  // Responses lost to the reset: VALIDs first seen at cfg edge k = a are taken at a+2, and
+  // BREADY and RREADY stay 0 through a+3, so neither response is taken before the port is
+  // cleared. They rise for a+4, where a response that survived the reset would be taken.
+  task automatic cfg_reset_loses_response();
+    int shown;
+    int first;
+    int fall;
+    int rise;
+    int last;
+
+    write_register(ADDR_THRESH, 32'h0000_0027);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    align_to_odd();
+    shown = rx_edge + 5;
+    first = shown / 2;
+    last = 2 * (first + TRACE_EDGES - 1);
+
+    // The pin falls after cfg edge a = k.
+    fork
+      begin
+        wait_until(2 * first + 1);
+        set_cfg_reset(1'b0);
+        wait_until(rx_edge + 8);
+        set_cfg_reset(1'b1);
+      end
+      begin
+        wait_until(2 * (first + 3));
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+      offer_write(ADDR_THRESH, 32'h0000_0044, shown, last);
+      offer_read(ADDR_THRESH, shown, last);
+      trace_port(first);
+    join
+    abandoned_writes = abandoned_writes + 1;
+    abandoned_reads = abandoned_reads + 1;
+    fall = last_fall(CFG);
+    rise = last_rise(CFG);
+    if (fall != first)
+      fail($sformatf("schedule: cfg reset fell after cfg edge %0d, VALIDs first seen at %0d", fall, first));
+
+    if (first_traced(TRACE_AWREADY, first) != fall + 2 || first_traced(TRACE_ARREADY, first) != fall + 2) begin
+      fail($sformatf("k = a, responses not taken: write handshake at %s, read handshake at %s, expected a+2",
+                     edge_name(first_traced(TRACE_AWREADY, first), fall),
+                     edge_name(first_traced(TRACE_ARREADY, first), fall)));
+      show_trace(fall, rise);
+    end
+    if (traced(TRACE_BVALID, fall + 3) !== 1'b1 || traced(TRACE_RVALID, fall + 3) !== 1'b1
+        || trace_rdata[fall + 3 - first] !== 32'h0000_0027) begin
+      fail($sformatf("k = a, responses not taken: BVALID %b, RVALID %b, RDATA 0x%08h at a+3, expected 1, 1, 0x00000027",
+                     traced(TRACE_BVALID, fall + 3), traced(TRACE_RVALID, fall + 3), trace_rdata[fall + 3 - first]));
+      show_trace(fall, rise);
+    end
+    check_responses_cleared(fall, rise, "k = a, responses not taken");
+    if (count_traced(TRACE_AWREADY, fall + 3, first + TRACE_EDGES - 1) != 0
+        || count_traced(TRACE_ARREADY, fall + 3, first + TRACE_EDGES - 1) != 0
+        || count_traced(TRACE_B_TAKEN, first, first + TRACE_EDGES - 1) != 0
+        || count_traced(TRACE_R_TAKEN, first, first + TRACE_EDGES - 1) != 0) begin
+      fail($sformatf("k = a, responses not taken: AWREADY again at %s, ARREADY again at %s, write response taken at %s, read response at %s",
+                     edge_name(first_traced(TRACE_AWREADY, fall + 3), fall),
+                     edge_name(first_traced(TRACE_ARREADY, fall + 3), fall),
+                     edge_name(first_traced(TRACE_B_TAKEN, first), fall),
+                     edge_name(first_traced(TRACE_R_TAKEN, first), fall)));
+      show_trace(fall, rise);
+    end
+
+    // Port after the release: a write and a read of THRESH shown together follow the table,
+    // and the read sees the reset value, since the reset undid the write taken at a+2.
+    align_to_odd();
+    shown = rx_edge + 1;
+    first = shown / 2;
+    last = 2 * (first + TRACE_EDGES - 1);
+    fork
+      offer_write(ADDR_THRESH, 32'h0000_0019, shown, last);
+      offer_read(ADDR_THRESH, shown, last);
+      trace_port(first);
+    join
+    if (first_traced(TRACE_AWREADY, first) != first + 2 || first_traced(TRACE_ARREADY, first) != first + 2
+        || first_traced(TRACE_B_TAKEN, first) != first + 3 || first_traced(TRACE_R_TAKEN, first) != first + 3
+        || trace_rdata[3] !== 32'h0000_000C) begin
+      fail($sformatf("after lost responses: handshakes at %s and %s, responses at %s and %s, RDATA 0x%08h, expected k+2, k+3 and 0x0000000C",
+                     edge_name(first_traced(TRACE_AWREADY, first), first, "k"),
+                     edge_name(first_traced(TRACE_ARREADY, first), first, "k"),
+                     edge_name(first_traced(TRACE_B_TAKEN, first), first, "k"),
+                     edge_name(first_traced(TRACE_R_TAKEN, first), first, "k"), trace_rdata[3]));
+      show_trace(fall, rise);
+    end
+    check_register(ADDR_THRESH, 32'h0000_0019);
   endtask
 
   initial begin
@@ -1031,6 +1348,10 @@ module scfr_config_tb #(
       fail($sformatf("first write after cfg reset accepted at c0+%0d, response at c0+%0d", accepted - shown,
                      responded - shown));
     check_register(ADDR_THRESH, 32'h0000_0066);
+
+    cfg_reset_after_response();
+
+    cfg_reset_loses_response();
 
     cfg_reset_as_ready_rises();
 
