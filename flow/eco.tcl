@@ -417,11 +417,14 @@ set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $c
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {dict get $after $corner hold}]]
 set summary $out_dir/reports/eco_summary.txt
 # ELECTRICAL
-# At the top, a round that starts from a routed database without router markers (a later round, where every
-# net's wires are extracted) mends slew, capacitance, port clock skew and far clock sinks (flow/eco_electrical.tcl).
+# At the top every round mends slew, capacitance, port clock skew and far clock sinks on the extracted wires
+# (flow/eco_electrical.tcl). Each round routes the whole level again, so a first round that left them to a
+# second cost a whole route: build/t7's route stage had 950 pins over a limit at SS on its extraction, which its
+# first round would have handed on. The nets of the router's markers are read from their extraction as well,
+# which their shorts may make a little light.
 source flow/eco_electrical.tcl
 set electrical_before {}
-set eco_electrical [expr {$design eq "scfr_top" && $eco_round > 1 && ![llength $marked_nets]}]
+set eco_electrical [expr {$design eq "scfr_top"}]
 if {$eco_electrical} {
     set electrical_before [electrical_misses $corners rx_clk]
     puts "eco electrical before: [expr {[llength $electrical_before] ? [join $electrical_before {; }] : {none}}]"
@@ -665,10 +668,15 @@ proc route_eco {} {
     }
     return [detailed_route_num_drvs]
 }
-# The router's guide-tile passes take about 4 GB a thread at the top (flow/detail_route.tcl), so its ECO routes at
-# four threads at most.
-if {$design eq "scfr_top" && $::env(THREADS) > 4} {
-    set_thread_count 4
+# At the top each route ends after its twelve optimization passes (iterations 0 to 11), as the route stage's does
+# (flow/detail_route.tcl): the router's guide-tile passes, from iteration 12, take about 4 GB a thread there, and
+# its stubborn-tile passes after them have no end of their own. In build/t7's first ECO (four threads) the router
+# came to 100 violations after iteration 11, 22 after iteration 14 and 18 after iteration 29, and sat at 18 in
+# its 43rd pass, 2 h 45 min in, with no marker report, since the router writes one only when it returns. Ended
+# after iteration 11, the route returns its markers, whose nets the marker round below gives new guides, and the
+# session stays under 20 GB at eight threads.
+if {$design eq "scfr_top"} {
+    lappend route_options -droute_end_iter 11
 }
 set violations [route_eco]
 puts "eco detailed route: $violations violations"
