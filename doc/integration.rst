@@ -16,8 +16,9 @@ RTL before d4249d7, stages to the route on the scripts of 48f28c5, ECO rounds on
 and 39a6f31, finish on 39a6f31; ``runs/closure.rst``, tenth round), routed clean, whose
 sign-off run passed timing, routing, DRC, LVS and IR and left ``electrical``, ``clocks``
 and the control mutants open (``runs/signoff_top_eco2.txt``). That layout is no longer
-held. The top of d4249d7 is laid out anew in ``build/t5`` (``runs/closure.rst``, twelfth
-round), and its final layout changes the top's cells and clock figures.
+held. The top of d4249d7 and dadff80 is laid out anew in ``build/t7`` (``runs/closure.rst``,
+thirteenth and fourteenth rounds), and its final layout changes the top's cells and clock
+figures.
 
 Outline and placement
 ---------------------
