@@ -17,14 +17,13 @@ level          build                                                           s
 =============  ==============================================================  ==========================================
 ``scfr_part``  ``build``, from an empty tree, 2026-12-25, RTL of d4249d7       b33471f (the same netlist, ECO figures
                                                                                and views as the builds before)
-``scfr_top``   ``build/t5``, 2026-12-25, RTL of d4249d7 with dadff80 as a       b33471f to placement, 4acb6ab for the
-               functional ECO, with the partition of ``build``                 tree and global route, 788d82f for the
-                                                                               route, 67b59ff for the ECO
+``scfr_top``   ``build/t7``, 2026-12-25 and 26, RTL of d4249d7 with dadff80    87080b1 to the detailed route, 8977fb8
+               as a functional ECO, with the partition of ``build``            for the ECO
 =============  ==============================================================  ==========================================
 
 The top of d4249d7 was routed; its ECO stage, which also takes in dadff80, was still
 routing when this note was written, so it has no finish stage or sign-off run
-(``runs/closure.rst``, thirteenth round).
+(``runs/closure.rst``, thirteenth and fourteenth rounds).
 
 Sign-off verdicts
 -----------------

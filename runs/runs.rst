@@ -629,6 +629,28 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 0
      - 73 (router)
      - 472.056 x 236.22 um
+   * - closure, fourteenth round
+     - 2026-12-26
+     - 6e95c7f (``build/t7``, 8 threads, router at 4)
+     - top of d4249d7 and dadff80, ECO (functional change, 32 chains, 7 cells resized, 100 hold buffers, every net rerouted)
+     - stopped in the router's 43rd pass (stubborn tiles), 18 violations, no database
+     - +16.2 ps (estimated, after repair)
+     - \-
+     - +6.0 ps (estimated)
+     - \-
+     - 18 (router)
+     - 472.056 x 236.22 um
+   * - closure, fourteenth round
+     - 2026-12-26
+     - 8977fb8 (``build/t7``, 8 threads)
+     - top of d4249d7 and dadff80, ECO with the electrical repair (389 nets, 285 buffers, 107 drivers upsized; 6 cells resized, 113 hold buffers, every net rerouted)
+     - route ended after iteration 11 with 101 violations on 56 nets; marker round routing when recorded
+     - not timed yet
+     - \-
+     - \-
+     - \-
+     - 101 (router, before the marker round)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -59,32 +59,30 @@ run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
 under `views/` are those of that build (sign-off `rebuilt`).
 
 **Top: laid out anew for d4249d7 and dadff80, not signed off.** The top is built by the
-make flow into `build/t5` (8 threads, the ECO's router at 4). Its stages through placement
-repeat those of the eleventh round byte for byte; the tree is that of 4acb6ab, which feeds
-the pass-through's north stages up channel 0-1 instead of over partition 1, the global
-route that of 1da1f1d (0 overflows, 8 pins over slew at SS, setup -21.9 ps), and the
-detailed route that of 788d82f (93 markers carried to the ECO; setup -101.2 ps at SS and
-hold -15.2 ps at FF on its extracted wires, every pass-through hold met). Its ECO on 67b59ff
-applies dadff80 as a functional change, reorders 47 buffer chains, resizes 16 cells (setup
-+10.8 ps at SS, estimated) and inserts 414 hold buffers, then routes the whole level again
-from its guides. Its router was stopped in iteration 22 with 45 violations left after
-iteration 21; most of the route stage's markers stood in one crowded spot of the north
-band below the AXI pins (`runs/closure.rst`, thirteenth round). Commit 87080b1 ends
-select-chain stage 0's fence at its channel's east edge, which gives that spot room: in
-`build/t7` (the same fences) the route stage ended after iteration 11 with 73 markers,
-none in either band (93, 51 of them in the bands, in `build/t5`), and setup -224.8 ps at SS
-and hold -47.2 ps at FF on its extraction, for the ECO. The top of d4249d7 and dadff80
-therefore has no ECO database, finish stage or sign-off run; the next one starts from
-`build/t7`'s route stage. The top's
-figures below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and
-39a6f31, finish on 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21
-checks and ended `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over
-capacitance), `clocks` (port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against
-60) and `mutants` (13 of 20 in control, 14 needed). That layout no longer exists, because
-the machine that held it was replaced. The ECO scripts that the layout of `build/t4` used
-and `build/t5` does not need are kept outside the build in `flow/retired/`: the
-pass-through's clock balance (it ran at 94314e1) and the guide cut-back of marked nets (it
-ran up to f98b287).
+make flow into `build/t7` at 8 threads, through the detailed route on 87080b1's flow
+(select-chain stage 0's fence ends at its channel's east edge). Global routing left 0
+overflows after its electrical repair, and the detailed route ended after iteration 11
+with 73 markers, none in the bands, and setup -224.8 ps at SS and hold -45.2 ps at FF on
+its extraction (`runs/closure.rst`, thirteenth round). Its ECO runs on 8977fb8 and applies dadff80 as a functional change, reorders 32 buffer chains (setup -14.8 ps at
+SS, estimated), repairs 389 nets over a slew or capacitance limit (107 drivers upsized, 285
+buffers), resizes 6 cells and inserts 113 hold buffers, then routes the whole level again
+from its guides. Its route ended after iteration 11 with 101 violations on 56 nets (75
+minutes, 19.9 GB), mostly beside channel 1-2's lower SRAM and partition 2's edge, in the
+north-east corner and on the west edge, and its marker round, which gives those nets new
+guides, was still routing when this was written. The top therefore has no ECO database,
+finish stage or sign-off run yet. Two faults of the ECO were found on the way
+(`runs/closure.rst`, fourteenth round): its hold Vt swaps took launch clock buffers
+(6e95c7f leaves clock cells out), and its router's stubborn-tile passes did not end
+(3623e21 ends each route after iteration 11, as the route stage does). The top's figures
+below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on
+48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on 39a6f31), whose sign-off run
+(`runs/signoff_top_eco2.txt`) passed 21 checks and ended `SIGNOFF FAIL` on `electrical`
+(1,650 pins over the slew limit, 129 over capacitance), `clocks` (port skew 65.7 ps against
+45.45, clock slew 80.8 ps at TT against 60) and `mutants` (13 of 20 in control, 14 needed).
+That layout no longer exists, because the machine that held it was replaced. The ECO
+scripts that the layout of `build/t4` used and `build/t7` does not need are kept outside
+the build in `flow/retired/`: the pass-through's clock balance (it ran at 94314e1) and the
+guide cut-back of marked nets (it ran up to f98b287).
 
 ![transmit clock tree of the routed top of d4249d7 (build/t5, route stage): from the pin along the south band, up channel 0-1 and along the north band to the pass-through's north stages; written by flow/top_images.tcl, IMAGE=clock](runs/scfr_top_tx_clock.png)
 
@@ -122,20 +120,15 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 and dadff80 is not signed off. Every ECO round at the top routes the
-  whole level again (about 1 h 45 min to iteration 11 at four threads, which its memory
-  allows: 37.9 GB in the guide-tile passes), and in `build/t5` the router was left with 45
-  violations after iteration 21, most of them where the configuration unit, its clock
-  trees, the AXI input and hold buffers and a select-chain stage crowd below the AXI pins
-  (x = 135 to 145 um, 71 to 80% full, against 11 to 26% in select-chain stage 0's fence
-  just west of it). With that fence ended at its channel (87080b1) the route stage of
-  `build/t7` has no marker there, but 26 on partition 2's west edge beside the SRAM pair of
-  channel 1-2 (x = 242 um, y = 140 to 180 um, M4 to M6 against the partition's and an SRAM's
-  obstructions), and its setup miss on the rotation tail gate's
-  enable before the ECO is -224.8 ps at SS (`runs/closure.rst`, thirteenth round). The hold repair's buffer count changed from 92 to
-  414 at the same slack between two runs that differ in two gates; the cause was not
-  traced. Flat timing in every mode and corner, `make liberty-vs-flat`, the top's views and
-  `make handoff` wait for the top's final layout.
+- The top of d4249d7 and dadff80 is not signed off. Its ECO on `build/t7` was still routing when this was written. Every ECO round at the top
+  routes the whole level again from its guides (75 minutes to iteration 11 at eight
+  threads), and a round that leaves markers or misses timing hands its database to another
+  whole round. Flat timing in every mode and corner, `make liberty-vs-flat`, the clock
+  report's `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait
+  for the top's final layout; the integration notes still give the offset and allowance of
+  `build/t5`'s route stage. The header comment of `flow/eco_electrical.tcl` names only later
+  rounds as running the repair on extracted wires; the global route stage's stamp reads
+  that file, so it was left as it is until the top's stages are next rebuilt.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
