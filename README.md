@@ -10,7 +10,7 @@ SRAMs) is placed four times, and the top `scfr_top` holds the distributor, the c
 with its eight SRAMs, the configuration port and the transmit pass-through. Every SRAM is
 a `fakeregfile_128x64` of the new memory release, 40 in all.
 
-![placed top on the new floorplan, each fenced unit in its own colour, four partitions in one row](runs/scfr_top_bands.png)
+![placed top of build/t7 (87080b1's fences), each fenced unit in its own colour, four partitions in one row; written by flow/top_images.tcl, IMAGE=bands](runs/scfr_top_bands.png)
 
 ![routed partition, lane-0 and lane-1 SRAM columns on the west and east edges](runs/scfr_part_final.png)
 
