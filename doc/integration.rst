@@ -182,9 +182,9 @@ The chip divides ``cfg_clk`` from ``rx_clk`` and must deliver both to the block'
 with their rising edges aligned. The block times every path between them as synchronous,
 within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
 comes straight off those paths' margin. The block's constraints leave no other allowance
-for it. In the top of d4249d7 after its detailed route (``build/t5``, route stage database
+for it. In the top of d4249d7 after its detailed route (``build/t7``, route stage database
 and extraction, before the ECO; ``scripts/clock_report.tcl``) the ``cfg_clk`` registers are
-clocked 2.5 ps (SS) and 33.6 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
+clocked 22.8 ps (SS) and 46.4 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
 200 MHz.
 
@@ -209,15 +209,14 @@ paths back; a late edge takes it off the other two. On the same database and ext
 ==============================  ===================  ===================
 allowance                       slow (SS)            fast (FF)
 ==============================  ===================  ===================
-``cfg_clk`` early               93.0 ps (hold)       6.6 ps (hold)
-``cfg_clk`` late                12.9 ps (hold)       20.7 ps (hold)
+``cfg_clk`` early               94.3 ps (hold)       5.2 ps (hold)
+``cfg_clk`` late                42.4 ps (hold)       38.7 ps (hold)
 ==============================  ===================  ===================
 
-Setup leaves 306.3 ps (SS) and 549.6 ps (FF) from ``rx_clk`` to ``cfg_clk`` and 383.2 ps
-and 656.2 ps back, so hold binds each way: ``s_axi_rdata`` loaded from the counters, and
-``committed_thresh`` and ``committed_coef`` loaded from the staged set. These figures come
-before the ECO's hold repair and are read again (``make clock-report-top``) on the final
-layout of that top.
+Setup leaves 307.1 ps (SS) and 550.3 ps (FF) from ``rx_clk`` to ``cfg_clk`` and 396.3 ps
+and 672.7 ps back, so hold binds each way. These figures come before the ECO's hold repair,
+which adds delay to the hold-bound paths, and are read again (``make clock-report-top``) on
+the final layout of that top.
 
 Resets
 ------

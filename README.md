@@ -125,8 +125,8 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   threads), and a round that leaves markers or misses timing hands its database to another
   whole round. Flat timing in every mode and corner, `make liberty-vs-flat`, the clock
   report's `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait
-  for the top's final layout; the integration notes still give the offset and allowance of
-  `build/t5`'s route stage. The header comment of `flow/eco_electrical.tcl` names only later
+  for the top's final layout; the integration notes give the offset and allowance of
+  `build/t7`'s route stage, before the ECO. The header comment of `flow/eco_electrical.tcl` names only later
   rounds as running the repair on extracted wires; the global route stage's stamp reads
   that file, so it was left as it is until the top's stages are next rebuilt.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
