@@ -183,7 +183,7 @@ with their rising edges aligned. The block times every path between them as sync
 within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
 comes straight off those paths' margin. The block's constraints leave no other allowance
 for it. In the top of d4249d7 after its detailed route (``build/t7``, route stage database
-and extraction, before the ECO; ``scripts/clock_report.tcl``) the ``cfg_clk`` registers are
+and extraction, before the ECO; ``scripts/clock_report.tcl``, ``runs/clock_report_t7_route.txt``) the ``cfg_clk`` registers are
 clocked 22.8 ps (SS) and 46.4 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
 200 MHz.
