@@ -644,12 +644,12 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-26
      - 8977fb8 (``build/t7``, 8 threads)
      - top of d4249d7 and dadff80, ECO with the electrical repair (389 nets, 285 buffers, 107 drivers upsized; 6 cells resized, 113 hold buffers, every net rerouted)
-     - route ended after iteration 11 with 101 violations on 56 nets; marker round routing when recorded
-     - not timed yet
+     - first round: route ended after iteration 11 with 101 violations on 56 nets, marker round ended with 182; second round routing when recorded
+     - -162.0 ps (extracted, route not clean)
+     - -317.5 ps
+     - +4.2 ps (SS), -12.3 ps (FF)
      - \-
-     - \-
-     - \-
-     - 101 (router, before the marker round)
+     - 182 (router, after the marker round)
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's

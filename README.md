@@ -58,31 +58,34 @@ run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
 (`runs/signoff_part_release.txt`). Its figures are in `runs/signoff.csv`. The committed views
 under `views/` are those of that build (sign-off `rebuilt`).
 
-**Top: laid out anew for d4249d7 and dadff80, not signed off.** The top is built by the
-make flow into `build/t7` at 8 threads, through the detailed route on 87080b1's flow
+**Top: laid out anew for d4249d7 and dadff80, not signed off.** The top is built by the make
+flow into `build/t7` at 8 threads, through the detailed route on 87080b1's flow
 (select-chain stage 0's fence ends at its channel's east edge). Global routing left 0
-overflows after its electrical repair, and the detailed route ended after iteration 11
-with 73 markers, none in the bands, and setup -224.8 ps at SS and hold -45.2 ps at FF on
-its extraction (`runs/closure.rst`, thirteenth round). Its ECO runs on 8977fb8 and applies dadff80 as a functional change, reorders 32 buffer chains (setup -14.8 ps at
-SS, estimated), repairs 389 nets over a slew or capacitance limit (107 drivers upsized, 285
-buffers), resizes 6 cells and inserts 113 hold buffers, then routes the whole level again
-from its guides. Its route ended after iteration 11 with 101 violations on 56 nets (75
-minutes, 19.9 GB), mostly beside channel 1-2's lower SRAM and partition 2's edge, in the
-north-east corner and on the west edge, and its marker round, which gives those nets new
-guides, was still routing when this was written. The top therefore has no ECO database,
-finish stage or sign-off run yet. Two faults of the ECO were found on the way
-(`runs/closure.rst`, fourteenth round): its hold Vt swaps took launch clock buffers
-(6e95c7f leaves clock cells out), and its router's stubborn-tile passes did not end
-(3623e21 ends each route after iteration 11, as the route stage does). The top's figures
-below are those of the layout of `build/t3`, built from the RTL before d4249d7 (stages on
-48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on 39a6f31), whose sign-off run
-(`runs/signoff_top_eco2.txt`) passed 21 checks and ended `SIGNOFF FAIL` on `electrical`
-(1,650 pins over the slew limit, 129 over capacitance), `clocks` (port skew 65.7 ps against
-45.45, clock slew 80.8 ps at TT against 60) and `mutants` (13 of 20 in control, 14 needed).
-That layout no longer exists, because the machine that held it was replaced. The ECO
-scripts that the layout of `build/t4` used and `build/t7` does not need are kept outside
-the build in `flow/retired/`: the pass-through's clock balance (it ran at 94314e1) and the
-guide cut-back of marked nets (it ran up to f98b287).
+overflows after its electrical repair, and the detailed route ended after iteration 11 with
+73 markers, none in the bands, and setup -224.8 ps at SS and hold -45.2 ps at FF on its
+extraction (`runs/closure.rst`, thirteenth round). Its ECO runs on 8977fb8 and applies
+dadff80 as a functional change, reorders 32 buffer chains (setup -14.8 ps at SS, estimated),
+repairs 389 nets over a slew or capacitance limit (107 drivers upsized, 285 buffers),
+resizes 6 cells and inserts 113 hold buffers, then routes the whole level again from its
+guides. Its route ended after iteration 11 with 101 violations on 56 nets (75 minutes, 19.9
+GB), mostly beside channel 1-2's lower SRAM and partition 2's edge, on the west edge and in
+the north-east corner. Its marker round, which gave those nets new guides, ended with 182,
+and on that database's extraction setup is -162.0 ps at SS and hold -12.3 ps at FF. The
+stage's second round, which routes the whole level again from that database, was running
+when this was written. The top therefore has no ECO database, finish stage or sign-off run
+yet. Two faults of the ECO were found on the way (`runs/closure.rst`, fourteenth round): its
+hold Vt swaps took launch clock buffers (6e95c7f leaves clock cells out), and its router's
+stubborn-tile passes did not end (3623e21 ends each route after iteration 11, as the route
+stage does). The top's figures below are those of the layout of `build/t3`, built from the
+RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on
+39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21 checks and ended
+`SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over capacitance),
+`clocks` (port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against 60) and
+`mutants` (13 of 20 in control, 14 needed). That layout no longer exists, because the
+machine that held it was replaced. The ECO scripts that the layout of `build/t4` used and
+`build/t7` does not need are kept outside the build in `flow/retired/`: the pass-through's
+clock balance (it ran at 94314e1) and the guide cut-back of marked nets (it ran up to
+f98b287).
 
 ![transmit clock tree of the routed top of d4249d7 (build/t5, route stage): from the pin along the south band, up channel 0-1 and along the north band to the pass-through's north stages; written by flow/top_images.tcl, IMAGE=clock](runs/scfr_top_tx_clock.png)
 
@@ -120,15 +123,20 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 and dadff80 is not signed off. Its ECO on `build/t7` was still routing when this was written. Every ECO round at the top
-  routes the whole level again from its guides (75 minutes to iteration 11 at eight
-  threads), and a round that leaves markers or misses timing hands its database to another
-  whole round. Flat timing in every mode and corner, `make liberty-vs-flat`, the clock
-  report's `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait
-  for the top's final layout; the integration notes give the offset and allowance of
-  `build/t7`'s route stage, before the ECO. The header comment of `flow/eco_electrical.tcl` names only later
-  rounds as running the repair on extracted wires; the global route stage's stamp reads
-  that file, so it was left as it is until the top's stages are next rebuilt.
+- The top of d4249d7 and dadff80 is not signed off. Its ECO on `build/t7` left 182 router
+  violations and setup -162.0 ps at SS after its first round, and its second round was
+  routing when this was written (`runs/closure.rst`, fourteenth round): its marker round
+  ended with more violations than it started from, in the same three places (beside channel
+  1-2's lower SRAM, on the west edge and in the north-east corner), whose causes are traced
+  only in part. Every ECO round at the top routes the whole level again from its guides (75
+  minutes to iteration 11 at eight threads), and a round that leaves markers or misses
+  timing hands its database to another whole round. Flat timing in every mode and corner,
+  `make liberty-vs-flat`, the clock report's `cfg_clk` offset and pin skew allowance, the
+  top's views and `make handoff` wait for the top's final layout; the integration notes give
+  the offset and allowance of `build/t7`'s route stage, before the ECO. The header comment
+  of `flow/eco_electrical.tcl` names only later rounds as running the repair on extracted
+  wires; the global route stage's stamp reads that file, so it was left as it is until the
+  top's stages are next rebuilt.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
