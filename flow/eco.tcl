@@ -505,6 +505,101 @@ if {$design eq "scfr_top"} {
         }
     }
 }
+# PARTITION EDGES
+# The route stage's markers and those of build/t7's first ECO stood at the partitions' upright edges. The
+# abstract obstructs M1 to M5 from 0.325 um inside the west edge, and the top's M6 obstruction covers the whole
+# outline (flow/regions.tcl), so routes came down from M7 over that open strip, dropped a via onto M6 inside the
+# obstruction and jogged on M4 and M5 in the strip: shorts against the partition's obstruction and the top's, and
+# against the channel SRAMs that abut partitions 1 to 3 (M4 at x = 241.9 um). Here each open strip of the abstract
+# is obstructed on its layers at the top, and V6 is obstructed from 0.1 um outside each upright edge to 1.5 um
+# inside, where M6 is never free. The nearest supply via on V6 stands 0.73 um outside an edge and 3.1 um inside.
+# M7 gets no track between the two straps of a supply pair (0.096 um apart), where the wide straps' spacing
+# leaves no legal wire: four new nets of that ECO ran there over their whole length.
+proc edge_obstructions {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set made 0
+    set have {}
+    foreach obs [$block getObstructions] {
+        set box [$obs getBBox]
+        dict set have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    set boxes {}
+    set outside [ord::microns_to_dbu 0.1]
+    set inside [ord::microns_to_dbu 1.5]
+    foreach inst [instances_of $::partition_master] {
+        if {[$inst getOrient] ne "R0"} {
+            error "ECO FAILED: partition [$inst getName] is placed [$inst getOrient]; the edge obstructions take R0"
+        }
+        set master [$inst getMaster]
+        lassign [$inst getOrigin] ox oy
+        set width [$master getWidth]
+        set height [$master getHeight]
+        foreach obs [$master getObstructions] {
+            set layer [$obs getTechLayer]
+            if {[$layer getType] ne "ROUTING"} continue
+            set strips {}
+            if {[$obs xMin] > 0} { lappend strips [list 0 [$obs xMin]] }
+            if {[$obs xMax] < $width} { lappend strips [list [$obs xMax] $width] }
+            foreach strip $strips {
+                lassign $strip x0 x1
+                foreach mterm [$master getMTerms] {
+                    foreach mpin [$mterm getMPins] {
+                        foreach pin_box [$mpin getGeometry] {
+                            if {[$pin_box getTechLayer] eq $layer && [$pin_box xMin] < $x1 && [$pin_box xMax] > $x0} {
+                                error "ECO FAILED: pin [$mterm getName] of $::partition_master lies in its open\
+                                    [$layer getName] strip"
+                            }
+                        }
+                    }
+                }
+                lappend boxes [list [$layer getName] [expr {$ox + $x0}] [expr {$oy + [$obs yMin]}] \
+                    [expr {$ox + $x1}] [expr {$oy + [$obs yMax]}]]
+            }
+        }
+        set box [$inst getBBox]
+        foreach {x0 x1} [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}] \
+                             [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]] {
+            lappend boxes [list V6 $x0 [$box yMin] $x1 [$box yMax]]
+        }
+    }
+    # M7 supply straps: gaps between a VDD and a VSS strap narrower than two spacings and a wire.
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL"} continue
+                if {[[$sbox getTechLayer] getName] ne "M7"} continue
+                lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set m7 [$tech findLayer M7]
+    set narrow [expr {2 * [$m7 getSpacing] + [$m7 getWidth]}]
+    for {set i 1} {$i < [llength $straps]} {incr i} {
+        lassign [lindex $straps [expr {$i - 1}]] ax0 ay0 ax1 ay1
+        lassign [lindex $straps $i] bx0 by0 bx1 by1
+        set gap [expr {$bx0 - $ax1}]
+        set y0 [expr {max($ay0, $by0)}]
+        set y1 [expr {min($ay1, $by1)}]
+        if {$gap > 0 && $gap <= $narrow && $y1 > $y0} {
+            lappend boxes [list M7 $ax1 $y0 $bx0 $y1]
+        }
+    }
+    foreach item $boxes {
+        if {[dict exists $have $item]} continue
+        lassign $item layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        dict set have $item 1
+        incr made
+    }
+    puts "eco: [llength $boxes] edge obstructions, $made of them new"
+}
+if {$design eq "scfr_top"} {
+    edge_obstructions
+}
+
 global_route -start_incremental
 reguide $marked_nets
 if {$design eq "scfr_top"} {
@@ -516,6 +611,30 @@ if {$design eq "scfr_top"} {
 foreach item $reorders {
     lassign $item old new
     rewire_chain $old $new
+}
+# A rewired net has no extracted wire, so neither the electrical repair nor the timing repair sees the hop that
+# the new order gives a weak buffer: in build/t7's first ECO a BUFx3 of a reordered chain drove 61 fF on the
+# extracted wires, and its path missed by 45 ps at SS. Each buffer of a reordered chain whose hop is longer than
+# chain_strong_um (timed wire, chain_distance) and that is weaker than a BUFx12f becomes one, in its own flavour.
+set chain_strong_um 80.0
+set chain_upsized {}
+foreach item $reorders {
+    set new [lindex $item 1]
+    set tail [lindex [chain_pins [lindex $new end]] 1]
+    set end [chain_loads_point [$tail getNet]]
+    for {set i 0} {$i < [llength $new]} {incr i} {
+        set inst [lindex $new $i]
+        set next [expr {$i + 1 < [llength $new] ? [chain_centre [lindex $new [expr {$i + 1}]]] : $end}]
+        set hop [ord::dbu_to_microns [chain_distance [chain_centre $inst] $next]]
+        set old [[$inst getMaster] getName]
+        if {$hop <= $chain_strong_um || ![regexp {^BUFx(\d+)[f]?_ASAP7_75t_(L|R|SL)$} $old -> strength flavour] \
+                || $strength >= 12} continue
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+        lappend chain_upsized [format "%s %s %.0f um" [$inst getName] $old $hop]
+    }
+}
+if {[llength $chain_upsized]} {
+    puts "eco: [llength $chain_upsized] chain buffers upsized for their hops: [join $chain_upsized {, }]"
 }
 if {[llength $reorders]} {
     report_corners "eco after reordered chains"
@@ -531,6 +650,45 @@ if {$setup_worst < 0.0} {
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
 }
 repair_hold $hold_margin
+# The hold repair puts each new delay cell at the driver that it follows, and sees its output net without wire. On
+# a long net the delay cell then drives the whole wire: in build/t7's first ECO an HB4xp67 beside a pass-through
+# register drove 62.6 fF, with 1.5 ns of slew, and its path missed setup by 162 ps at SS on the extracted wires. A
+# delay cell whose loads lie within hold_local_um of each other, and more than hold_local_um from it, moves to
+# their centre before legalization, so that the old driver keeps the long wire, as it had before the repair.
+set hold_local_um 30.0
+set hold_moved 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    lassign [chain_pins $inst] a y
+    if {$y eq "" || [$y getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$y getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        lassign [chain_centre [expr {[[$load getMaster] isBlock] ? $iterm : $load}]] x y_
+        lappend xs $x
+        lappend ys $y_
+    }
+    foreach bterm [[$y getNet] getBTerms] {
+        lassign [chain_centre $bterm] x y_
+        lappend xs $x
+        lappend ys $y_
+    }
+    if {![llength $xs]} continue
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [chain_centre $inst] bx by
+    set away [ord::dbu_to_microns [expr {abs($bx - $cx) + abs($by - $cy)}]]
+    if {$span > $hold_local_um || $away <= $hold_local_um} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr hold_moved
+}
+puts "eco: $hold_moved delay cells moved to their loads"
 
 # LEGALIZATION
 # Every cell that repair left alone is locked, so that only new and resized cells move.
@@ -625,15 +783,25 @@ global_route -end_incremental -resistance_aware -congestion_report_file $out_dir
 # lose their wires here and keep their guides: the router then starts as the route stage does, from the access
 # points computed below, where no such stop was met.
 set route_options {}
+# The clock nets that the ECO did not touch keep their wires, so that the tree's timing stays as extracted: in
+# build/t7's first ECO, which rerouted them too, 128 rx_clk port registers came out beyond the 45.45 ps skew
+# limit at SS, within it before, and hold at FF moved from +6 ps to -12.3 ps on a path launched from the north
+# tree and captured from the south one. ECO_KEEP_CLOCK_WIRES=0 reroutes them as well; make never sets it.
+set keep_clock_wires [expr {![info exists ::env(ECO_KEEP_CLOCK_WIRES)] || $::env(ECO_KEEP_CLOCK_WIRES)}]
 if {$design eq "scfr_top"} {
     set wired {}
+    set kept 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {$keep_clock_wires && [$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+                incr kept
+                continue
+            }
             lappend wired [$net getName]
         }
     }
     destroy_wires $wired
-    puts "eco: [llength $wired] nets lose their wires and keep their guides"
+    puts "eco: [llength $wired] nets lose their wires and keep their guides; $kept clock nets keep their wires"
     pin_access
     lappend route_options -no_pin_access
 }
@@ -688,7 +856,7 @@ if {$violations > 0} {
     global_route -start_incremental
     reguide $names
     destroy_wires $names
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental -resistance_aware -congestion_report_file $out_dir/reports/eco_congestion_markers.rpt
     lappend marker_rounds [list $violations $names]
     set violations [route_eco]
     puts "eco detailed route, marker round: $violations violations"
