@@ -487,23 +487,45 @@ if {$design eq "scfr_top"} {
     set_global_routing_layer_adjustment M3 0.40
     set_global_routing_layer_adjustment M4-M6 0.15
 }
-# The router left its last markers where a net drops from M7 over a partition to M6 beside it: an M6 jog under
-# the partition's edge, into its obstruction or its M6 supply pin (net6766 at x = 242.2 to 242.8 um in the route
-# stage and again once rerouted here, and two nets rerouted by the first ECO at partition 0's edges, build/t3).
-# Its guides stacked M4 to M7 in the first gcell inside the partition. M3 to M6 get no capacity within 1 um either
-# side of each partition's upright edges, so that a rerouted net changes layer 1 um or more inside its channel.
+# The router left its last markers where a net drops from M7 over a partition to M6 beside it (net6766 at x =
+# 242.2 to 242.8 um, build/t3; 30 of the 73 markers of build/t7's route stage). The guides of such a net run M7
+# down the column of gcells (0.57 um) that holds the partition's upright edge, and change layer in it or in the
+# next gcell inside: net8049 of build/t7 stacks M4 to M7 at x = 242.25 to 242.82 um, wholly inside partition 2.
+# Here M2 to M7 get no capacity in each edge column, from about 1.2 um above the partition's south edge to 1.2 um
+# below its north edge, where its pins are: a net then runs M7 over the partition's inside, where no layer below
+# is free, or in its channel, where it can change layer. The global router leaves the first and last gcells of a
+# region at full capacity when the adjustment is 1.0 (it takes off the reduction times one less the adjustment),
+# so each region runs from the middle of the gcell before the edge column to the middle of the one after it, and
+# only the edge column is cut. An earlier adjustment of M3 to M6 within 1 um of each edge therefore cut only the
+# gcells wholly inside that band, and the first ECO of build/t7 brought the same nets back to the same places.
+# The top's global route is then run again for every net (DETAILED ROUTE below), since the route stage's guides,
+# which the untouched nets would keep, were made without these columns.
+set edge_columns {}
 if {$design eq "scfr_top"} {
-    set edge_um 1.0
+    set grid_x [[$block getGCellGrid] getGridX]
+    set tile [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set pin_clear [ord::microns_to_dbu 1.2]
     foreach inst [instances_of $partition_master] {
         set box [$inst getBBox]
         foreach x [list [$box xMin] [$box xMax]] {
-            set area [list [expr {[ord::dbu_to_microns $x] - $edge_um}] [ord::dbu_to_microns [$box yMin]] \
-                [expr {[ord::dbu_to_microns $x] + $edge_um}] [ord::dbu_to_microns [$box yMax]]]
-            foreach layer {M3 M4 M5 M6} {
-                set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+            set i [lsearch -integer -bisect $grid_x $x]
+            if {$i < 1 || $i + 2 >= [llength $grid_x]} {
+                error "ECO FAILED: no gcell column with neighbours holds the edge of [$inst getName] at $x"
             }
+            lappend edge_columns [list [lindex $grid_x $i] [lindex $grid_x [expr {$i + 1}]] \
+                [expr {[lindex $grid_x [expr {$i - 1}]] + $tile / 2}] [expr {[$box yMin] + $pin_clear}] \
+                [expr {[lindex $grid_x [expr {$i + 1}]] + $tile / 2}] [expr {[$box yMax] - $pin_clear}]]
         }
     }
+    foreach column $edge_columns {
+        lassign $column cx0 cx1 x0 y0 x1 y1
+        set area [lmap v [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $v}]
+        foreach layer {M2 M3 M4 M5 M6 M7} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+        }
+    }
+    puts "eco: [llength $edge_columns] gcell columns at the partitions' upright edges get no routing capacity:\
+        [join [lmap c $edge_columns {format {%.3f-%.3f} [ord::dbu_to_microns [lindex $c 0]] [ord::dbu_to_microns [lindex $c 1]]}] {, }]"
 }
 # PARTITION EDGES
 # The route stage's markers and those of build/t7's first ECO stood at the partitions' upright edges. The
@@ -801,9 +823,26 @@ if {$design eq "scfr_top"} {
         }
     }
     destroy_wires $wired
-    puts "eco: [llength $wired] nets lose their wires and keep their guides; $kept clock nets keep their wires"
+    puts "eco: [llength $wired] nets lose their wires; $kept clock nets keep their wires"
     pin_access
     lappend route_options -no_pin_access
+    # Every net gets new guides, with the edge columns above, at the global route stage's settings
+    # (flow/global_route.tcl: 30 congestion iterations, up to 200 overflows go on).
+    file delete $out_dir/reports/eco_congestion_full.rpt
+    global_route -congestion_iterations 30 -resistance_aware -allow_congestion \
+        -congestion_report_file $out_dir/reports/eco_congestion_full.rpt
+    set overflow 0
+    if {[file exists $out_dir/reports/eco_congestion_full.rpt]} {
+        set stream [open $out_dir/reports/eco_congestion_full.rpt]
+        foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+            incr overflow $value
+        }
+        close $stream
+    }
+    puts "eco: global route of every net: $overflow overflows"
+    if {$overflow > 200} {
+        error "ECO FAILED: $overflow overflows after the global route of every net, more than 200"
+    }
 }
 set unreachable {}
 proc route_eco {} {
