@@ -219,8 +219,9 @@ $(2)/route.odb: $(2)/stamps/route.sha
 # legalized around the locked rest, and their nets routed again. With nothing to repair, eco.odb is route.odb.
 # A round that routes clean but misses on its extracted wires hands its database to the next, up to four rounds
 # (flow/eco_rounds.sh); at the top, so does one that leaves pins over their slew or capacitance limits or port
-# registers beyond the clock skew limit (flow/eco_electrical.tcl).
-$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_rounds.sh \
+# registers beyond the clock skew limit (flow/eco_electrical.tcl). A round that leaves router markers first gets
+# setup Vt swaps and the router once more on its database (flow/eco_cleanup.tcl).
+$(2)/stamps/eco.sha: $(2)/route.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_rounds.sh flow/eco_cleanup.tcl \
 		$(FLOW_BACKEND) constraints/$(1).func.sdc \
 		$(3) $(if $(3),flow/eco_functional.tcl) FORCE
 	$$(call write_stamp)

@@ -79,9 +79,29 @@ for ((round = first; round <= rounds; round++)); do
         echo "eco rounds: round $round $why, the last of $rounds (logs/eco_$round.log)" >&2
         exit $status
     fi
-    echo "eco rounds: round $round $why; round $((round + 1)) starts from its database"
     cp "$folder/$kept" "$folder/eco_in.odb"
     cp "$folder/eco.spef" "$folder/eco_in.spef"
     cp "$folder/reports/eco_drc.rpt" "$folder/reports/eco_in_drc.rpt"
     rm -f "$folder/eco.odb"
+    # A round that leaves router markers first gets the cleanup (flow/eco_cleanup.tcl): setup Vt swaps, which
+    # change no wire, and the router once more on its database as it stands. If that routes clean and meets
+    # timing, it writes eco.odb and the stage ends; otherwise the next round starts from the round's database.
+    if [ "$kept" = eco_unclean.odb ]; then
+        cleanup_status=0
+        cleanup_timer=()
+        if [ -x /usr/bin/time ]; then
+            cleanup_timer=(/usr/bin/time -f "%e s elapsed, %M KB peak" -o "$folder/logs/eco_cleanup_$round.time")
+        fi
+        DESIGN=$level OUT_DIR=$folder PART_DIR=$part \
+            "${cleanup_timer[@]}" "$openroad" -no_init -no_splash -exit -log "$folder/logs/eco_cleanup_$round.log" \
+            flow/eco_cleanup.tcl > "$folder/logs/eco_cleanup_$round.out" 2>&1 || cleanup_status=$?
+        grep -v "STA-1111" "$folder/logs/eco_cleanup_$round.out" | tail -n 10
+        if [ $cleanup_status -eq 0 ] && [ -f "$folder/eco.odb" ]; then
+            echo "eco rounds: round $round's cleanup routed clean and met timing"
+            exit 0
+        fi
+        rm -f "$folder/eco.odb"
+        echo "eco rounds: round $round's cleanup did not end clean (logs/eco_cleanup_$round.log)"
+    fi
+    echo "eco rounds: round $round $why; round $((round + 1)) starts from its database"
 done
