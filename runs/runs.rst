@@ -651,6 +651,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - \-
      - 182 (router, after the marker round)
      - 472.056 x 236.22 um
+   * - closure, fifteenth round
+     - 2026-12-26
+     - b6b29b6 (``build/t7``, 8 threads)
+     - top of d4249d7 and dadff80, ECO with edge obstructions, clock wires kept (1,367 nets), 6 chain buffers upsized, 10 delay cells moved
+     - route ended after iteration 11 with 135 violations, still at the partitions' edges; marker round 265; the session then stopped on a parse error of a flow file edited while it ran, no database
+     - -14.8 ps (estimated, before repair)
+     - \-
+     - \-
+     - \-
+     - 265 (router, after the marker round)
+     - 472.056 x 236.22 um
+   * - closure, fifteenth round
+     - 2026-12-26
+     - e51f22e (``build/t7``, 8 threads; a copy at 6 threads read the same counts)
+     - top of d4249d7 and dadff80, ECO with the edge columns cut and a global route of every net (8 overflows), first round
+     - route ended after iteration 11 with 66 violations (61 in the north-east corner), marker round ended with 71; second round stopped
+     - -43.3 ps (extracted, route not clean)
+     - -169.8 ps
+     - +16.3 ps (SS), +2.9 ps (FF)
+     - 8
+     - 71 (router, after the marker round)
+     - 472.056 x 236.22 um
+   * - closure, fifteenth round
+     - 2026-12-26
+     - 8dcb832 (``build/t7``, 4 threads)
+     - top of d4249d7 and dadff80, ECO cleanup on the first round's database: 8 cells swapped to SLVT
+     - router's first pass re-read 5 violations; later passes running when recorded
+     - +6.3 ps (extracted wires of the first round, after the swaps)
+     - 0.0 ps
+     - +16.3 ps (SS), +2.9 ps (FF)
+     - \-
+     - 5 (router, first pass)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -62,21 +62,22 @@ under `views/` are those of that build (sign-off `rebuilt`).
 flow into `build/t7` at 8 threads, through the detailed route on 87080b1's flow
 (select-chain stage 0's fence ends at its channel's east edge). Global routing left 0
 overflows after its electrical repair, and the detailed route ended after iteration 11 with
-73 markers, none in the bands, and setup -224.8 ps at SS and hold -45.2 ps at FF on its
-extraction (`runs/closure.rst`, thirteenth round). Its ECO runs on 8977fb8 and applies
-dadff80 as a functional change, reorders 32 buffer chains (setup -14.8 ps at SS, estimated),
-repairs 389 nets over a slew or capacitance limit (107 drivers upsized, 285 buffers),
-resizes 6 cells and inserts 113 hold buffers, then routes the whole level again from its
-guides. Its route ended after iteration 11 with 101 violations on 56 nets (75 minutes, 19.9
-GB), mostly beside channel 1-2's lower SRAM and partition 2's edge, on the west edge and in
-the north-east corner. Its marker round, which gave those nets new guides, ended with 182,
-and on that database's extraction setup is -162.0 ps at SS and hold -12.3 ps at FF. The
-stage's second round, which routes the whole level again from that database, was running
-when this was written. The top therefore has no ECO database, finish stage or sign-off run
-yet. Two faults of the ECO were found on the way (`runs/closure.rst`, fourteenth round): its
-hold Vt swaps took launch clock buffers (6e95c7f leaves clock cells out), and its router's
-stubborn-tile passes did not end (3623e21 ends each route after iteration 11, as the route
-stage does). The top's figures below are those of the layout of `build/t3`, built from the
+73 markers, 63 of them within 0.8 um of a partition's upright edge, and setup -224.8 ps at
+SS and hold -47.2 ps at FF on its extraction (`runs/closure.rst`, thirteenth round). The ECO
+of e51f22e applies dadff80 as a functional change, reorders 32 buffer chains, repairs 389
+nets over a slew or capacitance limit, resizes 6 cells and inserts 113 hold buffers, keeps
+the wires of the clock nets it does not touch, obstructs the strips that the partitions'
+abstract leaves open along their edges, cuts the global router's capacity in the gcell
+column at each partition's upright edge and gives every net new guides, then routes the
+whole level again. Its first round ended with 66 router markers, 61 of them in the
+north-east corner beside the select chain's last stage (71 after its marker round), none
+at the bands, and on its extraction setup -43.3 ps at SS and hold +2.9 ps at FF
+(`runs/closure.rst`, fifteenth round). The cleanup stage of 8dcb832 (`flow/eco_cleanup.tcl`)
+swapped 8 cells on those paths to SLVT (setup +6.3 ps at SS on the same wires, hold
+unchanged) and runs the router once more on that database as it stands, at four threads: its
+first pass re-read 5 violations, and it was still routing when this was written. The top
+therefore has no ECO database, finish stage or sign-off run yet.
+The top's figures below are those of the layout of `build/t3`, built from the
 RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on
 39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21 checks and ended
 `SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over capacitance),
@@ -123,20 +124,23 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 and dadff80 is not signed off. Its ECO on `build/t7` left 182 router
-  violations and setup -162.0 ps at SS after its first round, and its second round was
-  routing when this was written (`runs/closure.rst`, fourteenth round): its marker round
-  ended with more violations than it started from, in the same three places (beside channel
-  1-2's lower SRAM, on the west edge and in the north-east corner), whose causes are traced
-  only in part. Every ECO round at the top routes the whole level again from its guides (75
-  minutes to iteration 11 at eight threads), and a round that leaves markers or misses
-  timing hands its database to another whole round. Flat timing in every mode and corner,
-  `make liberty-vs-flat`, the clock report's `cfg_clk` offset and pin skew allowance, the
-  top's views and `make handoff` wait for the top's final layout; the integration notes give
-  the offset and allowance of `build/t7`'s route stage, before the ECO. The header comment
-  of `flow/eco_electrical.tcl` names only later rounds as running the repair on extracted
-  wires; the global route stage's stamp reads that file, so it was left as it is until the
-  top's stages are next rebuilt.
+- The top of d4249d7 and dadff80 is not signed off. The ECO's first round on `build/t7`
+  (e51f22e) left 71 router markers, nearly all in the north-east corner, where the select
+  chain's last stage and the collector's `out_data` registers crowd the band and the global
+  route keeps 8 overflows, and missed setup by 43.3 ps at SS; the cleanup stage (8dcb832)
+  brought setup to +6.3 ps by Vt swaps on the same wires, and its router, whose first pass
+  re-read 5 violations, was still running when this was written (`runs/closure.rst`,
+  fifteenth round). A second whole round, which the stage
+  runs when the cleanup does not end clean, routes the whole level again (about two hours).
+  Flat timing in every mode and corner, `make liberty-vs-flat`, the clock report's
+  `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait for the
+  top's final layout; the integration notes give the offset and allowance of `build/t7`'s
+  route stage, before the ECO. The header comment of `flow/eco_electrical.tcl` names only
+  later rounds as running the repair on extracted wires; the global route stage's stamp
+  reads that file, so it was left as it is until the top's stages are next rebuilt.
+- The ECO's setup Vt swaps in the cleanup stage are judged on the unclean round's
+  extraction, whose shorts can make a marked net's wire a little light; the route that
+  follows changes only the marked regions' wires.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
@@ -194,7 +198,9 @@ structure check and the pin order against `doc/interface.rst`, each with a self-
 bad input. `make eco-part` and `make eco-top` run the ECO stage between routing and the
 finish stage.
 `make help` lists the stage targets. The top's ECO stage runs in rounds
-(`flow/eco_rounds.sh`, up to four, each an OpenROAD session of its own); a run stopped
+(`flow/eco_rounds.sh`, up to four, each an OpenROAD session of its own); a round that leaves
+router markers is first followed by the cleanup stage (`flow/eco_cleanup.tcl`: setup Vt
+swaps and the router once more on the round's database, at four threads). A run stopped
 between rounds resumes with `ECO_FIRST_ROUND`, which make never sets. `make views` writes the
 partition's abstract and timing views that are committed under `views/`.
 
