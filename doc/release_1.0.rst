@@ -17,13 +17,15 @@ level          build                                                           s
 =============  ==============================================================  ==========================================
 ``scfr_part``  ``build``, from an empty tree, 2026-12-25, RTL of d4249d7       b33471f (the same netlist, ECO figures
                                                                                and views as the builds before)
-``scfr_top``   ``build/t7``, 2026-12-25 and 26, RTL of d4249d7 with dadff80    87080b1 to the detailed route, 8977fb8
-               as a functional ECO, with the partition of ``build``            for the ECO
+``scfr_top``   ``build/t7``, 2026-12-25 and 26, RTL of d4249d7 with dadff80    87080b1 to the detailed route, e51f22e
+               as a functional ECO, with the partition of ``build``            for the ECO's first round, 8dcb832 for its
+                                                                               cleanup
 =============  ==============================================================  ==========================================
 
-The top of d4249d7 was routed; its ECO stage, which also takes in dadff80, was still
-routing when this note was written, so it has no finish stage or sign-off run
-(``runs/closure.rst``, thirteenth and fourteenth rounds).
+The top of d4249d7 was routed; its ECO stage, which also takes in dadff80, left 5 router
+violations on 4 nets after its first round and cleanup (one real short in the north-east
+corner, three spacings against its own edge obstructions), so it has no finish stage or
+sign-off run (``runs/closure.rst``, thirteenth to fifteenth rounds).
 
 Sign-off verdicts
 -----------------

@@ -70,12 +70,17 @@ the wires of the clock nets it does not touch, obstructs the strips that the par
 abstract leaves open along their edges, cuts the global router's capacity in the gcell
 column at each partition's upright edge and gives every net new guides, then routes the
 whole level again. Its first round ended with 66 router markers, 61 of them in the
-north-east corner beside the select chain's last stage (71 after its marker round), none
-at the bands, and on its extraction setup -43.3 ps at SS and hold +2.9 ps at FF
+north band's north-east corner beside the select chain's last stage and 3 at partition
+edges (71 after its marker round), and on its extraction setup -43.3 ps at SS and hold
++2.9 ps at FF
 (`runs/closure.rst`, fifteenth round). The cleanup stage of 8dcb832 (`flow/eco_cleanup.tcl`)
 swapped 8 cells on those paths to SLVT (setup +6.3 ps at SS on the same wires, hold
 unchanged) and runs the router once more on that database as it stands, at four threads: its
-first pass re-read 5 violations, and it was still routing when this was written. The top
+first pass re-read 5 violations on 4 nets, and its later passes had not moved them when this
+was written. Three are spacings against the routing obstructions that the ECO adds at the
+partitions' edges, which are not layout shapes; one is a real short: `_00384_`, between two
+cells 3 um apart in the north band, is routed on M6 inside partition 3's outline onto its
+VSS pin, since the global route takes it there through a band without capacity. The top
 therefore has no ECO database, finish stage or sign-off run yet.
 The top's figures below are those of the layout of `build/t3`, built from the
 RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on
@@ -128,9 +133,11 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   (e51f22e) left 71 router markers, nearly all in the north-east corner, where the select
   chain's last stage and the collector's `out_data` registers crowd the band and the global
   route keeps 8 overflows, and missed setup by 43.3 ps at SS; the cleanup stage (8dcb832)
-  brought setup to +6.3 ps by Vt swaps on the same wires, and its router, whose first pass
-  re-read 5 violations, was still running when this was written (`runs/closure.rst`,
-  fifteenth round). A second whole round, which the stage
+  brought setup to +6.3 ps by Vt swaps on the same wires, and its router left 5 violations
+  on 4 nets after 14 passes: 3 spacings against the ECO's own edge obstructions and a short
+  of `_00384_` with partition 3's VSS pin (`runs/closure.rst`, fifteenth round). The next
+  steps are to take the added obstructions out before the router's last check and to give
+  `_00384_` a route in the band. A second whole round, which the stage
   runs when the cleanup does not end clean, routes the whole level again (about two hours).
   Flat timing in every mode and corner, `make liberty-vs-flat`, the clock report's
   `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait for the
