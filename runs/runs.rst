@@ -677,12 +677,23 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - 2026-12-26
      - 8dcb832 (``build/t7``, 4 threads)
      - top of d4249d7 and dadff80, ECO cleanup on the first round's database: 8 cells swapped to SLVT
-     - router left 5 violations on 4 nets after 14 passes (3 against the ECO's own edge obstructions, 1 short of ``_00384_`` with partition 3's VSS pin); bounded at 30, running when recorded
+     - router left 5 violations on 4 nets after 14 passes (3 against the ECO's own edge obstructions, 1 short of ``_00384_`` with partition 3's VSS pin), the same through iteration 30
      - +6.3 ps (extracted wires of the first round, after the swaps)
      - 0.0 ps
      - +16.3 ps (SS), +2.9 ps (FF)
      - \-
      - 5 (router)
+     - 472.056 x 236.22 um
+   * - closure, fifteenth round
+     - 2026-12-26
+     - a87c1be with a trial script outside the flow (8 threads)
+     - top of d4249d7 and dadff80, the cleanup's database after iteration 11 with the ECO's added obstructions removed and ``_00384_`` given guides over its pins' gcells
+     - routed clean after iteration 5; 426 pins over slew or capacitance at SS, 142 at FF; not the ECO stage's result
+     - +6.3 ps (extracted)
+     - 0.0 ps
+     - +16.3 ps (SS), +2.9 ps (FF)
+     - \-
+     - 0 (router)
      - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's

@@ -76,8 +76,7 @@ edges (71 after its marker round), and on its extraction setup -43.3 ps at SS an
 (`runs/closure.rst`, fifteenth round). The cleanup stage of 8dcb832 (`flow/eco_cleanup.tcl`)
 swapped 8 cells on those paths to SLVT (setup +6.3 ps at SS on the same wires, hold
 unchanged) and runs the router once more on that database as it stands, at four threads: its
-first pass re-read 5 violations on 4 nets, and its later passes had not moved them when this
-was written. Three are spacings against the routing obstructions that the ECO adds at the
+first pass re-read 5 violations on 4 nets, and its 30 passes left them. Three are spacings against the routing obstructions that the ECO adds at the
 partitions' edges, which are not layout shapes; one is a real short: `_00384_`, between two
 cells 3 um apart in the north band, is routed on M6 inside partition 3's outline onto its
 VSS pin, since the global route takes it there through a band without capacity. The top
@@ -135,9 +134,11 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
   route keeps 8 overflows, and missed setup by 43.3 ps at SS; the cleanup stage (8dcb832)
   brought setup to +6.3 ps by Vt swaps on the same wires, and its router left 5 violations
   on 4 nets after 14 passes: 3 spacings against the ECO's own edge obstructions and a short
-  of `_00384_` with partition 3's VSS pin (`runs/closure.rst`, fifteenth round). The next
-  steps are to take the added obstructions out before the router's last check and to give
-  `_00384_` a route in the band. A second whole round, which the stage
+  of `_00384_` with partition 3's VSS pin (`runs/closure.rst`, fifteenth round). A trial
+  outside the flow that took the added obstructions out and gave `_00384_` guides over its
+  two pins' gcells routed clean after 5 passes, with setup +6.3 ps at SS and hold +2.9 ps at
+  FF on its extraction and 426 pins over a slew or capacitance limit at SS (142 at FF). The
+  cleanup stage is to take those two steps in; the electrical misses then remain. A second whole round, which the stage
   runs when the cleanup does not end clean, routes the whole level again (about two hours).
   Flat timing in every mode and corner, `make liberty-vs-flat`, the clock report's
   `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait for the
