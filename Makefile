@@ -882,6 +882,7 @@ ci-tests: check-withdrawn-selftest reset-structure-selftest
 	SCFR_BENCH_BUILD=$(BUILD)/tb_ones SCFR_BENCH_START=ones tests/run_bench.sh
 	SCFR_BENCH_BUILD=$(BUILD)/tb_seed2 SCFR_BENCH_START=2 tests/run_bench.sh
 	BUILD_DIR=$(abspath $(BUILD))/config_unit sh tests/unit/config/run.sh
+	$(PYTHON) tests/unit/datapath/run_datapath_test.py --taps 2 3 4 5 --build-dir $(BUILD)/datapath
 	$(PYTHON) scripts/reset_xcheck.py --build $(BUILD)/xcheck
 
 ci-flow: $(PART)/place.odb $(PART)/place.v $(PART)/scan_chains.txt $(TOP_RTL_DIR)/synth.v

@@ -117,8 +117,9 @@ runs, not here.
      - medium
      - The collector compares each block's lead-in decisions with the previous block's
        last payload symbols, which are the same symbols, and rotates the block to match.
-     - bench runs ``anchors`` (anchors on every quadrant, one rotation at the output) and
-       ``errors`` (a rotation decided on few matches)
+     - bench runs ``anchors`` (anchors on every quadrant, one rotation at the output),
+       ``errors`` (a rotation decided on few matches) and ``ties`` (each pair of turns
+       tied for the most matches)
    * - S1
      - Re-anchoring single chains on slicer decisions corrupts a field that still carries
        dispersion. Before the FIR a lead-in symbol does not lie on the grid, so the slicer
@@ -205,7 +206,8 @@ runs, not here.
        check's 84,000. The cost is dispersion compensation, since two causal taps cancel
        only the post-cursor neighbour (EVM 26.3% against 18.8% with three taps at 30 dB
        in the model's dispersion study).
-     - first synthesis record, model EVM study, bench run ``dispersion``
+     - first synthesis record, model EVM study, bench run ``dispersion``, the datapath
+       unit bench against the model at 2 to 5 taps
    * - C4
      - The common gain's delay line has a fixed length, and the gain needs the FIR output
        of the anchor, up to lead-in symbol 31. A pause inside a block's first five input

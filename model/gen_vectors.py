@@ -746,6 +746,51 @@ def anchors():
     return run
 
 
+# Pairs of quarter turns that tie for the most matches, one pair a block from block 1 on
+TIE_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+TIE_MATCHES = (6, 6, 3, 2)  # the tied pair, then the other two turns
+ZERO_PRODUCT = 960  # block symbol whose zero product clears the rest of the block's field
+
+
+def ties():
+    run = Run("ties", 118, "Blocks whose lead-in outputs 8 to 31 match the previous block's "
+              "last outputs equally often at two quarter turns, for each of the six pairs, "
+              "so that the rotation alignment must take the smaller turn of the pair.")
+    run.noise = 0.0
+    rng = random.Random(1180)
+    count = len(TIE_PAIRS) + 2
+
+    # A zero product at ZERO_PRODUCT of the block before clears its field from there, so
+    # its last 24 outputs all decide on +16 +16j. The anchor at symbol 1 puts INNER[q]
+    # on +16 +16j, so turn d of the lead matches exactly where the sent point is
+    # INNER[q - d].
+    expected = {}
+    for index, pair in enumerate(TIE_PAIRS, start=1):
+        run.sample_edits[run.stream_symbol(index - 1, ZERO_PRODUCT)] = (None, 0, 0)
+        quadrant = index % 4
+        run.lead_in(rng, index, 1, INNER[quadrant])
+        turns = pair + tuple(turn for turn in range(4) if turn not in pair)
+        expected[index] = [TIE_MATCHES[turns.index(turn)] for turn in range(4)]
+        points = []
+        for turn in range(4):
+            points += [INNER[(quadrant - turn) % 4]] * expected[index][turn]
+        points += [rng.choice(CORNER + MIDDLE) for _ in range(block.LEAD_IN - 8 - len(points))]
+        rng.shuffle(points)
+        for n, point in enumerate(points, start=8):
+            run.symbol_edits[run.stream_symbol(index, n)] = point
+    run.words(new_words(count))
+    run.finish()
+
+    records = {b.index: b for b in run.result.segments[0].blocks}
+    for index, pair in enumerate(TIE_PAIRS, start=1):
+        counts = block.rotation_counts(records[index].result, records[index - 1].result)
+        if counts != expected[index] or records[index].turn != pair[0]:
+            raise ValueError("ties: block %d matches %s at turns 0 to 3 and takes turn %s, "
+                             "expected %s and turn %d"
+                             % (index, counts, records[index].turn, expected[index], pair[0]))
+    return run
+
+
 def new_words(blocks):
     return block.NEW_WORDS * blocks + block.LEAD_IN_WORDS
 
@@ -1134,7 +1179,7 @@ def halfrate():
 
 RUNS = {function.__name__: function for function in (
     workload, rx_reset, cfg_reset, cfg_held, tx_reset, pauses, overflow, commit, errors,
-    anchors, extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses,
+    anchors, ties, extremes, dispersion, halfrate, drop_turn, short_resets, reset_pulses,
     pulse_counters, rx_resets)}
 
 

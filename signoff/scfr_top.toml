@@ -39,12 +39,12 @@ lib = { slow = "$build/scfr_part/scfr_part_slow.lib", typical = "$build/scfr_par
 # register left out of the reset can show what it held. The design file's twelve runs keep
 # the held power-up reset, which the RTL's assertions need before they arm. The design file
 # holds no more than twelve, so cfg_held, with AXI VALIDs held through configuration resets,
-# runs here too.
+# and ties, with tied rotation match counts, run here too.
 [[extra_bench]]
 top = "scfr_tb"
 files = ["tests/tb/scfr_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=rx_reset +power_up=pulse +verilator+rand+reset+2 +verilator+seed+2", "+test=cfg_held"]
+plusargs = ["+test=rx_reset +power_up=pulse +verilator+rand+reset+2 +verilator+seed+2", "+test=cfg_held", "+test=ties"]
 
 # STRUCTURE
 [[allow]]

@@ -17,7 +17,7 @@ case $start in
   *[!0-9]*|'') echo "SCFR_BENCH_START must be zeros, ones or a seed number, not '$start'"; exit 1 ;;
   *) start_build=(--x-initial unique --x-assign unique); start_args=(+verilator+rand+reset+2 "+verilator+seed+$start") ;;
 esac
-all_runs=(workload rx_reset cfg_reset cfg_held tx_reset pauses overflow drop_turn commit errors anchors extremes dispersion halfrate pulse short_resets reset_pulses pulse_counters rx_resets)
+all_runs=(workload rx_reset cfg_reset cfg_held tx_reset pauses overflow drop_turn commit errors anchors ties extremes dispersion halfrate pulse short_resets reset_pulses pulse_counters rx_resets)
 # Listed misses: runs that fail on the committed RTL for a reason written in runs/model.rst. Each must fail with
 # its stated signature; it then counts as MISS and leaves the status alone. A listed run that passes, or fails in
 # another way, fails the script, so the list is kept true.

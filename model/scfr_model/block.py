@@ -129,15 +129,21 @@ def pack_output(symbols):
     return word
 
 
-def rotation_turn(current, previous):
-    """D: the quarter turn of the current block's lead-in that best matches the
-    previous block's last 24 outputs, by decision code, ties to the smaller."""
+def rotation_counts(current, previous):
+    """Matches of the current block's lead-in outputs 8 to 31, turned by 0 to 3 quarter
+    turns, with the previous block's last 24 outputs, by decision code."""
     counts = []
     for turn in range(4):
         counts.append(sum(
             arith.decision_code(arith.rotate(turn, current.out[n]))
             == arith.decision_code(previous.out[n + 992])
             for n in range(8, LEAD_IN)))
+    return counts
+
+
+def rotation_turn(current, previous):
+    """D: the quarter turn with the most matches, ties to the smaller."""
+    counts = rotation_counts(current, previous)
     return counts.index(max(counts))
 
 

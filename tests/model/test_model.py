@@ -15,7 +15,7 @@ from gen_vectors import FIR_TAPS  # noqa: E402
 CASES = os.environ.get("SCFR_CASES", os.path.join(ROOT, "tests", "cases"))
 RUN_NAMES = ("anchors", "cfg_reset", "cfg_held", "commit", "dispersion", "errors", "extremes",
              "halfrate", "overflow", "pauses", "rx_reset", "tx_reset", "workload", "drop_turn",
-             "short_resets", "reset_pulses")
+             "short_resets", "reset_pulses", "ties")
 REGENERATED = RUN_NAMES
 # Runs whose every block anchors and whose lead-in overlaps decide alike, so that the
 # output keeps one rotation against the transmitted points from one phase mark to the next

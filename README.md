@@ -187,10 +187,12 @@ The test command, which `.ci/run` calls, is:
 
 It runs the `signoff` function checks (lock, design, bench, coverage, mutants) at both
 levels, the model's self-tests, the testbench runs from zeros, from all ones and from
-random values, the unit benches, the four-state reset check, the reset structure check on the
-synthesized top, the partition's flow through placement with the flow's own checks, the
-floorplan and scan check, the withdrawn-shape check and `signoff --early` at both levels,
-with the partition's views taken from placement, and then the pin-order self-test.
+random values, the unit benches (the input buffer, the configuration port, and the
+partition datapath against the model at each tap count from 2 to 5), the four-state reset
+check, the reset structure check on the synthesized top, the partition's flow through
+placement with the flow's own checks, the floorplan and scan check, the withdrawn-shape
+check and `signoff --early` at both levels, with the partition's views taken from
+placement, and then the pin-order self-test.
 From a clean clone of commit 67b59ff on this machine, with an empty HOME, `.ci/run` passed
 in 23 minutes, beside a running ECO of the top.
 
