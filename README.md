@@ -193,8 +193,9 @@ check, the reset structure check on the synthesized top, the partition's flow th
 placement with the flow's own checks, the floorplan and scan check, the withdrawn-shape
 check and `signoff --early` at both levels, with the partition's views taken from
 placement, and then the pin-order self-test.
-From a clean clone of commit 67b59ff on this machine, with an empty HOME, `.ci/run` passed
-in 23 minutes, beside a running ECO of the top.
+From a clean clone of commit 082f64c on this machine, with an empty HOME and no earlier
+build, `.ci/run` passed in 28 minutes (1,705 s). Its top function checks gave the same
+control-mutant figure as before, 13 of 20 with the same seven survivors.
 
 `make` builds both levels to GDS and the hand-off views (`make handoff` writes them to
 `build/handoff`), and `make signoff` runs `signoff` at both levels and then the project's
