@@ -66,6 +66,15 @@ proc reguide {names} {
     }
 }
 set marked_nets [marker_nets $out_dir/reports/$eco_markers]
+# A later round at the top that starts from a database whose route is clean (a round's or the cleanup's, with
+# timing or electrical misses left, flow/eco_rounds.sh) keeps the wires of every net it does not touch: it adds no
+# edge obstructions, which the cleanup may have taken out and which the kept wires would then break, and routes
+# only what it changes (DETAILED ROUTE). A whole route of the level brought the same crowded north-east corner back
+# each time (runs/closure.rst, fifteenth round), where a clean database has none left.
+set eco_keep_wires [expr {$design eq "scfr_top" && $eco_round > 1 && ![llength $marked_nets]}]
+if {$eco_keep_wires} {
+    puts "eco: round $eco_round starts from a clean route and keeps the wires of the nets that it does not touch"
+}
 
 # BUFFER CHAINS
 # At the top a long net's repair buffers end up in an order that doubles back along the bands: a buffer that
@@ -618,7 +627,7 @@ proc edge_obstructions {} {
     }
     puts "eco: [llength $boxes] edge obstructions, $made of them new"
 }
-if {$design eq "scfr_top"} {
+if {$design eq "scfr_top" && !$eco_keep_wires} {
     edge_obstructions
 }
 
@@ -810,7 +819,47 @@ set route_options {}
 # limit at SS, within it before, and hold at FF moved from +6 ps to -12.3 ps on a path launched from the north
 # tree and captured from the south one. ECO_KEEP_CLOCK_WIRES=0 reroutes them as well; make never sets it.
 set keep_clock_wires [expr {![info exists ::env(ECO_KEEP_CLOCK_WIRES)] || $::env(ECO_KEEP_CLOCK_WIRES)}]
-if {$design eq "scfr_top"} {
+# A round that keeps the wires (eco_keep_wires above) routes only the nets that it touched, whose wires are gone
+# and whose guides the incremental global route made, and the nets of the cells that stand beside a new, resized
+# or moved cell in its row, within neighbour_um: the router picks each cell's access points with its row
+# neighbours, so a new neighbour can move them away from where the old wires end (DRT-1231, above). Those nets
+# lose their wires and keep their guides. Clock nets keep their wires; the router's retry mends any that stops it.
+set neighbour_um 0.5
+if {$design eq "scfr_top" && $eco_keep_wires} {
+    set reach [ord::microns_to_dbu $neighbour_um]
+    set touched_boxes {}
+    set touched_names {}
+    foreach inst $touched_cells {
+        dict set touched_names [$inst getName] 1
+        set box [$inst getBBox]
+        lappend touched_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+    set neighbour_nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $touched_names [$inst getName]]} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach t $touched_boxes {
+            lassign $t x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" \
+                    || [dict exists $touched_nets [$net getName]]} continue
+            dict set neighbour_nets [$net getName] 1
+        }
+    }
+    destroy_wires [dict keys $neighbour_nets]
+    puts "eco: [dict size $touched_nets] touched nets rerouted on new guides, [dict size $neighbour_nets] nets of their\
+        cells' row neighbours lose their wires and keep their guides; every other net keeps its wires"
+    pin_access
+    lappend route_options -no_pin_access
+} elseif {$design eq "scfr_top"} {
     set wired {}
     set kept 0
     foreach net [$block getNets] {

@@ -3,8 +3,8 @@
 # Slew and capacitance misses (the pass-through's south stages drive their M7 runs to the north band straight from
 # SDFHx1 outputs), input port registers of rx_clk late against the clock's mean register arrival (the limit is 5%
 # of the period, 45.45 ps), and clock pins far from their last buffer (the clock slew limit at TT is 60 ps). The
-# global route stage runs the repair on estimated wires; an ECO round that starts from a routed database without
-# router markers runs it again on extracted wires for what is left.
+# global route stage runs the repair on estimated wires, and every ECO round runs it again on the extracted wires
+# for what is left (flow/eco.tcl, ELECTRICAL).
 
 # Pins over a limit at a corner, read from the checker's report: a list of {pin kind}.
 proc electrical_violators {corner} {

@@ -84,8 +84,9 @@ for ((round = first; round <= rounds; round++)); do
     cp "$folder/reports/eco_drc.rpt" "$folder/reports/eco_in_drc.rpt"
     rm -f "$folder/eco.odb"
     # A round that leaves router markers first gets the cleanup (flow/eco_cleanup.tcl): setup Vt swaps, which
-    # change no wire, and the router once more on its database as it stands. If that routes clean and meets
-    # timing, it writes eco.odb and the stage ends; otherwise the next round starts from the round's database.
+    # change no wire, and the router once more on its database. If that routes clean, meets timing and leaves no
+    # electrical miss, it writes eco.odb and the stage ends; if it routes clean with misses left, the next round
+    # starts from its database, and otherwise from the round's.
     if [ "$kept" = eco_unclean.odb ]; then
         cleanup_status=0
         cleanup_timer=()
@@ -101,7 +102,18 @@ for ((round = first; round <= rounds; round++)); do
             exit 0
         fi
         rm -f "$folder/eco.odb"
-        echo "eco rounds: round $round's cleanup did not end clean (logs/eco_cleanup_$round.log)"
+        # A cleanup that routed clean but missed timing or left electrical misses hands on its own database, so
+        # that the next round repairs on its clean wires; the router's report of a clean route is empty.
+        if grep -q "ECO CLEANUP FAILED: \(negative slack\|electrical\)" "$folder/logs/eco_cleanup_$round.out" \
+                && [ -f "$folder/eco_candidate.odb" ]; then
+            cp "$folder/eco_candidate.odb" "$folder/eco_in.odb"
+            cp "$folder/eco.spef" "$folder/eco_in.spef"
+            : > "$folder/reports/eco_in_drc.rpt"
+            why="routed clean in its cleanup, with timing or electrical misses left"
+            echo "eco rounds: round $round's cleanup routed clean and left timing or electrical misses"
+        else
+            echo "eco rounds: round $round's cleanup did not end clean (logs/eco_cleanup_$round.log)"
+        fi
     fi
     echo "eco rounds: round $round $why; round $((round + 1)) starts from its database"
 done
