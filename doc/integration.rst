@@ -8,17 +8,16 @@ hard block, ``scfr_top``, with its four partitions (``scfr_part``, instances ``u
 withdraws ``fakeram_256x128``.
 
 The partition is signed off; the top is not. The partition's figures come from its
-signed-off build in ``build`` (*(partition build)*: built from an empty tree on the RTL of
-d4249d7 and the scripts of b33471f, with the netlist, ECO figures and views of the builds
-before it), whose whole sign-off run ended ``SIGNOFF PASS``. The top's figures, unless a
-row says otherwise, come from ``build/t3`` after its second ECO round (*(top build)*: the
-RTL before d4249d7, stages to the route on the scripts of 48f28c5, ECO rounds on 4d771d1
-and 39a6f31, finish on 39a6f31; ``runs/closure.rst``, tenth round), routed clean, whose
-sign-off run passed timing, routing, DRC, LVS and IR and left ``electrical``, ``clocks``
-and the control mutants open (``runs/signoff_top_eco2.txt``). That layout is no longer
-held. The top of d4249d7 and dadff80 is laid out anew in ``build/t7`` (``runs/closure.rst``,
-thirteenth and fourteenth rounds), and its final layout changes the top's cells and clock
-figures.
+signed-off build in ``build/t7`` (*(partition build)*: built from an empty tree on the
+scripts of 2318b3a, with the netlist and views of the builds before it byte for byte),
+whose whole sign-off run ended ``SIGNOFF PASS``. The top's figures, unless a row says
+otherwise, come from ``build/t3`` after its second ECO round (*(top build)*: the RTL before
+d4249d7; ``runs/closure.rst``, tenth round), whose sign-off run passed timing, routing,
+DRC, LVS and IR and left ``electrical``, ``clocks`` and the control mutants open
+(``runs/signoff_top_eco2.txt``). That layout is no longer held, and its RTL has the two
+faults that d4249d7 and dadff80 repair. The top of the present RTL is laid out in
+``build/t7`` (``runs/closure.rst``, sixteenth round); its final layout will replace the
+top build's figures here.
 
 Outline and placement
 ---------------------
@@ -182,7 +181,7 @@ The chip divides ``cfg_clk`` from ``rx_clk`` and must deliver both to the block'
 with their rising edges aligned. The block times every path between them as synchronous,
 within its 30 ps of setup and 10 ps of hold uncertainty, so any skew between the two pins
 comes straight off those paths' margin. The block's constraints leave no other allowance
-for it. In the top of d4249d7 after its detailed route (``build/t7``, route stage database
+for it. In the top's layout after its detailed route (``build/t7``, route stage database
 and extraction, before the ECO; ``scripts/clock_report.tcl``, ``runs/clock_report_t7_route.txt``) the ``cfg_clk`` registers are
 clocked 22.8 ps (SS) and 46.4 ps (FF) before the mean ``rx_clk`` register. ``tx_clk`` shares no
 logic with the other two. Timing uses 5% OCV. In the shift mode every clock runs at
@@ -362,7 +361,7 @@ Open items
 ----------
 
 - The top is not signed off. The layout of the present RTL has no final database yet
-  (``runs/closure.rst``, thirteenth round). The last top signed off in part, from older
+  (``runs/closure.rst``, sixteenth round). The last top signed off in part, from older
   RTL, left ``electrical`` (1,650 pins over the slew limit and 129 over capacitance at SS),
   ``clocks`` (port skew 65.7 ps against 45.45 ps, clock slew 80.8 ps at TT against 60 ps)
   and the control mutants (13 of 20, 14 needed) open (``signoff/pending``).

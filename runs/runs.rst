@@ -695,6 +695,39 @@ were committed later. The reference model's runs are recorded in ``model.rst``.
      - \-
      - 0 (router)
      - 472.056 x 236.22 um
+   * - closure, sixteenth round
+     - 2026-12-27
+     - 2318b3a (``build/t7`` from empty, 8 threads)
+     - partition, rebuilt
+     - GDS and views, the views byte for byte as committed; ``signoff`` ``SIGNOFF PASS``, 29 passed (``signoff_part.txt``)
+     - +13.8 ps (sign-off, SS)
+     - 0.0 ps
+     - +2.2 ps (FF)
+     - \-
+     - 0
+     - 21,865 um2 outline
+   * - closure, sixteenth round
+     - 2026-12-27
+     - 2318b3a (``build/t7`` from empty; 8 threads to global route, 6 for the detailed route)
+     - top of d4249d7, rebuilt
+     - detailed route, the same figures as the fourteenth round's route stage
+     - -224.8 ps (extracted, SS)
+     - -854.4 ps
+     - -10.0 ps (SS), -47.2 ps (FF)
+     - 0 after the global route's repair
+     - 73 (router)
+     - 472.056 x 236.22 um
+   * - closure, sixteenth round
+     - 2026-12-27
+     - 2318b3a (``build/t7``, 12 threads)
+     - top of d4249d7 and dadff80, ECO round 1
+     - route 66 markers on 26 nets, as in the fifteenth round's second start; marker round, cleanup and the round after it running at the commit of this row
+     - -14.8 ps (SS, after the chain reorder, estimated)
+     - -49.7 ps
+     - -6.0 ps (SS), -45.2 ps (FF), before the hold repair
+     - 8 (global route of every net)
+     - 66 (router)
+     - 472.056 x 236.22 um
 
 Records: ``closure.rst`` (review cases S4 and S5, the partition's ECO and sign-off, the top's
 floorplan, tree and grid), ``backend_first.rst`` (clock trees, routing, GDS and sign-off of both levels),

@@ -43,79 +43,59 @@ synthesis (partition 103.032 x 212.22 um, block 472.056 x 236.22 um, 111,509 um2
   out of reset.
 - dadff80: the configuration port sets its READY outputs only while the configuration
   reset one `cfg_clk` edge ahead is high, so that no handshake falls on an edge at which
-  the reset clears the port (`doc/interface.rst`, Resets). The top's layout takes this
-  change as a functional ECO (`flow/eco_functional.tcl`) on the layout of d4249d7, whose
-  synthesis reads the three changed files as they were at d4249d7 (`flow/eco_base/`).
+  the reset clears the port (`doc/interface.rst`, Resets).
 
-The partition's netlist is unchanged by them. Its RTL changed only in an assertion of the
-input buffer with d4249d7 and 6e279e2, and synthesis ignores assertions.
+The top's layout is synthesized from the RTL of d4249d7, which holds every change above but
+the last: the three files that dadff80 changes are read as they were at d4249d7, from
+`flow/eco_base/`. dadff80 enters the layout in the first round of the ECO stage as a
+functional change (`flow/eco_functional.tcl`, one OA21 ahead of each READY flop). Sign-off's
+`equiv` and `rtl` checks compare the final netlist with the synthesis of the present RTL.
+The partition's netlist is unchanged by these changes; its RTL changed only in an assertion
+of the input buffer (d4249d7, 6e279e2), which synthesis ignores.
 
-**Partition: signed off.** Built again from an empty tree (`build`) by `make THREADS=8 part`
-on the RTL of d4249d7, with the same synthesized netlist, ECO figures and views byte for
-byte as before. `signoff run signoff/scfr_part.toml --record` ended `SIGNOFF PASS scfr_part:
-29 passed` (`runs/signoff_part.txt`, commit 9fe5fd8's configuration, with the composite bench
-run `rx_resets`), and `--release` ended `SIGNOFF PASS scfr_part: 30 passed`
-(`runs/signoff_part_release.txt`). Its figures are in `runs/signoff.csv`. The committed views
-under `views/` are those of that build (sign-off `rebuilt`).
+**Partition: signed off.** Built from an empty tree (`build/t7`) by `make THREADS=8
+final-part abstract-part` at commit 2318b3a, with the abstract and timing views byte for
+byte as committed under `views/`. `signoff run signoff/scfr_part.toml -D build=build/t7
+--record` ended `SIGNOFF PASS scfr_part: 29 passed` (`runs/signoff_part.txt`); the release
+run of the same netlist and views at 9fe5fd8 ended `SIGNOFF PASS scfr_part: 30 passed`
+(`runs/signoff_part_release.txt`). Its figures are in `runs/signoff.csv`.
 
-**Top: laid out anew for d4249d7 and dadff80, not signed off.** The top is built by the make
-flow into `build/t7` at 8 threads, through the detailed route on 87080b1's flow
-(select-chain stage 0's fence ends at its channel's east edge). Global routing left 0
-overflows after its electrical repair, and the detailed route ended after iteration 11 with
-73 markers, 63 of them within 0.8 um of a partition's upright edge, and setup -224.8 ps at
-SS and hold -47.2 ps at FF on its extraction (`runs/closure.rst`, thirteenth round). The ECO
-of e51f22e applies dadff80 as a functional change, reorders 32 buffer chains, repairs 389
-nets over a slew or capacitance limit, resizes 6 cells and inserts 113 hold buffers, keeps
-the wires of the clock nets it does not touch, obstructs the strips that the partitions'
-abstract leaves open along their edges, cuts the global router's capacity in the gcell
-column at each partition's upright edge and gives every net new guides, then routes the
-whole level again. Its first round ended with 66 router markers, 61 of them in the
-north band's north-east corner beside the select chain's last stage and 3 at partition
-edges (71 after its marker round), and on its extraction setup -43.3 ps at SS and hold
-+2.9 ps at FF
-(`runs/closure.rst`, fifteenth round). The cleanup stage of 8dcb832 (`flow/eco_cleanup.tcl`)
-swapped 8 cells on those paths to SLVT (setup +6.3 ps at SS on the same wires, hold
-unchanged) and runs the router once more on that database as it stands, at four threads: its
-first pass re-read 5 violations on 4 nets, and its 30 passes left them. Three are spacings against the routing obstructions that the ECO adds at the
-partitions' edges, which are not layout shapes; one is a real short: `_00384_`, between two
-cells 3 um apart in the north band, is routed on M6 inside partition 3's outline onto its
-VSS pin, since the global route takes it there through a band without capacity. The top
-therefore has no ECO database, finish stage or sign-off run yet.
-The top's figures below are those of the layout of `build/t3`, built from the
-RTL before d4249d7 (stages on 48f28c5, ECO rounds on 4d771d1 and 39a6f31, finish on
-39a6f31), whose sign-off run (`runs/signoff_top_eco2.txt`) passed 21 checks and ended
-`SIGNOFF FAIL` on `electrical` (1,650 pins over the slew limit, 129 over capacitance),
-`clocks` (port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against 60) and
-`mutants` (13 of 20 in control, 14 needed). That layout no longer exists, because the
-machine that held it was replaced. The ECO scripts that the layout of `build/t4` used and
-`build/t7` does not need are kept outside the build in `flow/retired/`: the pass-through's
-clock balance (it ran at 94314e1) and the guide cut-back of marked nets (it ran up to
-f98b287).
-
-![transmit clock tree of the routed top of d4249d7 (build/t5, route stage): from the pin along the south band, up channel 0-1 and along the north band to the pass-through's north stages; written by flow/top_images.tcl, IMAGE=clock](runs/scfr_top_tx_clock.png)
-
-![routed top after ECO round 2 (build/t3), supplies and fill hidden: fenced units in colour, the pass-through's M7 runs over u_part1](runs/scfr_top_routed_eco2.png)
-
-![routed partition, lane-0 and lane-1 SRAM columns on the west and east edges](runs/scfr_part_final.png)
+**Top: not signed off.** The top is built again from an empty tree in `build/t7` at commit
+2318b3a (8 threads to global route, 6 for the detailed route, 12 for the ECO stage). Every
+stage through the ECO's first route gave the figures recorded for the earlier `build/t7`
+(`runs/closure.rst`, sixteenth round): 0 global-route overflows after the stage's
+electrical repair; 73 router markers after the detailed route, with setup -224.8 ps at SS
+and hold -47.2 ps at FF on its extraction; and, in the ECO's first round (dadff80 applied,
+32 buffer chains reordered, 389 nets over a slew or capacitance limit repaired, the whole
+level routed again), 66 markers on 26 nets after its route. The cleanup stage
+(`flow/eco_cleanup.tcl`) now holds the two steps that routed that round's database clean in
+the fifteenth round: the ECO's edge obstructions taken out, and guides over its pins'
+gcells for a marked net that stays in one band (`_00384_`). A cleanup that routes clean
+but leaves electrical or timing misses hands its database to the next round, which keeps
+every wire it does not touch. At this commit the ECO stage was still running in `build/t7`:
+the top has no ECO database, finish stage, sign-off run, flat timing or views yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | sign-off `bench` at both levels (runs above) |
-| latency, every symbol | at most 600 cycles | 466 (`workload`), 347 to 560 over the bench runs | sign-off `bench` at both levels (runs above) |
-| receive clock 1.1 GHz | setup and hold slack >= 0, extracted, 5% OCV | partition: setup +13.8 ps (SS), hold +2.2 ps (FF); top: setup +11.8 ps (SS), hold +2.9 ps (FF), +11.6 ps (SS) | sign-off `slack`, runs above |
-| flat timing of the whole block | slack >= 0 | functional mode at SS: setup +11.8 ps, hold +10.1 ps (`build/t3` after ECO round 2); the shift mode and the TT and FF corners were not run on it | `make flat-timing` |
-| electrical | no slew or capacitance violation | partition: none; top: 1,650 pins over slew, 129 over capacitance (open) | sign-off `electrical` |
-| clocks | port skew within 5% of the period, clock slew within limit | partition: pass; top: port skew 65.7 ps against 45.45, clock slew 80.8 ps at TT against 60 (open) | sign-off `clocks` |
-| SLVT share | at most 28% of cells | partition 19.9% of 79,174; top 3.3% of 24,862 (`build/t3`, finish stage) | `scripts/slvt_share.py`, finish stage |
-| outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), 111,509 um2 against the goal of 111,510; partition 21,865 um2 against 21,866 | sign-off `goals` at both levels |
-| static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.601% VDD, 0.645% VSS; top 1.459% VDD, 1.090% VSS at the bump points | sign-off `ir` (these figures count; the bump model of `make ir-top` is the project's own estimate) |
-| power at the workload | reported | partition 111.7 mW; block 541.6 mW (519.5 mW of it in the macros, partitions and SRAMs, as sign-off counts them) | sign-off `power` |
-| withdrawn SRAM shape | in no netlist | none in the synthesized and final netlists of both levels (`build/t3` top, `build` partition) | `scripts/check_withdrawn.py` |
+| payload throughput | at least 7,750 symbols per 1,000 cycles | 7,750 | sign-off `bench` at both levels |
+| latency, every symbol | at most 600 cycles | 466 (`workload`), 347 to 560 over the bench runs | sign-off `bench` at both levels |
+| receive clock 1.1 GHz | setup and hold slack >= 0, extracted, 5% OCV | partition: setup +13.8 ps (SS), hold +2.2 ps (FF); top: no final layout yet (`build/t7` route stage: setup -224.8 ps at SS, hold -47.2 ps at FF, before the ECO) | partition: sign-off `slack`; top: the route stage's extraction |
+| flat timing of the whole block | slack >= 0 | not run on the present top | `make flat-timing` |
+| electrical | no slew or capacitance violation | partition: none; top: no final layout yet | sign-off `electrical` |
+| clocks | port skew within 5% of the period, clock slew within limit | partition: pass; top: no sign-off run on the present top | sign-off `clocks` |
+| SLVT share | at most 28% of cells | partition 19.9% of 79,174; top: no finish stage yet | `scripts/slvt_share.py`, finish stage |
+| outline | 2:1, channels at most 12 um | 472.056 x 236.22 um (1.998:1), 111,509 um2 against the goal of 111,510; partition 21,865 um2 against 21,866 | sign-off `goals` (partition; the top's outline is the floorplan's, unchanged) |
+| static IR drop | at most 3% per rail: 2.25% top, 0.75% partition | partition 0.601% VDD, 0.645% VSS; top: no sign-off run on the present top | sign-off `ir` |
+| power at the workload | reported | partition 111.7 mW; block: no sign-off run on the present top | sign-off `power` |
+| withdrawn SRAM shape | in no netlist | none in the synthesized netlists of both levels (the layout's and the present RTL's at the top) and the partition's final netlist, `build/t7`; the top's final netlist waits for its finish stage | `scripts/check_withdrawn.py` |
 | partition size | about 28,000 cells (estimate) | 71,736 synthesized cells, 79,174 placed and routed at FIR_TAPS = 2 | sign-off `size` and `placement` |
 | testbench coverage | 90% of lines and branches | partition 100% and 97.1%, top 100% and 97.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | partition 29 and 16, top 27 of 30 and 13 of 20 (open) | sign-off `mutants` |
-| scan | chains of one clock, at most 1,000 flops, shift at 200 MHz | partition 12 chains of 584 at most, top 56 chains; the shift simulation passes through every chain of the partition's final netlist and passed through all 56 chains of the frozen top | `make scan-sim-part`, `make scan-sim-top` |
+| scan | chains of one clock, at most 1,000 flops, shift at 200 MHz | partition 12 chains of 584 at most, every one shifted through in the partition's final netlist; top 56 chains, not yet simulated in a final netlist of the present top | `make scan-sim-part`, `make scan-sim-top` |
 | buffer read latency | the 256x128 shape's | 2 cycles, address sampled to data registered, on every read | `make buffer-latency` |
+
+The partition's figures come from `build/t7` at 2318b3a; the top's function figures
+(throughput, latency, coverage, mutants) from sign-off's function checks, which read the RTL.
 
 ## Deliverables
 
@@ -128,38 +108,30 @@ blocks on the chip, and `runs/handoff.rst` holds the hand-off analyses.
 
 ## Open items
 
-- The top of d4249d7 and dadff80 is not signed off. The ECO's first round on `build/t7`
-  (e51f22e) left 71 router markers, nearly all in the north-east corner, where the select
-  chain's last stage and the collector's `out_data` registers crowd the band and the global
-  route keeps 8 overflows, and missed setup by 43.3 ps at SS; the cleanup stage (8dcb832)
-  brought setup to +6.3 ps by Vt swaps on the same wires, and its router left 5 violations
-  on 4 nets after 14 passes: 3 spacings against the ECO's own edge obstructions and a short
-  of `_00384_` with partition 3's VSS pin (`runs/closure.rst`, fifteenth round). A trial
-  outside the flow that took the added obstructions out and gave `_00384_` guides over its
-  two pins' gcells routed clean after 5 passes, with setup +6.3 ps at SS and hold +2.9 ps at
-  FF on its extraction and 426 pins over a slew or capacitance limit at SS (142 at FF). The
-  cleanup stage is to take those two steps in; the electrical misses then remain. A second whole round, which the stage
-  runs when the cleanup does not end clean, routes the whole level again (about two hours).
-  Flat timing in every mode and corner, `make liberty-vs-flat`, the clock report's
-  `cfg_clk` offset and pin skew allowance, the top's views and `make handoff` wait for the
-  top's final layout; the integration notes give the offset and allowance of `build/t7`'s
-  route stage, before the ECO. The header comment of `flow/eco_electrical.tcl` names only
-  later rounds as running the repair on extracted wires; the global route stage's stamp
-  reads that file, so it was left as it is until the top's stages are next rebuilt.
+- The top of the present RTL is not signed off. Its ECO stage in `build/t7` (cleanup, and
+  the electrical round after it) had not ended at this commit; the finish stage, sign-off at
+  the top, flat timing in every mode and corner, `make liberty-vs-flat`, the clock report
+  (the `cfg_clk` offset and the pin skew allowance on the final layout), the shift
+  simulation of the top's final netlist, the top's views and `make handoff` follow it. The
+  integration notes, section Clocks, give the offset and allowance of the route stage,
+  before the ECO's hold repair. The fifteenth round's clean trial of the same database left
+  426 pins over a slew or capacitance limit at SS and 142 at FF for that electrical round.
 - The ECO's setup Vt swaps in the cleanup stage are judged on the unclean round's
   extraction, whose shorts can make a marked net's wire a little light; the route that
-  follows changes only the marked regions' wires.
+  follows changes only the marked regions' wires, and the cleanup times the result again.
 - The top's control-mutant bar: the seven survivors change no output under inputs that the
   specification allows, which simulation over every bench case and 72 random runs of
   30,000 cycles confirmed, and one needs 65,536 anchor events (`signoff/pending`).
-- The router's own report of the ninth round's first ECO round named 7 markers where the
-  database that it wrote has no shape (`runs/closure.rst`, tenth round); a fresh session
-  routed the same nets clean. The cause inside the router was not found.
-- The tree stage's last legalizations undo its repair: +0.4 ps of setup at SS after the
-  repair, -247.1 ps after them (`runs/closure.rst`, seventh round); the ECO repairs it.
-- The partition's timing views carry its derates; output setup stays 14 ps optimistic at
-  SS and the `cfg_*` inputs' setup up to 62 ps optimistic at SS on the sixth round's
-  development top; `make liberty-vs-flat` has not been run on a routed top.
+- The top's clock tree stage ends with setup -220.7 ps at SS after its last legalizations
+  (its repair had reached +0.4 ps before them in the seventh round, `runs/closure.rst`), and
+  the detailed route with -224.8 ps; the ECO stage repairs it on the extracted wires.
+- In the tenth round the router's own report named 7 markers where the database that it
+  wrote has no shape (`runs/closure.rst`); a fresh session routed the same nets clean. The
+  cause inside the router was not found.
+- The partition's timing views carry its derates; on the sixth round's development top
+  (`runs/closure.rst`) output setup read 14 ps optimistic at SS and the `cfg_*` inputs'
+  setup up to 62 ps optimistic at SS against flat timing. `make liberty-vs-flat` has not
+  been run on a routed top.
 - The partition is about 2.6 times the plan's estimate of 28,000 cells and above the
   specification's planned 56,000 (the size check allows 84,000). The look-ahead and FIR
   need about 16 complex multipliers per partition.
@@ -211,7 +183,8 @@ finish stage.
 `make help` lists the stage targets. The top's ECO stage runs in rounds
 (`flow/eco_rounds.sh`, up to four, each an OpenROAD session of its own); a round that leaves
 router markers is first followed by the cleanup stage (`flow/eco_cleanup.tcl`: setup Vt
-swaps and the router once more on the round's database, at four threads). A run stopped
+swaps and the router once more on the round's database, at eight threads, then the ECO's
+edge obstructions out and band-local guides for marked nets that stay in one band). A run stopped
 between rounds resumes with `ECO_FIRST_ROUND`, which make never sets. `make views` writes the
 partition's abstract and timing views that are committed under `views/`.
 
